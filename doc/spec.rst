@@ -1,0 +1,496 @@
+reclaim specification
+=====================
+
+reclaim recovers standard-cell leakage on a block that has already been routed
+and extracted. It raises cells to a higher threshold voltage where the slack
+allows it, downsizes cells, and removes buffers and hold cells that the current
+netlist no longer needs. Every batch of edits is judged at the slow and fast
+corners in every mode, with a 5% early and late derate, and only batches that
+keep every timing floor are kept. The run leaves an edited database, a change
+list that replays on the same start, and a reason for every cell left below the
+highest Vt of its family and for every buffer kept.
+
+reclaim is a Tcl package that runs inside OpenROAD 26Q2. It uses OpenSTA for
+timing, OpenRCX for extraction, the detailed placer for legalisation and the
+global and detailed routers for repair, but it makes its own decisions and
+recognises no block, instance or net by name.
+
+Commands
+--------
+
+A run is described by a setup script, which declares the corners and modes and
+then starts the run. ``bin/reclaim SETUP.tcl`` runs the script in a fresh
+OpenROAD with the package loaded.
+
+.. code-block:: tcl
+
+   reclaim_corner slow -role slow -liberty $slow_libs -spef start/slow.spef -rcx_rules $rules
+   reclaim_corner fast -role fast -liberty $fast_libs -spef start/fast.spef -rcx_rules $rules
+   reclaim_mode func -sdc sdc/func.sdc
+   reclaim_mode div  -sdc sdc/div.sdc
+   reclaim_layer_rc $platform/setRC.tcl
+   reclaim_run -db start/6_final.odb -out out/run1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Use
+   * - ``reclaim_corner NAME -role slow|fast -liberty FILES -spef FILE -rcx_rules FILE``
+     - Declares a corner. FILES holds every Vt flavour and every macro view
+       for that corner.
+   * - ``reclaim_mode NAME -sdc FILES``
+     - Declares a mode, read with ``read_sdc -mode NAME``.
+   * - ``reclaim_layer_rc FILE``
+     - A script of ``set_layer_rc`` and ``set_wire_rc`` commands, sourced once
+       the database is read. It gives the per-layer resistance and capacitance
+       that wire estimates and layer promotion use.
+   * - ``reclaim_set KEY VALUE``
+     - Overrides one setting (see Settings).
+   * - ``reclaim_run -db START.odb -out DIR [-time_budget MIN]``
+     - The whole run.
+   * - ``reclaim_replay -db START.odb -changes FILE -out DIR [-no_edits]``
+     - Replays a change list. With ``-no_edits`` it reroutes the same nets and
+       edits nothing, which measures the rerun noise of that run.
+
+The scene of mode M at corner C is named ``M_C`` (for example ``div_fast``).
+Every mode is timed at every corner, so two modes and two corners give four
+scenes.
+
+Input checks
+------------
+
+Every check below runs before the first edit. A failure stops the run with one
+line ``reclaim: error: TEXT`` on standard error and in ``run.log``, exit status
+2, and an output folder that holds only ``run.log``. The input database is
+never written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Message text
+   * - no corner, or no corner with role slow, or none with role fast
+     - ``no slow corner declared`` (or ``no fast corner declared``)
+   * - no mode
+     - ``no mode declared``
+   * - a file named by a declaration is missing
+     - ``missing file: PATH``
+   * - an instance whose master has no Liberty cell at some corner
+     - ``corner C has no Liberty cell for master M``
+   * - a family whose Vt flavours differ between corners
+     - ``corner C lacks flavour M of family F``
+   * - an SDC that does not read
+     - ``mode M: SDC does not read: TOOL MESSAGE``
+   * - an unplaced instance, or a signal net with no wires
+     - ``database is not placed: N instances`` or ``database is not routed: N nets``
+   * - a SPEF whose nets do not match the database
+     - ``SPEF for corner C does not match the database: N nets missing``
+   * - a SPEF whose capacitance differs from our extraction with the given rules
+     - ``SPEF for corner C differs from extraction: total X%, worst net N Y%``
+   * - a routing layer without resistance after ``reclaim_layer_rc``
+     - ``routing layer L has no resistance``
+
+The SPEF comparison uses the total capacitance of each net. It fails when the
+total over the block differs by more than ``spef_total_tolerance`` or any net
+with more than 1 fF differs by more than ``spef_net_tolerance``.
+
+Timing model
+------------
+
+The main session loads the four scenes with ``define_scene`` and
+``read_sdc -mode`` and reads each corner's SPEF. The derate is applied with
+``set_timing_derate -early 0.95 -late 1.05`` on cell and net delays in every
+scene, unless the mode's SDC already sets a derate of at least 5%. Setup, hold,
+max slew and max capacitance are checked in all four scenes.
+
+Two levels of timing are used.
+
+Screening runs in the main session and is incremental. A trial edit is
+applied, OpenSTA updates, and the edit is kept or undone. The main session
+sees the worst slack of each endpoint over all scenes. An endpoint is judged by
+its slack change from the main session's own start value, added to its start
+slack in each scene from acceptance, so that a session artefact present at the
+start cancels instead of reading as a violation.
+
+Acceptance runs once per batch in fresh processes, one OpenROAD process per
+scene with only that scene loaded, on the checkpoint database and on a SPEF
+that a throwaway process has just extracted from it with OpenRCX and the given
+rules. The session that writes databases never extracts, because
+``extract_parasitics`` drops the router's patches. A batch is kept only if
+acceptance passes.
+
+Floors
+~~~~~~
+
+Floors are taken per scene and per endpoint from the acceptance of the
+unedited start. ``s`` is an endpoint's start setup slack, ``h`` its start hold
+slack, and ``W`` the scene's start worst setup slack. An endpoint is touched
+when a net in its fan-in cone had its driver, its loads or its wires changed in
+the batch. After a reroute every endpoint is judged with the noise allowance,
+because the router can move nets that nobody edited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - Touched endpoint
+     - Untouched endpoint
+   * - Setup
+     - ``min(s, max(W, 0) + setup_guard)``, less ``noise_allowance`` after a reroute
+     - ``min(s, max(W, 0)) - noise_allowance``
+   * - Hold
+     - ``min(h, hold_guard)``, and ``0`` where ``0 <= h < hold_guard``
+     - ``min(h, 0)``
+   * - Max slew, max capacitance
+     - no new violation, none worse
+     - the same
+
+The unedited start passes every floor, for either sign of ``W``. An endpoint
+that is negative at the start may not get worse and is listed in
+``reasons.tsv``. A hold, slew or capacitance violation present at the start is
+a target of the repair step in the Vt phase and is listed only after every
+legal edit for it has been tried.
+
+Acceptance also requires ``check_placement`` to be clean and the router's DRC
+marker count to be no higher than at the start.
+
+Cells and families
+------------------
+
+Cells are grouped into families by Liberty function and pin names. Within a
+family, the Vt flavours are the members whose LEF size and pin shapes are
+identical, ordered by their leakage at the fast corner. reclaim never reads a
+Vt from a cell name. A flavour swap therefore changes no geometry and needs no
+routing. Sizes within a family that share a flavour are ordered by area, and a
+downsize is a move to a smaller member with the same leakage order position.
+
+Protected objects
+-----------------
+
+Protected objects are never swapped, resized, removed or moved, and no wire of
+a protected net is destroyed. They are found by structure and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - How it is found
+   * - Clock network
+     - every net and instance that OpenSTA marks as clock in any scene, from
+       the clock sources to the register clock pins, clock mux and dividers
+       included
+   * - Dont-touch
+     - ``dont_touch`` on the net or instance in the database or the SDC, and
+       every instance with a pin on a dont-touch net
+   * - SRAM interface
+     - every net on a signal pin of a BLOCK macro, and every instance that
+       drives or loads such a net
+   * - Port buffers
+     - the instance that drives or loads each switching top-level port
+   * - Synchronisers
+     - each register whose data input is launched by a clock that is
+       asynchronous to its own (no path in any scene shares the two clocks'
+       source, or the path carries a false path or a clock group), the
+       registers it drives directly in its own domain, and the cells between
+       them
+   * - Physical cells
+     - taps, fill, decap, tie cells and anything FIXED
+
+A register is not protected otherwise. It can change Vt, because its footprint
+and clock pin stay the same, and the clock network is then judged again like
+any other path.
+
+Edits
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Edit
+     - Geometry
+     - Routing
+   * - Vt up-swap, one or more steps
+     - unchanged
+     - none
+   * - Downsize within the same flavour
+     - narrower or equal, pins move
+     - the instance's nets
+   * - Buffer or hold-cell removal
+     - instance removed, two nets merge
+     - the merged net
+   * - Layer promotion
+     - none
+     - the promoted net, on the lowest-resistance routing layers
+
+No edit makes a cell larger, so area cannot grow. A buffer is any single-input
+cell whose function is its input, or a delay cell. Whether it served as a
+repeater or a hold fix is decided by timing.
+
+Vt phase
+~~~~~~~~
+
+Candidates are the unprotected instances below the highest flavour of their
+family. Each step up is ranked by leakage saved per picosecond of slow-corner
+delay added, where the delay added is the instance's present worst arc delay
+scaled by the two flavours' delay ratio measured on the same arc. Swaps are
+applied in batches of ``vt_batch_size``. After each batch the endpoints are
+screened against their floors. For every endpoint under its floor the swaps on
+its worst path, and the swaps on cells that load a net of that path, are undone
+one at a time, cheapest saving first, until it passes. When acceptance fails,
+only the swaps in the failing endpoints' fan-in cones and on the loads of those
+cones' nets are undone, and acceptance runs again. After
+``accept_retries`` failures the whole batch is undone.
+
+Before the ranked batches, endpoints with a hold, slew or capacitance
+violation at the start are repaired. A hold miss is mended by raising the Vt
+of the cells on its early path that have setup slack. What that cannot mend is
+listed with its reason.
+
+Footprint phase
+~~~~~~~~~~~~~~~
+
+Downsizes and removals are screened in the main session. Each changed net gets
+a wire estimate from the session's layer RC: the highest resistance and
+capacitance among the routing layers for setup and slew, the lowest for hold.
+A removal whose merged net fails slew or setup at screening is tried again with
+layer promotion. The screened edits go into one reroute round, spread so that
+no two touch the same net. If acceptance then fails, the failing endpoints are
+first mended by Vt changes on their paths, a down-swap for setup or slew and an
+up-swap for hold. Only what that cannot mend is reverted, in a second round
+that makes no new edit.
+
+Reroute round
+~~~~~~~~~~~~~
+
+#. ``global_route -start_incremental``
+#. apply the batch's edits
+#. remove the fillers that overlap an edited instance
+#. ``detailed_placement`` with every unedited instance locked
+#. plain fillers into the gaps (taps and decaps never move)
+#. ``odb::dbWire_destroy`` on every net whose pins changed or moved
+#. ``global_route -end_incremental``
+#. ``detailed_route``
+#. ``global_connect``
+#. write the checkpoint
+
+When ``detailed_route`` stops on a pin-access error (DRT-1231), the wires of
+the nets it names are destroyed and the router runs once more. If it stops
+again, the session reloads the last checkpoint and the batch is reverted.
+Acceptance always retimes the whole block. When the run cannot be accepted at
+all, the result is the last accepted checkpoint, so a run never ends worse than
+its start.
+
+Layer promotion
+~~~~~~~~~~~~~~~
+
+Promotion asks the router for a lower-resistance layer on chosen nets only.
+The layer pair is the two adjacent routing layers with the lowest resistance
+per micron in the session's layer RC, within the block's routing layers. The
+net's route guides are rewritten onto that pair before detailed routing.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``result.odb``, ``result.v``, ``result.def``
+     - the edited block, legal and routed
+   * - ``changes.tcl``
+     - the change list
+   * - ``reasons.tsv``
+     - a row for every instance left below the highest flavour of its family
+       and for every buffer kept
+   * - ``summary.json``
+     - figures before and after
+   * - ``run.log``
+     - the log
+
+Change list
+~~~~~~~~~~~
+
+``changes.tcl`` is plain Tcl in reclaim's replay commands, one line per edit,
+grouped by batch. Names are Tcl list elements, so escaped names survive.
+
+.. code-block:: tcl
+
+   reclaim_fingerprint 3f7a...c2
+   reclaim_batch 1 vt
+   reclaim_swap {g_row[0].g_col[3].u_pe._1234_} AO21x1_ASAP7_75t_SL AO21x1_ASAP7_75t_L
+   reclaim_batch_end 1
+   reclaim_batch 2 footprint
+   reclaim_resize _5678_ BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+   reclaim_remove_buffer hold42 BUFx2_ASAP7_75t_L net_in net_out
+   reclaim_promote net_out M6 M7
+   reclaim_batch_end 2
+
+The fingerprint is the SHA-256 of the sorted lines ``instance master`` and
+``net pin pin ...`` of the start database, physical cells left out.
+``reclaim_replay`` refuses a database with another fingerprint, applies each
+batch, and runs the reroute round after every footprint batch. A replay gives
+the same netlist as the run. Its routing may differ, so its timing is judged
+again and must stay within the rerun noise.
+
+Reasons
+~~~~~~~
+
+``reasons.tsv`` has a header line and these columns, separated by tabs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the instance name
+   * - ``master``
+     - its master at the end of the run
+   * - ``kind``
+     - ``low_vt`` or ``buffer``
+   * - ``reason``
+     - one code from the table below
+   * - ``figure``
+     - the number behind the reason, or empty for a structural reason
+   * - ``unit``
+     - ``ps``, ``fF`` or empty
+   * - ``scene``
+     - the scene that decided, or empty
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reason
+     - Meaning
+   * - ``clock``, ``dont_touch``, ``sram_interface``, ``port_buffer``, ``synchronizer``, ``physical``
+     - a protected object
+   * - ``setup``
+     - the next step (or the removal) would leave the figure, a slack below
+       its floor, at the scene given
+   * - ``hold``
+     - as ``setup``, for hold
+   * - ``slew``, ``capacitance``
+     - the edit would add or worsen a violation; the figure is the worst slack
+       against the limit
+   * - ``acceptance``
+     - the edit passed screening and was undone by acceptance
+   * - ``start_violation``
+     - the endpoint this cell serves was already failing at the start and
+       could not be mended; the figure is the start slack
+   * - ``not_considered``
+     - the edit kind was not tried in this run (for example buffer removal
+       when the footprint phase is off, or the time budget ran out)
+
+Summary
+~~~~~~~
+
+``summary.json`` holds one object.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Content
+   * - ``fingerprint``
+     - the start database's fingerprint
+   * - ``settings``
+     - every setting in force
+   * - ``scenes``
+     - per scene, ``before`` and ``after`` objects with ``setup_wns_ps``,
+       ``setup_tns_ps``, ``hold_wns_ps``, ``hold_tns_ps``,
+       ``slew_violations``, ``capacitance_violations``, all from acceptance
+   * - ``leakage_fast_uw``
+     - ``logic_before``, ``logic_after``, ``physical_before``,
+       ``physical_after``, with macros left out
+   * - ``area_um2``
+     - ``before`` and ``after``, standard cells only
+   * - ``edits``
+     - ``vt_swaps``, ``downsizes``, ``buffer_removals``, ``promotions``,
+       ``undone_screening``, ``undone_acceptance``
+   * - ``batches``
+     - a list of ``{index, kind, edits, accepted, seconds}``
+   * - ``seconds``
+     - run time by step and in total
+   * - ``result``
+     - ``edited`` or ``start`` (nothing could be accepted)
+
+Settings
+--------
+
+Settings have defaults in ``reclaim/settings.tcl`` and are printed at the start
+of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Setting
+     - Default
+     - Use
+   * - ``setup_guard``
+     - 5 ps
+     - margin for touched endpoints, covering screening against acceptance
+       and acceptance against sign-off
+   * - ``hold_guard``
+     - 3 ps
+     - the same for hold
+   * - ``noise_allowance``
+     - 2 ps
+     - slack an endpoint may lose to a reroute that did not edit its cone
+   * - ``vt_batch_size``
+     - 400
+     - swaps per Vt batch
+   * - ``accept_retries``
+     - 3
+     - acceptance failures before a batch is undone whole
+   * - ``footprint_phase``
+     - 1
+     - 0 leaves downsizing and removal out
+   * - ``threads``
+     - 15
+     - threads for the router and the acceptance processes
+   * - ``spef_total_tolerance``
+     - 0.02
+     - input check, relative
+   * - ``spef_net_tolerance``
+     - 0.10
+     - input check, relative, per net over 1 fF
+
+Margins
+-------
+
+The guards and the noise allowance are set from measurements on the compute
+tile, which are kept in the project's run records. The guards cover the gap
+between screening in the four-scene session and acceptance in single-scene
+processes, and the gap between acceptance and sign-off. The noise allowance is
+the worst endpoint loss seen in a no-edit reroute (``reclaim_replay
+-no_edits``) of the same nets.
+
+Leakage arithmetic
+~~~~~~~~~~~~~~~~~~
+
+At the fast corner an INVx1 leaks 33 pW in RVT, 274 pW in LVT and 3,297 pW in
+SLVT, a ratio of 1 to 8.4 to 101. SLVT cells therefore dominate the leakage of
+any start that has a tenth or more of them, and a one-step move of an SLVT cell
+saves about 92% of its leakage. The measured start mix of the compute tile and
+the saving it allows are given in the run records.
+
+Run time
+~~~~~~~~
+
+The budget for the compute tile on 15 cores is about 72 minutes in the usual
+case and 98 at worst: reading and the extraction check 6, the Vt phase with two
+acceptances 24, footprint screening 8, one reroute round 20, extraction and
+acceptance 6, mending by Vt 4, finish 4, and at worst a revert-only round of
+26.

@@ -1,0 +1,31 @@
+# reclaim on a stock-flow result. START is the flow's results folder, OUT the
+# output folder, BLOCK_DIR the block's case folder.
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc corner_libs {tag} {
+    global lib_dir
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files $lib_dir/fakeram7_256x32.lib
+    return $files
+}
+
+set start $::env(START)
+reclaim_corner slow -role slow -liberty [corner_libs SS] -spef $start/6_final.spef -rcx_rules $platform/rcx_patterns.rules
+reclaim_corner fast -role fast -liberty [corner_libs FF] -spef $start/6_final.spef -rcx_rules $platform/rcx_patterns.rules
+reclaim_mode func -sdc $::env(BLOCK_DIR)/sdc/func.sdc
+reclaim_mode div -sdc $::env(BLOCK_DIR)/sdc/div.sdc
+reclaim_layer_rc $platform/setRC.tcl
+
+if {[info exists ::env(RECLAIM_SETTINGS)]} {
+    foreach {key value} $::env(RECLAIM_SETTINGS) { reclaim_set $key $value }
+}
+reclaim_run -db $start/6_final.odb -out $::env(OUT)

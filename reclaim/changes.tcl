@@ -1,0 +1,144 @@
+# fingerprint, change list and replay commands
+
+package require sha256
+
+proc ::reclaim::fingerprint {} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" && ![$master isBlock]} { continue }
+        lappend lines "[$inst getName] [$master getName]"
+    }
+    foreach net [$block getNets] {
+        if {![signal_net $net]} { continue }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] ne "CORE" && ![[[$iterm getInst] getMaster] isBlock]} { continue }
+            lappend pins [$iterm getName]
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        lappend lines "[$net getName] [lsort $pins]"
+    }
+    return [sha2::sha256 -hex [join [lsort $lines] "\n"]]
+}
+
+namespace eval ::reclaim {
+    variable change_batches {}
+}
+
+proc ::reclaim::record_batch {index kind lines} {
+    variable change_batches
+    lappend change_batches [list $index $kind $lines]
+}
+
+proc ::reclaim::write_changes {path fingerprint} {
+    variable change_batches
+    set channel [open $path w]
+    puts $channel "# reclaim change list"
+    puts $channel [list reclaim_fingerprint $fingerprint]
+    foreach batch $change_batches {
+        lassign $batch index kind lines
+        if {![llength $lines]} { continue }
+        puts $channel [list reclaim_batch $index $kind]
+        foreach line $lines { puts $channel $line }
+        puts $channel [list reclaim_batch_end $index]
+    }
+    close $channel
+}
+
+# replay commands, bound while a change list is sourced
+namespace eval ::reclaim::replay {
+    variable expected ""
+    variable batch_kind ""
+    variable batch_edits {}
+    variable count 0
+    variable no_edits 0
+    variable final_db ""
+}
+
+proc ::reclaim::replay::reclaim_fingerprint {value} {
+    variable expected
+    set expected $value
+    set actual [::reclaim::fingerprint]
+    if {$actual ne $value} {
+        ::reclaim::fail "change list is for another database: fingerprint $value, database $actual"
+    }
+}
+
+proc ::reclaim::replay::check_fingerprint {} {
+    variable expected
+    if {$expected eq ""} { ::reclaim::fail "change list has no reclaim_fingerprint line before its first edit" }
+}
+
+proc ::reclaim::replay::reclaim_batch {index kind} {
+    variable batch_kind
+    variable batch_edits
+    check_fingerprint
+    set batch_kind $kind
+    set batch_edits {}
+}
+
+proc ::reclaim::replay::reclaim_swap {inst from to} {
+    variable batch_edits
+    variable count
+    check_fingerprint
+    set db_inst [[ord::get_db_block] findInst $inst]
+    if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
+    if {[[$db_inst getMaster] getName] ne $from} {
+        ::reclaim::fail "change list expects $inst as $from, database has [[$db_inst getMaster] getName]"
+    }
+    variable no_edits
+    if {!$no_edits} { ::reclaim::swap_master $inst $to }
+    lappend batch_edits [list swap $inst $from $to]
+    incr count
+}
+
+proc ::reclaim::replay::reclaim_resize {inst from to} {
+    variable batch_edits
+    variable count
+    check_fingerprint
+    set db_inst [[ord::get_db_block] findInst $inst]
+    if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
+    if {[[$db_inst getMaster] getName] ne $from} {
+        ::reclaim::fail "change list expects $inst as $from, database has [[$db_inst getMaster] getName]"
+    }
+    variable no_edits
+    lappend batch_edits [list resize $inst $from [expr {$no_edits ? $from : $to}]]
+    incr count
+}
+
+proc ::reclaim::replay::reclaim_remove_buffer {inst master input_net output_net} {
+    variable batch_edits
+    variable count
+    check_fingerprint
+    lappend batch_edits [list remove_buffer $inst $master $input_net $output_net]
+    incr count
+}
+
+proc ::reclaim::replay::reclaim_promote {net low high} {
+    variable batch_edits
+    variable count
+    check_fingerprint
+    lappend batch_edits [list promote $net $low $high]
+    incr count
+}
+
+proc ::reclaim::replay::reclaim_batch_end {index} {
+    variable batch_kind
+    variable batch_edits
+    variable final_db
+    if {$batch_kind eq "footprint"} {
+        set work $::reclaim::replay_work
+        set base [file join $work replay${index}_base.odb]
+        write_db $base
+        set edits {}
+        foreach edit $batch_edits {
+            if {[lindex $edit 0] ne "swap"} { lappend edits $edit }
+        }
+        lassign [::reclaim::reroute_child $base $edits $work replay$index] final_db markers
+        ::reclaim::note "replay batch $index: rerouted [llength $edits] edits, $markers markers"
+    }
+    set batch_kind ""
+    set batch_edits {}
+}

@@ -1,0 +1,65 @@
+# timing floors per scene and endpoint
+
+proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
+    set base [expr {max($scene_wns, 0.0)}]
+    if {$touched} {
+        set floor [expr {min($start_slack, $base + [setting setup_guard])}]
+        if {$rerouted} { set floor [expr {$floor - [setting noise_allowance]}] }
+    } else {
+        set floor [expr {min($start_slack, $base) - [setting noise_allowance]}]
+    }
+    return $floor
+}
+
+proc ::reclaim::hold_floor {start_slack touched} {
+    if {$touched} {
+        set guard [setting hold_guard]
+        if {$start_slack >= 0.0 && $start_slack < $guard} { return 0.0 }
+        return [expr {min($start_slack, $guard)}]
+    }
+    return [expr {min($start_slack, 0.0)}]
+}
+
+# Failures of one scene's acceptance against the start: a list of
+# {pin check slack floor}. Endpoints that the start did not time are skipped;
+# an endpoint that the start timed and the result does not is a failure.
+proc ::reclaim::scene_failures {start result touched_pins rerouted} {
+    set failures {}
+    set scene_wns [dict get $start summary setup_wns_ps]
+    set start_points [dict get $start endpoints]
+    set result_points [dict get $result endpoints]
+    dict for {pin slacks} $start_points {
+        lassign $slacks start_setup start_hold
+        if {![dict exists $result_points $pin]} {
+            lappend failures [list $pin missing 0 0]
+            continue
+        }
+        lassign [dict get $result_points $pin] setup hold
+        set touched [dict exists $touched_pins $pin]
+        if {$start_setup ne "inf"} {
+            set floor [setup_floor $start_setup $scene_wns $touched $rerouted]
+            if {$setup eq "inf" || $setup < $floor} {
+                lappend failures [list $pin setup $setup $floor]
+            }
+        }
+        if {$start_hold ne "inf"} {
+            set floor [hold_floor $start_hold $touched]
+            if {$hold eq "inf" || $hold < $floor} {
+                lappend failures [list $pin hold $hold $floor]
+            }
+        }
+    }
+    foreach kind {slew capacitance} {
+        set before [dict create]
+        foreach entry [dict get $start summary $kind] {
+            dict set before [lindex $entry 0] [lindex $entry 3]
+        }
+        foreach entry [dict get $result summary $kind] {
+            lassign $entry pin limit value slack
+            if {![dict exists $before $pin] || $slack < [dict get $before $pin] - 0.001} {
+                lappend failures [list $pin $kind $slack [expr {[dict exists $before $pin] ? [dict get $before $pin] : 0.0}]]
+            }
+        }
+    }
+    return $failures
+}

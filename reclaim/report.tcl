@@ -1,0 +1,127 @@
+# reasons.tsv and summary.json
+
+package require json::write
+
+proc ::reclaim::write_reasons {path} {
+    variable rejected
+    set block [ord::get_db_block]
+    set channel [open $path w]
+    puts $channel [join {instance master kind reason figure unit scene} "\t"]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set kinds {}
+        if {[llength [higher_flavours $master]]} { lappend kinds low_vt }
+        if {[is_buffer_master $master]} { lappend kinds buffer }
+        foreach kind $kinds {
+            lassign [instance_reason $name $master $kind] reason figure unit scene
+            puts $channel [join [list $name $master $kind $reason $figure $unit $scene] "\t"]
+        }
+    }
+    close $channel
+}
+
+proc ::reclaim::instance_reason {name master kind} {
+    variable rejected
+    set protection [protection $name]
+    if {$protection ne ""} { return [list $protection "" "" ""] }
+    if {$kind eq "buffer" && ![setting footprint_phase]} {
+        return [list not_considered "" "" ""]
+    }
+    if {$kind eq "buffer"} {
+        variable buffer_reasons
+        if {[info exists buffer_reasons] && [dict exists $buffer_reasons $name]} {
+            return [dict get $buffer_reasons $name]
+        }
+        return [list not_considered "" "" ""]
+    }
+    if {[dict exists $rejected $name]} {
+        lassign [dict get $rejected $name] reason figure scene
+        return [list $reason $figure [expr {$figure eq "" ? "" : "ps"}] $scene]
+    }
+    set pin [output_pin [[ord::get_db_block] findInst $name]]
+    if {$pin ne ""} {
+        set slack [get_property $pin slack_max]
+        if {abs($slack) < 1e20} {
+            return [list setup [format %.2f $slack] ps ""]
+        }
+    }
+    return [list not_considered "" "" ""]
+}
+
+proc ::reclaim::json_number {value} {
+    if {$value eq "inf"} { return null }
+    return [format %.4f $value]
+}
+
+proc ::reclaim::scene_json {summary} {
+    set fields {}
+    foreach key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps} {
+        lappend fields $key [json_number [dict get $summary $key]]
+    }
+    foreach key {slew_violations capacitance_violations} {
+        lappend fields $key [dict get $summary $key]
+    }
+    return [json::write object {*}$fields]
+}
+
+proc ::reclaim::area_um2 {} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} { continue }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / ($scale * $scale)}]
+    }
+    return $area
+}
+
+proc ::reclaim::write_summary {path fingerprint start result area_before area_after edits batches result_kind} {
+    variable settings
+    variable step_seconds
+    set scene_fields {}
+    dict for {scene data} $start {
+        lappend scene_fields $scene [json::write object \
+            before [scene_json [dict get $data summary]] \
+            after [scene_json [dict get $result $scene summary]]]
+    }
+    set fast "[lindex [dict keys $::reclaim::modes] 0]_[lindex [corners_with_role fast] 0]"
+    set before_fast [dict get $start $fast summary]
+    set after_fast [dict get $result $fast summary]
+    set setting_fields {}
+    dict for {key value} $settings { lappend setting_fields $key $value }
+    set batch_list {}
+    foreach batch $batches {
+        lassign $batch index kind count accepted seconds
+        lappend batch_list [json::write object index $index kind [json::write string $kind] \
+            edits $count accepted [expr {$accepted ? "true" : "false"}] seconds [format %.1f $seconds]]
+    }
+    set seconds_fields {}
+    set total 0.0
+    dict for {step seconds} $step_seconds {
+        lappend seconds_fields $step [format %.1f $seconds]
+        set total [expr {$total + $seconds}]
+    }
+    lappend seconds_fields total [format %.1f $total]
+    set edit_fields {}
+    dict for {key value} $edits { lappend edit_fields $key $value }
+    set text [json::write object \
+        fingerprint [json::write string $fingerprint] \
+        settings [json::write object {*}$setting_fields] \
+        scenes [json::write object {*}$scene_fields] \
+        leakage_fast_uw [json::write object \
+            scene [json::write string $fast] \
+            logic_before [json_number [dict get $before_fast leakage_logic_uw]] \
+            logic_after [json_number [dict get $after_fast leakage_logic_uw]] \
+            physical_before [json_number [dict get $before_fast leakage_physical_uw]] \
+            physical_after [json_number [dict get $after_fast leakage_physical_uw]]] \
+        area_um2 [json::write object before [json_number $area_before] after [json_number $area_after]] \
+        edits [json::write object {*}$edit_fields] \
+        batches [json::write array {*}$batch_list] \
+        seconds [json::write object {*}$seconds_fields] \
+        result [json::write string $result_kind]]
+    set channel [open $path w]
+    puts $channel $text
+    close $channel
+}

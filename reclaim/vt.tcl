@@ -1,0 +1,330 @@
+# Vt phase: ranked up-swaps, screening, undo on failing paths
+
+namespace eval ::reclaim {
+    variable swaps [dict create]
+    variable start_main [dict create]
+    variable start_accept [dict create]
+    variable undone_screening 0
+    variable undone_acceptance 0
+    variable rejected [dict create]
+}
+
+proc ::reclaim::swap_master {inst_name master_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "reclaim: cannot swap $inst_name to $master_name"
+    }
+    replace_cell [sta::find_instance $inst_name] [get_lib_cells */$master_name]
+}
+
+proc ::reclaim::output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [sta::find_pin [$iterm getName]]
+        }
+    }
+    return ""
+}
+
+proc ::reclaim::main_slacks {} {
+    set slacks [dict create]
+    foreach pin [sta::endpoints] {
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {abs($setup) > 1e20} { set setup inf }
+        if {abs($hold) > 1e20} { set hold inf }
+        dict set slacks [get_full_name $pin] [list $setup $hold]
+    }
+    return $slacks
+}
+
+proc ::reclaim::pin_slacks {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {abs($setup) > 1e20} { set setup inf }
+    if {abs($hold) > 1e20} { set hold inf }
+    return [list $setup $hold]
+}
+
+# The slack an endpoint would show at acceptance, per scene: its start slack
+# there plus the change that the main session sees.
+proc ::reclaim::screen_endpoint {pin_name now} {
+    variable start_main
+    variable start_accept
+    if {![dict exists $start_main $pin_name]} { return {} }
+    lassign [dict get $start_main $pin_name] main_setup main_hold
+    lassign $now setup hold
+    set failures {}
+    dict for {scene data} $start_accept {
+        set points [dict get $data endpoints]
+        if {![dict exists $points $pin_name]} { continue }
+        lassign [dict get $points $pin_name] start_setup start_hold
+        set wns [dict get $data summary setup_wns_ps]
+        if {$start_setup ne "inf" && $main_setup ne "inf"} {
+            set predicted [expr {$setup eq "inf" ? -1e9 : $start_setup + ($setup - $main_setup)}]
+            set floor [setup_floor $start_setup $wns 1 0]
+            if {$predicted < $floor} { lappend failures [list $scene setup $predicted $floor] }
+        }
+        if {$start_hold ne "inf" && $main_hold ne "inf"} {
+            set predicted [expr {$hold eq "inf" ? -1e9 : $start_hold + ($hold - $main_hold)}]
+            set floor [hold_floor $start_hold 1]
+            if {$predicted < $floor} { lappend failures [list $scene hold $predicted $floor] }
+        }
+    }
+    return $failures
+}
+
+proc ::reclaim::screen_all {} {
+    set failing [dict create]
+    dict for {pin now} [main_slacks] {
+        set failures [screen_endpoint $pin $now]
+        if {[llength $failures]} { dict set failing $pin $failures }
+    }
+    return $failing
+}
+
+# Instances on the worst path to an endpoint, and those that load a net of
+# the path, since a lighter or heavier load moves a neighbour's timing too.
+proc ::reclaim::path_instances {pin_name check} {
+    set delay [expr {$check eq "hold" ? "min" : "max"}]
+    set found [dict create]
+    set ends [find_timing_paths -to [get_pins -quiet $pin_name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        set ends [find_timing_paths -to [get_ports -quiet $pin_name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    }
+    set block [ord::get_db_block]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set inst [sta::pin_instance $pin]
+            if {$inst eq "NULL" || $inst eq ""} { continue }
+            set name [get_full_name $inst]
+            dict set found $name path
+            set db_inst [$block findInst $name]
+            if {$db_inst eq "NULL"} { continue }
+            foreach iterm [$db_inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+                foreach load [[$iterm getNet] getITerms] {
+                    set load_name [[$load getInst] getName]
+                    if {![dict exists $found $load_name]} { dict set found $load_name load }
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc ::reclaim::undo_swap {inst_name reason {figure ""} {scene ""}} {
+    variable swaps
+    variable rejected
+    if {![dict exists $swaps $inst_name]} { return 0 }
+    set entry [dict get $swaps $inst_name]
+    swap_master $inst_name [dict get $entry from]
+    dict unset swaps $inst_name
+    dict set rejected $inst_name [list $reason $figure $scene [dict get $entry to]]
+    return 1
+}
+
+proc ::reclaim::cheapest_first {names} {
+    variable swaps
+    set ranked {}
+    foreach name $names {
+        if {[dict exists $swaps $name]} {
+            lappend ranked [list $name [dict get $swaps $name saving]]
+        }
+    }
+    return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+}
+
+proc ::reclaim::mend_endpoint {pin_name failures batch} {
+    variable undone_screening
+    lassign [lindex $failures 0] scene check predicted floor
+    foreach name [cheapest_first [path_instances $pin_name $check]] {
+        if {$batch ne "" && [dict get $::reclaim::swaps $name batch] ne $batch} { continue }
+        undo_swap $name $check [format %.2f $predicted] $scene
+        incr undone_screening
+        set failures [screen_endpoint $pin_name [pin_slacks $pin_name]]
+        if {![llength $failures]} { return 1 }
+        lassign [lindex $failures 0] scene check predicted floor
+    }
+    return [expr {![llength $failures]}]
+}
+
+proc ::reclaim::electrical_counts {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc ::reclaim::violating_pins {kind} {
+    set pins {}
+    foreach line [split [report_check_types -$kind -violators] "\n"] {
+        if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc ::reclaim::undo_electrical {kind start_pins batch} {
+    variable swaps
+    variable undone_screening
+    set block [ord::get_db_block]
+    foreach pin_name [violating_pins $kind] {
+        if {$pin_name in $start_pins} { continue }
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "" || $pin eq "NULL"} { continue }
+        set net [sta::pin_net $pin]
+        if {$net eq "" || $net eq "NULL"} { continue }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL"} { continue }
+        foreach iterm [$db_net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[dict exists $swaps $name] && [dict get $swaps $name batch] eq $batch} {
+                undo_swap $name [expr {$kind eq "max_slew" ? "slew" : "capacitance"}]
+                incr undone_screening
+            }
+        }
+    }
+}
+
+# The slack a swap costs, measured once per master pair on one instance.
+proc ::reclaim::measure_step_cost {inst_name from to} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set pin [output_pin $inst]
+    if {$pin eq ""} { return 1.0 }
+    set before [get_property $pin slack_max]
+    swap_master $inst_name $to
+    set after [get_property $pin slack_max]
+    swap_master $inst_name $from
+    if {abs($before) > 1e20 || abs($after) > 1e20} { return 1.0 }
+    return [expr {max(0.1, $before - $after)}]
+}
+
+proc ::reclaim::vt_candidates {} {
+    set block [ord::get_db_block]
+    set candidates {}
+    set costs [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[protection $name] ne ""} { continue }
+        set master [[$inst getMaster] getName]
+        set higher [higher_flavours $master]
+        if {![llength $higher]} { continue }
+        set target [lindex $higher 0]
+        set pin [output_pin $inst]
+        if {$pin eq ""} { continue }
+        set slack [get_property $pin slack_max]
+        if {abs($slack) > 1e20} { set slack 1e6 }
+        set key "$master $target"
+        if {![dict exists $costs $key]} {
+            dict set costs $key [measure_step_cost $name $master $target]
+        }
+        set cost [dict get $costs $key]
+        if {$slack < [setting vt_min_slack] + $cost} { continue }
+        set saving [expr {[master_leakage $master] - [master_leakage $target]}]
+        if {$saving <= 0} { continue }
+        lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
+    }
+    return [lsort -real -decreasing -index 4 $candidates]
+}
+
+proc ::reclaim::vt_batch {batch candidates} {
+    variable swaps
+    set start_pins [dict create max_slew [violating_pins max_slew] max_capacitance [violating_pins max_capacitance]]
+    set start_counts [electrical_counts]
+    foreach candidate $candidates {
+        lassign $candidate name from to saving
+        swap_master $name $to
+        dict set swaps $name [dict create from $from to $to saving $saving batch $batch]
+    }
+
+    # electrical checks first, since a slew miss also moves delays
+    lassign [electrical_counts] slew_count cap_count
+    if {$slew_count > [lindex $start_counts 0]} {
+        undo_electrical max_slew [dict get $start_pins max_slew] $batch
+    }
+    if {$cap_count > [lindex $start_counts 1]} {
+        undo_electrical max_capacitance [dict get $start_pins max_capacitance] $batch
+    }
+
+    for {set round 0} {$round < 20} {incr round} {
+        set failing [screen_all]
+        if {![dict size $failing]} { break }
+        set progress 0
+        dict for {pin failures} $failing {
+            if {[mend_endpoint $pin $failures $batch]} { incr progress }
+        }
+        if {!$progress} {
+            note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
+            foreach name [dict keys $swaps] {
+                if {[dict get $swaps $name batch] eq $batch} { undo_swap $name setup }
+            }
+            break
+        }
+    }
+    set kept 0
+    dict for {name entry} $swaps {
+        if {[dict get $entry batch] eq $batch} { incr kept }
+    }
+    return $kept
+}
+
+proc ::reclaim::vt_phase {first_batch} {
+    set batch $first_batch
+    set size [expr {int([setting vt_batch_size])}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set candidates [vt_candidates]
+        note "Vt pass $pass: [llength $candidates] candidates"
+        if {![llength $candidates]} { break }
+        set kept_in_pass 0
+        for {set index 0} {$index < [llength $candidates]} {incr index $size} {
+            set chunk [lrange $candidates $index [expr {$index + $size - 1}]]
+            set kept [vt_batch $batch $chunk]
+            note "batch $batch: $kept of [llength $chunk] swaps kept"
+            incr kept_in_pass $kept
+            incr batch
+        }
+        if {!$kept_in_pass} { break }
+    }
+    return $batch
+}
+
+# Undo the swaps in the fan-in cones of failing endpoints, and on the loads of
+# those cones' nets.
+proc ::reclaim::undo_for_failures {failures} {
+    variable swaps
+    variable undone_acceptance
+    set undone 0
+    dict for {scene list} $failures {
+        foreach failure $list {
+            lassign $failure pin check slack floor
+            set cone [fanin_instances $pin]
+            foreach name $cone {
+                if {[undo_swap $name acceptance [format %.2f $slack] $scene]} {
+                    incr undone
+                    incr undone_acceptance
+                }
+            }
+        }
+    }
+    return $undone
+}
+
+proc ::reclaim::fanin_instances {pin_name} {
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} { set pins [get_ports -quiet $pin_name] }
+    if {![llength $pins]} { return {} }
+    set found [dict create]
+    set block [ord::get_db_block]
+    foreach inst [get_fanin -to $pins -flat -only_cells] {
+        set name [get_full_name $inst]
+        dict set found $name 1
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL"} { continue }
+        foreach iterm [$db_inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            foreach load [[$iterm getNet] getITerms] { dict set found [[$load getInst] getName] 1 }
+        }
+    }
+    return [dict keys $found]
+}

@@ -1,0 +1,10 @@
+# compute_tile at full size: 4 x 8 array, 12 SRAMs
+REPO_DIR        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+export BLOCK_DIR = $(REPO_DIR)/tests/cases/compute_tile
+export BLOCK_TOP = compute_tile
+export DESIGN_NICKNAME ?= compute_tile
+export VERILOG_TOP_PARAMS = ROWS 4 COLS 8 ROWS_PER_WMEM 1 COLS_PER_AMEM 1
+export CORE_UTILIZATION ?= 55
+export RECOVER_POWER ?= 0
+
+include $(REPO_DIR)/flow/asap7_stock.mk
