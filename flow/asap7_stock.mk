@@ -31,6 +31,7 @@ export MACRO_PLACE_HALO = 5 5
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN       = 2
 export PLACE_DENSITY    ?= 0.62
+export PRE_FLOORPLAN_TCL  = $(REPO_DIR)/flow/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/hooks/post_floorplan.tcl
 
 # clock tree and repair

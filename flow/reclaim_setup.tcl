@@ -1,5 +1,6 @@
 # reclaim on a stock-flow result. START is the flow's results folder, OUT the
-# output folder, BLOCK_DIR the block's case folder.
+# output folder, BLOCK_DIR the block's case folder; CHANGES (and NO_EDITS)
+# replay a change list instead of running.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -24,8 +25,15 @@ reclaim_corner fast -role fast -liberty [corner_libs FF] -spef $start/6_final.sp
 reclaim_mode func -sdc $::env(BLOCK_DIR)/sdc/func.sdc
 reclaim_mode div -sdc $::env(BLOCK_DIR)/sdc/div.sdc
 reclaim_layer_rc $platform/setRC.tcl
+reclaim_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 if {[info exists ::env(RECLAIM_SETTINGS)]} {
     foreach {key value} $::env(RECLAIM_SETTINGS) { reclaim_set $key $value }
 }
-reclaim_run -db $start/6_final.odb -out $::env(OUT)
+if {[info exists ::env(CHANGES)]} {
+    set options {}
+    if {[info exists ::env(NO_EDITS)] && $::env(NO_EDITS)} { lappend options -no_edits }
+    reclaim_replay -db $start/6_final.odb -changes $::env(CHANGES) -out $::env(OUT) {*}$options
+} else {
+    reclaim_run -db $start/6_final.odb -out $::env(OUT)
+}

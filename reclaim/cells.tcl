@@ -156,7 +156,11 @@ proc ::reclaim::higher_flavours {master} {
     variable family_flavours
     if {![dict exists $master_family $master]} { return {} }
     set flavours [dict get $family_flavours [dict get $master_family $master]]
-    return [lrange $flavours [expr {[dict get $master_flavour $master] + 1}] end]
+    set found {}
+    foreach name [lrange $flavours [expr {[dict get $master_flavour $master] + 1}] end] {
+        if {[usable_master $name]} { lappend found $name }
+    }
+    return $found
 }
 
 proc ::reclaim::lower_flavours {master} {
@@ -166,7 +170,11 @@ proc ::reclaim::lower_flavours {master} {
     if {![dict exists $master_family $master]} { return {} }
     set flavours [dict get $family_flavours [dict get $master_family $master]]
     set position [dict get $master_flavour $master]
-    return [lreverse [lrange $flavours 0 [expr {$position - 1}]]]
+    set found {}
+    foreach name [lreverse [lrange $flavours 0 [expr {$position - 1}]]] {
+        if {[usable_master $name]} { lappend found $name }
+    }
+    return $found
 }
 
 proc ::reclaim::master_leakage {master} {

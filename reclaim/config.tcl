@@ -4,6 +4,18 @@ namespace eval ::reclaim {
     variable corners [dict create]
     variable modes [dict create]
     variable layer_rc_script ""
+    variable dont_use {}
+}
+
+proc ::reclaim_dont_use {patterns} {
+    set ::reclaim::dont_use $patterns
+}
+
+proc ::reclaim::usable_master {name} {
+    foreach pattern $::reclaim::dont_use {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    return 1
 }
 
 proc ::reclaim::parse_options {command spec arguments} {

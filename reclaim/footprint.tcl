@@ -36,6 +36,7 @@ proc ::reclaim::smaller_sizes {master} {
         set flavours [dict get $family_flavours $other]
         if {[llength $flavours] != [llength [dict get $family_flavours $size]]} { continue }
         set candidate [lindex $flavours $position]
+        if {![usable_master $candidate]} { continue }
         set candidate_area [master_area $candidate]
         if {$candidate_area < $area} { lappend found [list $candidate $candidate_area] }
     }

@@ -75,7 +75,7 @@ proc ::reclaim::find_protected {} {
             set name [$inst getName]
             if {[dict exists $protected $name]} { continue }
             foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal]} { continue }
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
                 set pin [sta::find_pin [$iterm getName]]
                 if {$pin ne "" && $pin ne "NULL" && [sta::is_clock $pin]} {
                     protect $name clock
@@ -174,7 +174,7 @@ proc ::reclaim::find_synchronizers {} {
     set block [ord::get_db_block]
     set registers [dict create]
     foreach pin [sta::all_registers -clock_pins] {
-        set inst [$block findInst [get_full_name [sta::pin_instance $pin]]]
+        set inst [$block findInst [get_full_name [$pin instance]]]
         if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
     }
 
@@ -246,18 +246,17 @@ proc ::reclaim::find_reset_synchronizers {registers} {
 
 proc ::reclaim::is_async_pin {lib_cell pin_name} {
     if {$lib_cell eq "" || $lib_cell eq "NULL"} { return 0 }
-    set port [$lib_cell find_liberty_port $pin_name]
-    if {$port eq "NULL" || $port eq ""} { return 0 }
-    set arcs [$lib_cell timing_arc_set_iterator]
-    set found 0
-    while {[$arcs has_next]} {
-        set arc_set [$arcs next]
-        if {[[$arc_set from] bus_name] eq $pin_name && [$arc_set role] in {recovery removal}} {
-            set found 1
-        }
+    foreach arc_set [$lib_cell timing_arc_sets] {
+        if {[$arc_set role] eq "recovery" && [[$arc_set to] bus_name] eq $pin_name} { return 1 }
     }
-    $arcs finish
-    return $found
+    return 0
+}
+
+proc ::reclaim::is_register_cell {lib_cell} {
+    foreach arc_set [$lib_cell timing_arc_sets] {
+        if {[$arc_set role] in {"Reg Clk to Q" "Latch En to Q"}} { return 1 }
+    }
+    return 0
 }
 
 proc ::reclaim::reaches_port_combinationally {net depth} {
@@ -268,7 +267,7 @@ proc ::reclaim::reaches_port_combinationally {net depth} {
         set inst [$iterm getInst]
         if {[dict exists $::reclaim::protected [$inst getName]] && [dict get $::reclaim::protected [$inst getName]] eq "physical"} { continue }
         set lib_cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-        if {$lib_cell eq "" || $lib_cell eq "NULL" || [$lib_cell is_sequential]} { continue }
+        if {$lib_cell eq "" || $lib_cell eq "NULL" || [is_register_cell $lib_cell]} { continue }
         foreach input [$inst getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
                 if {[reaches_port_combinationally [$input getNet] [expr {$depth - 1}]]} { return 1 }

@@ -24,8 +24,8 @@ proc ::reclaim::read_inputs {db_path work} {
     if {![file exists $db_path]} { fail "missing file: $db_path" }
     if {[catch {read_db $db_path} message]} { fail "database does not read: $message" }
     check_layout
-    source_layer_rc
     load_scenes $work
+    source_layer_rc
     check_layer_rc
 
     set leakage_files {}
@@ -107,7 +107,8 @@ proc ::reclaim::run_body {db_path out work} {
     step_begin vt
     set batches {}
     set batch_start [clock milliseconds]
-    set next_batch [vt_phase 1]
+    mend_start_violations 1
+    set next_batch [vt_phase 2]
     step_end
 
     step_begin vt_acceptance

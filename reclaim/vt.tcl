@@ -15,7 +15,7 @@ proc ::reclaim::swap_master {inst_name master_name} {
     if {$inst eq "NULL" || $master eq "NULL"} {
         error "reclaim: cannot swap $inst_name to $master_name"
     }
-    replace_cell [sta::find_instance $inst_name] [get_lib_cells */$master_name]
+    replace_cell [sta::find_instance $inst_name] [lindex [get_lib_cells */$master_name] 0]
 }
 
 proc ::reclaim::output_pin {inst} {
@@ -87,7 +87,7 @@ proc ::reclaim::screen_all {} {
 
 # Instances on the worst path to an endpoint, and those that load a net of
 # the path, since a lighter or heavier load moves a neighbour's timing too.
-proc ::reclaim::path_instances {pin_name check} {
+proc ::reclaim::path_instances {pin_name check {with_loads 1}} {
     set delay [expr {$check eq "hold" ? "min" : "max"}]
     set found [dict create]
     set ends [find_timing_paths -to [get_pins -quiet $pin_name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
@@ -97,12 +97,12 @@ proc ::reclaim::path_instances {pin_name check} {
     set block [ord::get_db_block]
     foreach end $ends {
         foreach pin [[$end path] pins] {
-            set inst [sta::pin_instance $pin]
+            set inst [$pin instance]
             if {$inst eq "NULL" || $inst eq ""} { continue }
             set name [get_full_name $inst]
             dict set found $name path
             set db_inst [$block findInst $name]
-            if {$db_inst eq "NULL"} { continue }
+            if {$db_inst eq "NULL" || !$with_loads} { continue }
             foreach iterm [$db_inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
                 foreach load [[$iterm getNet] getITerms] {
@@ -173,7 +173,7 @@ proc ::reclaim::undo_electrical {kind start_pins batch} {
         if {$pin_name in $start_pins} { continue }
         set pin [sta::find_pin $pin_name]
         if {$pin eq "" || $pin eq "NULL"} { continue }
-        set net [sta::pin_net $pin]
+        set net [$pin net]
         if {$net eq "" || $net eq "NULL"} { continue }
         set db_net [$block findNet [get_full_name $net]]
         if {$db_net eq "NULL"} { continue }
@@ -327,4 +327,59 @@ proc ::reclaim::fanin_instances {pin_name} {
         }
     }
     return [dict keys $found]
+}
+
+# Hold misses present at the start are repaired before the ranked batches, by
+# raising the Vt of cells on the early path that have setup slack to give.
+proc ::reclaim::mend_start_violations {batch} {
+    variable start_accept
+    variable start_main
+    variable swaps
+    variable start_misses [dict create]
+    set targets [dict create]
+    dict for {scene data} $start_accept {
+        dict for {pin slacks} [dict get $data endpoints] {
+            set hold [lindex $slacks 1]
+            if {$hold ne "inf" && $hold < 0} {
+                set worst [expr {[dict exists $targets $pin] ? min([dict get $targets $pin], $hold) : $hold}]
+                dict set targets $pin $worst
+            }
+        }
+    }
+    if {![dict size $targets]} { return 0 }
+    note "[dict size $targets] endpoints miss hold at the start"
+    set mended 0
+    dict for {pin worst} $targets {
+        set fixed 0
+        foreach name [path_instances $pin hold 0] {
+            if {[protection $name] ne "" || [dict exists $swaps $name]} { continue }
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[$inst getMaster] getName]
+            set higher [higher_flavours $master]
+            if {![llength $higher]} { continue }
+            set target [lindex $higher 0]
+            swap_master $name $target
+            set saving [expr {[master_leakage $master] - [master_leakage $target]}]
+            dict set swaps $name [dict create from $master to $target saving $saving batch $batch]
+            set failures [screen_endpoint $pin [pin_slacks $pin]]
+            set setup_broken 0
+            foreach failure $failures {
+                if {[lindex $failure 1] eq "setup"} { set setup_broken 1 }
+            }
+            if {$setup_broken} {
+                undo_swap $name setup
+                continue
+            }
+            lassign [pin_slacks $pin] setup hold
+            lassign [dict get $start_main $pin] main_setup main_hold
+            if {$worst + ($hold - $main_hold) >= 0} { set fixed 1; break }
+        }
+        if {$fixed} {
+            incr mended
+        } else {
+            dict set start_misses $pin $worst
+        }
+    }
+    note "start hold misses: $mended mended, [dict size $start_misses] left"
+    return $mended
 }

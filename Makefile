@@ -1,0 +1,54 @@
+# reclaim: tests, test blocks and full-size runs
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+BLOCK_DIR     := tests/cases/compute_tile
+REDUCED_START := build/stock/compute_tile_reduced/results/asap7/compute_tile_reduced/base
+FULL_START    := build/stock/compute_tile/results/asap7/compute_tile/base
+RECOVER_POWER_SWEEP := 0 50 100
+
+.PHONY: test unit start-reduced reclaim-reduced replay-reduced \
+        start-compute_tile sweep-recover_power reclaim-compute_tile replay-compute_tile
+
+test: unit bench-compute_tile reclaim-reduced judge-reduced faults
+
+# reduced compute tile, run in CI
+start-reduced:
+	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced
+
+reclaim-reduced: start-reduced
+	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/reclaim/compute_tile_reduced) \
+	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+
+replay-reduced: reclaim-reduced
+	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/replay/compute_tile_reduced) \
+	CHANGES=$(abspath build/reclaim/compute_tile_reduced/changes.tcl) NO_EDITS=1 \
+	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+
+# full compute tile: the placement and tree once, then the stock power
+# recovery at each sweep value from the same tree
+compute_tile_base:
+	TARGET=cts flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile_base
+
+sweep-recover_power: compute_tile_base
+	for value in $(RECOVER_POWER_SWEEP); do \
+	    BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile_rp$$value RECOVER_POWER=$$value || exit 1; \
+	done
+
+start-compute_tile: compute_tile_base
+	BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile
+
+reclaim-compute_tile: start-compute_tile
+	START=$(abspath $(FULL_START)) OUT=$(abspath build/reclaim/compute_tile) \
+	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+
+replay-compute_tile: reclaim-compute_tile
+	START=$(abspath $(FULL_START)) OUT=$(abspath build/replay/compute_tile) \
+	CHANGES=$(abspath build/reclaim/compute_tile/changes.tcl) NO_EDITS=1 \
+	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+
+-include tests/unit/unit.mk
+-include $(BLOCK_DIR)/bench.mk
+-include flow/judge.mk
+-include tests/faults/faults.mk

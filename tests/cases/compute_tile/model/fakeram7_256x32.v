@@ -1,0 +1,20 @@
+// 256 x 32 single-port SRAM with a one-cycle registered read
+module fakeram7_256x32 (
+    output reg  [31:0] rd_out,
+    input  wire [7:0]  addr_in,
+    input  wire        we_in,
+    input  wire [31:0] wd_in,
+    input  wire        clk,
+    input  wire        ce_in
+);
+    reg [31:0] mem [0:255];
+
+    // A write replaces the word and returns the old one on rd_out. With ce_in
+    // low, rd_out holds its last value.
+    always @(posedge clk)
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end
+endmodule
