@@ -7,13 +7,16 @@ read_db [dict get $job db]
 foreach path [dict get $job liberty] {
     read_liberty $path
 }
+# Port budgets in the SDC count from the built tree's mean arrival, which
+# needs the parasitics in place before the SDC is read.
+read_spef [dict get $job spef]
+set ::clock_tree_built 1
 foreach path [dict get $job sdc] {
     read_sdc $path
 }
 foreach path [dict get $job extra_sdc] {
     read_sdc $path
 }
-read_spef [dict get $job spef]
 
 # endpoints
 set channel [open [dict get $job out].endpoints w]

@@ -55,6 +55,7 @@ proc ::reclaim::read_liberty_sets {} {
 proc ::reclaim::write_derate_sdc {path} {
     set derate [setting derate]
     set channel [open $path w]
+    puts $channel "set_propagated_clock \[all_clocks\]"
     puts $channel [format "set_timing_derate -early %.4f" [expr {1.0 - $derate}]]
     puts $channel [format "set_timing_derate -late %.4f" [expr {1.0 + $derate}]]
     close $channel
@@ -69,6 +70,8 @@ proc ::reclaim::load_scenes {work_dir} {
 
     read_liberty_sets
 
+    # The SDCs count port budgets from the built tree.
+    set ::clock_tree_built 1
     set derate_sdc [file join $work_dir derate.sdc]
     write_derate_sdc $derate_sdc
     dict for {mode entry} $modes {

@@ -8,3 +8,8 @@ export CORE_UTILIZATION ?= 55
 export RECOVER_POWER ?= 0
 
 include $(REPO_DIR)/flow/asap7_stock.mk
+
+# The twelve SRAMs take a quarter of the core, so their halos are kept to
+# 2 um to leave the rows between them for logic.
+export MACRO_PLACE_HALO = 2 2
+export PLACE_DENSITY = 0.65

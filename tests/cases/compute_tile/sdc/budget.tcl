@@ -1,10 +1,11 @@
 # compute_tile clock periods and port budgets (ps, fF)
-set core_period   620
-set dma_period    600
+set core_period   680
+set dma_period    650
 set setup_margin  20
 set hold_margin   5
 set input_share   0.40
 set output_share  0.40
+set hold_share    0.10
 set port_load     4
 set port_driver   BUFx2_ASAP7_75t_R
 set port_slew     160

@@ -31,11 +31,14 @@ set_false_path -hold -from [get_ports {rst_n dma_rst_n}]
 
 # FIFO crossings
 # Gray pointers and the FIFO store are read in the other domain only after two
-# synchroniser stages, and res_data leaves the store straight for the partner,
-# so paths between the core clock and the DMA-side clocks keep only a bound
-# that holds the pointer bits within one period of each other.
-set dma_clocks [get_clocks [list $dma_side dma_fwd]]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $dma_clocks $crossing_max
-set_max_delay -ignore_clock_latency -from $dma_clocks -to [get_clocks core_clk] $crossing_max
-set_false_path -hold -from [get_clocks core_clk] -to $dma_clocks
-set_false_path -hold -from $dma_clocks -to [get_clocks core_clk]
+# synchroniser stages, so paths between the core clock and the DMA-side
+# registers keep only a bound that holds the pointer bits within one period of
+# each other. res_data leaves the result store straight for the partner, which
+# samples it a whole DMA-side period after the pointer that exposed it, so
+# that path is bounded by the DMA-side period instead.
+set dma_side_period [get_property [get_clocks $dma_side] period]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $dma_side] $crossing_max
+set_max_delay -ignore_clock_latency -from [get_clocks $dma_side] -to [get_clocks core_clk] $crossing_max
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dma_fwd] $dma_side_period
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks [list $dma_side dma_fwd]]
+set_false_path -hold -from [get_clocks [list $dma_side dma_fwd]] -to [get_clocks core_clk]

@@ -26,8 +26,10 @@ source [file join $sdc_dir common.tcl]
 
 # DMA interface
 # The partner sees only dma_clk_out, so its port timing counts from that pin.
+# dma_clk_out leaves the block ahead of the DMA tree's leaves, so the partner
+# must hold its outputs for a tenth of the period after that edge.
 set div_period [expr {2 * $core_period}]
 set_input_delay  -clock dma_fwd -max [expr {$input_share * $div_period}] $dma_inputs
-set_input_delay  -clock dma_fwd -min 0 $dma_inputs
+set_input_delay  -clock dma_fwd -min [expr {$hold_share * $div_period}] $dma_inputs
 set_output_delay -clock dma_fwd -max [expr {$output_share * $div_period}] $dma_outputs
 set_output_delay -clock dma_fwd -min 0 $dma_outputs
