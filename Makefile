@@ -7,6 +7,7 @@ BLOCK_DIR     := tests/cases/compute_tile
 REDUCED_START := build/stock/compute_tile_reduced/results/asap7/compute_tile_reduced/base
 FULL_START    := build/stock/compute_tile/results/asap7/compute_tile/base
 RECOVER_POWER_SWEEP := 0 50 100
+GRT_FIX       := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/grt_report_power.tcl)
 
 .PHONY: test unit start-reduced reclaim-reduced replay-reduced \
         start-compute_tile sweep-recover_power reclaim-compute_tile replay-compute_tile
@@ -33,11 +34,11 @@ compute_tile_base:
 
 sweep-recover_power: compute_tile_base
 	for value in $(RECOVER_POWER_SWEEP); do \
-	    BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile_rp$$value RECOVER_POWER=$$value || exit 1; \
+	    BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile_rp$$value RECOVER_POWER=$$value $(GRT_FIX) || exit 1; \
 	done
 
 start-compute_tile: compute_tile_base
-	BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile
+	BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk compute_tile $(GRT_FIX)
 
 reclaim-compute_tile: start-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/reclaim/compute_tile) \

@@ -46,6 +46,9 @@ OpenROAD with the package loaded.
      - A script of ``set_layer_rc`` and ``set_wire_rc`` commands, sourced once
        the database is read. It gives the per-layer resistance and capacitance
        that wire estimates and layer promotion use.
+   * - ``reclaim_dont_use PATTERNS``
+     - Masters that no edit may swap or size into, as glob patterns (the
+       flow's own dont-use list).
    * - ``reclaim_set KEY VALUE``
      - Overrides one setting (see Settings).
    * - ``reclaim_run -db START.odb -out DIR [-time_budget MIN]``
@@ -101,10 +104,12 @@ Timing model
 ------------
 
 The main session loads the four scenes with ``define_scene`` and
-``read_sdc -mode`` and reads each corner's SPEF. The derate is applied with
-``set_timing_derate -early 0.95 -late 1.05`` on cell and net delays in every
-scene, unless the mode's SDC already sets a derate of at least 5%. Setup, hold,
-max slew and max capacitance are checked in all four scenes.
+``read_sdc -mode`` and reads each corner's SPEF. Clocks are propagated, and the
+SDCs are read with ``::clock_tree_built`` set, so that port budgets count from
+the built tree. After each mode's own files, reclaim reads
+``set_timing_derate -early 0.95 -late 1.05`` (the ``derate`` setting) on cell
+and net delays, so every scene carries the 5% derate. Setup, hold, max slew
+and max capacitance are checked in all four scenes.
 
 Two levels of timing are used.
 
@@ -149,7 +154,9 @@ because the router can move nets that nobody edited.
      - no new violation, none worse
      - the same
 
-The unedited start passes every floor, for either sign of ``W``. An endpoint
+reclaim judges every endpoint as touched, which is the stricter floor,
+because tracing the fan-out cones of a batch costs more than the slack it
+would free. The unedited start passes every floor, for either sign of ``W``. An endpoint
 that is negative at the start may not get worse and is listed in
 ``reasons.tsv``. A hold, slew or capacitance violation present at the start is
 a target of the repair step in the Vt phase and is listed only after every
@@ -260,10 +267,14 @@ a wire estimate from the session's layer RC: the highest resistance and
 capacitance among the routing layers for setup and slew, the lowest for hold.
 A removal whose merged net fails slew or setup at screening is tried again with
 layer promotion. The screened edits go into one reroute round, spread so that
-no two touch the same net. If acceptance then fails, the failing endpoints are
-first mended by Vt changes on their paths, a down-swap for setup or slew and an
-up-swap for hold. Only what that cannot mend is reverted, in a second round
-that makes no new edit.
+no two touch the same net. The round runs in a child process on a copy of the
+last accepted checkpoint, so a failed round leaves that checkpoint as the
+result. If acceptance fails, the edits in the failing endpoints' fan-in cones
+are dropped and a second round, which makes no new edit, routes the rest from
+the same checkpoint. Mending a failed round by Vt changes before reverting is
+planned and not built yet. Buffer removal and layer promotion are screened and
+routed by the same round once built; until then every buffer is listed with
+the reason ``not_considered``.
 
 Reroute round
 ~~~~~~~~~~~~~
@@ -376,7 +387,9 @@ Reasons
      - a protected object
    * - ``setup``
      - the next step (or the removal) would leave the figure, a slack below
-       its floor, at the scene given
+       its floor, at the scene given; with no scene, the step was never tried
+       because the instance's worst setup slack (the figure) was below
+       ``vt_min_slack`` plus the step's measured cost
    * - ``hold``
      - as ``setup``, for hold
    * - ``slew``, ``capacitance``
@@ -448,6 +461,19 @@ of every run.
    * - ``noise_allowance``
      - 2 ps
      - slack an endpoint may lose to a reroute that did not edit its cone
+   * - ``vt_min_slack``
+     - 10 ps
+     - worst setup slack an instance needs, beyond the step's cost, to be a
+       Vt candidate
+   * - ``footprint_batch_size``
+     - 300
+     - downsizes per reroute round
+   * - ``derate``
+     - 0.05
+     - early and late derate on cells and nets
+   * - ``child_timeout``
+     - 3600 s
+     - longest run of one child process
    * - ``vt_batch_size``
      - 400
      - swaps per Vt batch

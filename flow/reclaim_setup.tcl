@@ -1,6 +1,6 @@
 # reclaim on a stock-flow result. START is the flow's results folder, OUT the
 # output folder, BLOCK_DIR the block's case folder; CHANGES (and NO_EDITS)
-# replay a change list instead of running.
+# replay a change list instead of running, and MEASURE only times the start.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -30,7 +30,9 @@ reclaim_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 if {[info exists ::env(RECLAIM_SETTINGS)]} {
     foreach {key value} $::env(RECLAIM_SETTINGS) { reclaim_set $key $value }
 }
-if {[info exists ::env(CHANGES)]} {
+if {[info exists ::env(MEASURE)]} {
+    reclaim_measure -db $start/6_final.odb -out $::env(OUT)
+} elseif {[info exists ::env(CHANGES)]} {
     set options {}
     if {[info exists ::env(NO_EDITS)] && $::env(NO_EDITS)} { lappend options -no_edits }
     reclaim_replay -db $start/6_final.odb -changes $::env(CHANGES) -out $::env(OUT) {*}$options

@@ -20,6 +20,9 @@ key=$(
         cat "$config" "$repo/flow/asap7_stock.mk" "$repo"/flow/hooks/*.tcl
         cat "$block_dir"/rtl/*.v "$block_dir"/sdc/*
         printf '%s\n' "$@" "target=$target"
+        for setting in "$@"; do
+            case "$setting" in *=*.tcl) cat "${setting#*=}" ;; esac
+        done
         [ -n "$branch" ] && readlink "$repo/build/stock/$branch"
         openroad -version
         yosys -V

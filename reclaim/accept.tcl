@@ -99,9 +99,12 @@ proc ::reclaim::accept_scenes {db_path spefs work_dir tag} {
         lappend jobs $scene $job_file "$out.log"
     }
     run_children accept_scene.tcl $jobs $threads
+    return [read_acceptance $work_dir $tag]
+}
 
+proc ::reclaim::read_acceptance {work_dir tag} {
     set results [dict create]
-    foreach scene $scenes {
+    foreach scene [scene_names] {
         set out [file join $work_dir "$tag.$scene"]
         set endpoints [dict create]
         set channel [open "$out.endpoints"]
@@ -122,7 +125,7 @@ proc ::reclaim::accept_scenes {db_path spefs work_dir tag} {
 proc ::reclaim::judge {start result rerouted} {
     set failures [dict create]
     dict for {scene start_scene} $start {
-        set list [scene_failures $start_scene [dict get $result $scene] [dict get $start_scene endpoints] $rerouted]
+        set list [scene_failures $scene $start_scene [dict get $result $scene] [dict get $start_scene endpoints] $rerouted]
         if {[llength $list]} { dict set failures $scene $list }
     }
     return $failures

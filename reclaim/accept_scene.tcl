@@ -76,17 +76,22 @@ if {[llength $slew] != $slew_count || [llength $capacitance] != $capacitance_cou
 set leakage_logic 0.0
 set leakage_physical 0.0
 set scene [sta::cmd_scene]
-foreach inst [[ord::get_db_block] getInsts] {
+set unmatched 0
+foreach sta_inst [get_cells *] {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || $inst eq ""} { incr unmatched; continue }
     set master [$inst getMaster]
     if {[$master isBlock]} { continue }
-    set sta_inst [sta::find_instance [$inst getName]]
-    if {$sta_inst eq "NULL" || $sta_inst eq ""} { continue }
     set leakage [lindex [sta::instance_power $sta_inst [sta::find_scene $scene]] 2]
     if {[$master getType] eq "CORE"} {
         set leakage_logic [expr {$leakage_logic + $leakage}]
     } else {
         set leakage_physical [expr {$leakage_physical + $leakage}]
     }
+}
+if {$unmatched} {
+    puts stderr "reclaim: error: $unmatched timing instances have no database instance"
+    exit 3
 }
 dict set summary leakage_logic_uw [expr {$leakage_logic * 1e6}]
 dict set summary leakage_physical_uw [expr {$leakage_physical * 1e6}]

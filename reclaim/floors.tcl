@@ -1,5 +1,8 @@
 # timing floors per scene and endpoint
 
+# Slack below this is report rounding, not a change.
+set ::reclaim::slack_epsilon 0.005
+
 proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     set base [expr {max($scene_wns, 0.0)}]
     if {$touched} {
@@ -20,12 +23,22 @@ proc ::reclaim::hold_floor {start_slack touched} {
     return [expr {min($start_slack, 0.0)}]
 }
 
+# The WNS that a scene's setup floors keep is the slow corners' own. At a fast
+# corner setup only has to stay clear of the guard, because the bar on WNS and
+# TNS is a slow-corner bar and fast-corner setup slack is several times larger.
+#
 # Failures of one scene's acceptance against the start: a list of
 # {pin check slack floor}. Endpoints that the start did not time are skipped;
 # an endpoint that the start timed and the result does not is a failure.
-proc ::reclaim::scene_failures {start result touched_pins rerouted} {
+proc ::reclaim::scene_wns_for_floor {scene summary} {
+    lassign [scene_parts $scene] mode corner
+    if {[dict get $::reclaim::corners $corner role] ne "slow"} { return 0.0 }
+    return [dict get $summary setup_wns_ps]
+}
+
+proc ::reclaim::scene_failures {scene start result touched_pins rerouted} {
     set failures {}
-    set scene_wns [dict get $start summary setup_wns_ps]
+    set scene_wns [scene_wns_for_floor $scene [dict get $start summary]]
     set start_points [dict get $start endpoints]
     set result_points [dict get $result endpoints]
     dict for {pin slacks} $start_points {
@@ -38,13 +51,13 @@ proc ::reclaim::scene_failures {start result touched_pins rerouted} {
         set touched [dict exists $touched_pins $pin]
         if {$start_setup ne "inf"} {
             set floor [setup_floor $start_setup $scene_wns $touched $rerouted]
-            if {$setup eq "inf" || $setup < $floor} {
+            if {$setup eq "inf" || $setup < $floor - $::reclaim::slack_epsilon} {
                 lappend failures [list $pin setup $setup $floor]
             }
         }
         if {$start_hold ne "inf"} {
             set floor [hold_floor $start_hold $touched]
-            if {$hold eq "inf" || $hold < $floor} {
+            if {$hold eq "inf" || $hold < $floor - $::reclaim::slack_epsilon} {
                 lappend failures [list $pin hold $hold $floor]
             }
         }

@@ -65,7 +65,7 @@ proc ::reclaim::downsize_candidates {} {
         if {$pin eq ""} { continue }
         set slack [get_property $pin slack_max]
         if {abs($slack) > 1e20} { set slack 1e6 }
-        if {$slack < 2 * [setting vt_min_slack]} { continue }
+        if {$slack < [slack_floor] + 2 * [setting vt_min_slack]} { continue }
         set target [lindex $smaller 0]
         set saving [expr {[master_leakage $master] - [master_leakage $target]}]
         lappend candidates [list $name $master $target $saving $slack]

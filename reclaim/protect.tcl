@@ -127,7 +127,8 @@ proc ::reclaim::scene_names_of_mode {mode} {
 }
 
 # A buffer or inverter chain between two cells is looked through, so that a
-# synchroniser stage that repair split with a buffer is still found.
+# synchroniser stage behind an inverted output, or split by repair with a
+# buffer, is still found.
 proc ::reclaim::driver_through_buffers {net {depth 3}} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -135,7 +136,8 @@ proc ::reclaim::driver_through_buffers {net {depth 3}} {
     }
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
-    if {$depth > 0 && [is_buffer_master [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$depth > 0 && ([is_buffer_master $master] || [is_inverter_master $master])} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 set through [driver_through_buffers [$iterm getNet] [expr {$depth - 1}]]
@@ -161,11 +163,19 @@ proc ::reclaim::register_clocks {inst} {
     return [lsort -unique $clocks]
 }
 
-proc ::reclaim::clock_source {clock_name} {
+# The primary clock behind a clock. A generated clock's master is the other
+# clock that reaches the pin it is defined on; one whose master cannot be found
+# counts as its own source, which protects more rather than less.
+proc ::reclaim::clock_source {clock_name {depth 4}} {
     set clock [sta::find_clock $clock_name]
-    if {[$clock is_generated]} {
-        set master [$clock master_clock]
-        if {$master ne "NULL" && $master ne ""} { return [clock_source [get_name $master]] }
+    if {![$clock is_generated] || $depth == 0} { return $clock_name }
+    foreach pin [$clock sources] {
+        foreach other [get_property $pin clocks] {
+            set other_name [get_name $other]
+            if {$other_name ne $clock_name} {
+                return [clock_source $other_name [expr {$depth - 1}]]
+            }
+        }
     }
     return $clock_name
 }
@@ -174,8 +184,8 @@ proc ::reclaim::find_synchronizers {} {
     set block [ord::get_db_block]
     set registers [dict create]
     foreach pin [sta::all_registers -clock_pins] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        if {$inst ne "NULL"} { dict set registers [$inst getName] $inst }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne ""} { dict set registers [$inst getName] $inst }
     }
 
     dict for {mode entry} $::reclaim::modes {
@@ -273,6 +283,19 @@ proc ::reclaim::reaches_port_combinationally {net depth} {
                 if {[reaches_port_combinationally [$input getNet] [expr {$depth - 1}]]} { return 1 }
             }
         }
+    }
+    return 0
+}
+
+proc ::reclaim::is_inverter_master {name} {
+    set lib_cell [sta::find_liberty_cell $name]
+    if {$lib_cell eq "" || $lib_cell eq "NULL"} { return 0 }
+    set signature [master_function $lib_cell]
+    if {[llength $signature] != 2} { return 0 }
+    lassign $signature first second
+    foreach {input output} [list $first $second $second $first] {
+        if {[lindex $input 1] eq "" && [lindex $output 1] eq "!([lindex $input 0])"} { return 1 }
+        if {[lindex $input 1] eq "" && [lindex $output 1] eq "![lindex $input 0]"} { return 1 }
     }
     return 0
 }

@@ -242,3 +242,30 @@ proc ::reclaim::replay_body {db_path changes out work no_edits} {
     note "replayed $::reclaim::replay::count edits; timing in [file join $out replay.tsv]"
     step_end
 }
+
+# Times and measures a database the way acceptance does, with no edit.
+proc ::reclaim_measure {args} {
+    set values [::reclaim::parse_options reclaim_measure {-db value -out value} $args]
+    ::reclaim::require reclaim_measure $values {-db -out}
+    set out [file normalize [dict get $values -out]]
+    set db_path [file normalize [dict get $values -db]]
+    ::reclaim::prepare_out $out
+    set work [file join $out work]
+    file mkdir $work
+    ::reclaim::check_declarations
+    set result [::reclaim::accept_scenes $db_path [::reclaim::given_spefs] $work measure]
+    set fields {}
+    dict for {scene data} $result {
+        set summary [dict get $data summary]
+        lappend fields $scene [json::write object \
+            {*}[concat {*}[lmap key {setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps leakage_logic_uw leakage_physical_uw} {
+                list $key [::reclaim::json_number [dict get $summary $key]]
+            }]] \
+            slew_violations [dict get $summary slew_violations] \
+            capacitance_violations [dict get $summary capacitance_violations]]
+    }
+    set channel [open [file join $out measure.json] w]
+    puts $channel [json::write object database [json::write string $db_path] scenes [json::write object {*}$fields]]
+    close $channel
+    ::reclaim::close_log
+}

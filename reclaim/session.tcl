@@ -83,10 +83,20 @@ proc ::reclaim::load_scenes {work_dir} {
         read_sdc -mode $mode $derate_sdc
     }
 
+    # define_scene takes the name of parasitics read before it
+    set spef_names [dict create]
+    dict for {corner spec} $corners {
+        set path [dict get $spec spef]
+        if {![dict exists $spef_names $path]} {
+            set name "spef[dict size $spef_names]"
+            read_spef -name $name $path
+            dict set spef_names $path $name
+        }
+    }
     dict for {mode entry} $modes {
         dict for {corner spec} $corners {
             define_scene ${mode}_$corner -mode $mode \
-                -liberty [dict get $spec liberty] -spef [dict get $spec spef]
+                -liberty [dict get $spec liberty] -spef [dict get $spef_names [dict get $spec spef]]
         }
     }
     set fast_scene "[lindex [dict keys $modes] 0]_[lindex [corners_with_role fast] 0]"

@@ -61,16 +61,16 @@ proc ::reclaim::screen_endpoint {pin_name now} {
         set points [dict get $data endpoints]
         if {![dict exists $points $pin_name]} { continue }
         lassign [dict get $points $pin_name] start_setup start_hold
-        set wns [dict get $data summary setup_wns_ps]
+        set wns [scene_wns_for_floor $scene [dict get $data summary]]
         if {$start_setup ne "inf" && $main_setup ne "inf"} {
             set predicted [expr {$setup eq "inf" ? -1e9 : $start_setup + ($setup - $main_setup)}]
             set floor [setup_floor $start_setup $wns 1 0]
-            if {$predicted < $floor} { lappend failures [list $scene setup $predicted $floor] }
+            if {$predicted < $floor - $::reclaim::slack_epsilon} { lappend failures [list $scene setup $predicted $floor] }
         }
         if {$start_hold ne "inf" && $main_hold ne "inf"} {
             set predicted [expr {$hold eq "inf" ? -1e9 : $start_hold + ($hold - $main_hold)}]
             set floor [hold_floor $start_hold 1]
-            if {$predicted < $floor} { lappend failures [list $scene hold $predicted $floor] }
+            if {$predicted < $floor - $::reclaim::slack_epsilon} { lappend failures [list $scene hold $predicted $floor] }
         }
     }
     return $failures
@@ -90,19 +90,24 @@ proc ::reclaim::screen_all {} {
 proc ::reclaim::path_instances {pin_name check {with_loads 1}} {
     set delay [expr {$check eq "hold" ? "min" : "max"}]
     set found [dict create]
-    set ends [find_timing_paths -to [get_pins -quiet $pin_name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} {
-        set ends [find_timing_paths -to [get_ports -quiet $pin_name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set to [endpoint_object $pin_name]
+    if {$to eq ""} { return {} }
+    if {[catch {find_timing_paths -to $to -path_delay $delay -group_path_count 1 -endpoint_path_count 1} ends]} {
+        return {}
     }
     set block [ord::get_db_block]
     foreach end $ends {
-        foreach pin [[$end path] pins] {
+        set pins [[$end path] pins]
+        foreach register [list [lindex $pins 0] [lindex $pins end]] {
+            foreach name [clock_leaf_loads $register] { dict set found $name clock }
+        }
+        foreach pin $pins {
             set inst [$pin instance]
             if {$inst eq "NULL" || $inst eq ""} { continue }
-            set name [get_full_name $inst]
-            dict set found $name path
-            set db_inst [$block findInst $name]
-            if {$db_inst eq "NULL" || !$with_loads} { continue }
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {$db_inst eq "NULL" || $db_inst eq ""} { continue }
+            dict set found [$db_inst getName] path
+            if {!$with_loads} { continue }
             foreach iterm [$db_inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
                 foreach load [[$iterm getNet] getITerms] {
@@ -113,6 +118,23 @@ proc ::reclaim::path_instances {pin_name check {with_loads 1}} {
         }
     }
     return [dict keys $found]
+}
+
+# Registers that share a clock leaf net with the register of a pin: a swap
+# among them changes the leaf's load and so the clock arrival at the pin.
+proc ::reclaim::clock_leaf_loads {pin} {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} { return {} }
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL" || $db_inst eq ""} { return {} }
+    set found {}
+    foreach iterm [$db_inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set sta_pin [sta::find_pin [$iterm getName]]
+        if {$sta_pin eq "" || $sta_pin eq "NULL" || ![sta::is_clock $sta_pin]} { continue }
+        foreach load [[$iterm getNet] getITerms] { lappend found [[$load getInst] getName] }
+    }
+    return $found
 }
 
 proc ::reclaim::undo_swap {inst_name reason {figure ""} {scene ""}} {
@@ -137,18 +159,28 @@ proc ::reclaim::cheapest_first {names} {
     return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
 }
 
+# Undo the swaps on the failing path, the cheapest half first, until the
+# endpoint passes or nothing on its path is left to undo.
 proc ::reclaim::mend_endpoint {pin_name failures batch} {
     variable undone_screening
+    variable swaps
     lassign [lindex $failures 0] scene check predicted floor
+    set names {}
     foreach name [cheapest_first [path_instances $pin_name $check]] {
-        if {$batch ne "" && [dict get $::reclaim::swaps $name batch] ne $batch} { continue }
-        undo_swap $name $check [format %.2f $predicted] $scene
-        incr undone_screening
+        if {$batch eq "" || [dict get $swaps $name batch] eq $batch} { lappend names $name }
+    }
+    while {[llength $names]} {
+        set half [expr {max(1, [llength $names] / 2)}]
+        foreach name [lrange $names 0 [expr {$half - 1}]] {
+            undo_swap $name $check [format %.2f $predicted] $scene
+            incr undone_screening
+        }
+        set names [lrange $names $half end]
         set failures [screen_endpoint $pin_name [pin_slacks $pin_name]]
         if {![llength $failures]} { return 1 }
         lassign [lindex $failures 0] scene check predicted floor
     }
-    return [expr {![llength $failures]}]
+    return 0
 }
 
 proc ::reclaim::electrical_counts {} {
@@ -175,8 +207,8 @@ proc ::reclaim::undo_electrical {kind start_pins batch} {
         if {$pin eq "" || $pin eq "NULL"} { continue }
         set net [$pin net]
         if {$net eq "" || $net eq "NULL"} { continue }
-        set db_net [$block findNet [get_full_name $net]]
-        if {$db_net eq "NULL"} { continue }
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || $db_net eq ""} { continue }
         foreach iterm [$db_net getITerms] {
             set name [[$iterm getInst] getName]
             if {[dict exists $swaps $name] && [dict get $swaps $name batch] eq $batch} {
@@ -187,23 +219,52 @@ proc ::reclaim::undo_electrical {kind start_pins batch} {
     }
 }
 
-# The slack a swap costs, measured once per master pair on one instance.
-proc ::reclaim::measure_step_cost {inst_name from to} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    set pin [output_pin $inst]
-    if {$pin eq ""} { return 1.0 }
-    set before [get_property $pin slack_max]
-    swap_master $inst_name $to
-    set after [get_property $pin slack_max]
-    swap_master $inst_name $from
-    if {abs($before) > 1e20 || abs($after) > 1e20} { return 1.0 }
-    return [expr {max(0.1, $before - $after)}]
+# The slack a swap costs, measured once per master pair on one sample
+# instance. The samples of all pairs are swapped together, so that two timing
+# updates serve every pair.
+proc ::reclaim::measure_step_costs {samples} {
+    set before [dict create]
+    dict for {key name} $samples {
+        set pin [output_pin [[ord::get_db_block] findInst $name]]
+        dict set before $key [get_property $pin slack_max]
+    }
+    dict for {key name} $samples {
+        swap_master $name [lindex $key 1]
+    }
+    set costs [dict create]
+    dict for {key name} $samples {
+        set pin [output_pin [[ord::get_db_block] findInst $name]]
+        set after [get_property $pin slack_max]
+        set was [dict get $before $key]
+        if {abs($was) > 1e20 || abs($after) > 1e20} {
+            dict set costs $key 1.0
+        } else {
+            dict set costs $key [expr {max(0.1, $was - $after)}]
+        }
+    }
+    dict for {key name} $samples {
+        swap_master $name [lindex $key 0]
+    }
+    return $costs
+}
+
+# The setup slack that every instance must keep: the largest slow-corner WNS
+# among the scenes plus the guard, since the main session sees only the worst
+# slack over scenes.
+proc ::reclaim::slack_floor {} {
+    variable start_accept
+    set floor 0.0
+    dict for {scene data} $start_accept {
+        set floor [expr {max($floor, [scene_wns_for_floor $scene [dict get $data summary]])}]
+    }
+    return [expr {$floor + [setting setup_guard]}]
 }
 
 proc ::reclaim::vt_candidates {} {
     set block [ord::get_db_block]
-    set candidates {}
-    set costs [dict create]
+    set floor [expr {[slack_floor] + [setting vt_min_slack]}]
+    set found {}
+    set samples [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[protection $name] ne ""} { continue }
@@ -215,14 +276,19 @@ proc ::reclaim::vt_candidates {} {
         if {$pin eq ""} { continue }
         set slack [get_property $pin slack_max]
         if {abs($slack) > 1e20} { set slack 1e6 }
-        set key "$master $target"
-        if {![dict exists $costs $key]} {
-            dict set costs $key [measure_step_cost $name $master $target]
-        }
-        set cost [dict get $costs $key]
-        if {$slack < [setting vt_min_slack] + $cost} { continue }
+        if {$slack < $floor} { continue }
         set saving [expr {[master_leakage $master] - [master_leakage $target]}]
         if {$saving <= 0} { continue }
+        set key [list $master $target]
+        if {![dict exists $samples $key]} { dict set samples $key $name }
+        lappend found [list $name $master $target $saving $slack]
+    }
+    set costs [measure_step_costs $samples]
+    set candidates {}
+    foreach entry $found {
+        lassign $entry name master target saving slack
+        set cost [dict get $costs [list $master $target]]
+        if {$slack < $floor + $cost} { continue }
         lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
     }
     return [lsort -real -decreasing -index 4 $candidates]
@@ -254,13 +320,26 @@ proc ::reclaim::vt_batch {batch candidates} {
         dict for {pin failures} $failing {
             if {[mend_endpoint $pin $failures $batch]} { incr progress }
         }
-        if {!$progress} {
-            note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
-            foreach name [dict keys $swaps] {
-                if {[dict get $swaps $name batch] eq $batch} { undo_swap $name setup }
+        if {$progress} { continue }
+
+        # a failure off the worst path, through a load or a clock pin: undo
+        # the batch's swaps in the whole fan-in cone, then the batch itself
+        set undone 0
+        dict for {pin failures} $failing {
+            lassign [lindex $failures 0] scene check predicted
+            foreach name [fanin_instances $pin] {
+                if {[dict exists $swaps $name] && [dict get $swaps $name batch] eq $batch} {
+                    undo_swap $name $check [format %.2f $predicted] $scene
+                    incr undone
+                }
             }
-            break
         }
+        if {$undone && ![dict size [screen_all]]} { break }
+        note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
+        foreach name [dict keys $swaps] {
+            if {[dict get $swaps $name batch] eq $batch} { undo_swap $name setup }
+        }
+        break
     }
     set kept 0
     dict for {name entry} $swaps {
@@ -310,17 +389,24 @@ proc ::reclaim::undo_for_failures {failures} {
     return $undone
 }
 
+# Endpoint names hold brackets, which get_pins would read as a pattern.
+proc ::reclaim::endpoint_object {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin ne "" && $pin ne "NULL"} { return $pin }
+    set ports [get_ports -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $ports] == 1} { return $ports }
+    return ""
+}
+
 proc ::reclaim::fanin_instances {pin_name} {
-    set pins [get_pins -quiet $pin_name]
-    if {![llength $pins]} { set pins [get_ports -quiet $pin_name] }
-    if {![llength $pins]} { return {} }
+    set pins [endpoint_object $pin_name]
+    if {$pins eq ""} { return {} }
     set found [dict create]
     set block [ord::get_db_block]
     foreach inst [get_fanin -to $pins -flat -only_cells] {
-        set name [get_full_name $inst]
-        dict set found $name 1
-        set db_inst [$block findInst $name]
-        if {$db_inst eq "NULL"} { continue }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || $db_inst eq ""} { continue }
+        dict set found [$db_inst getName] 1
         foreach iterm [$db_inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
             foreach load [[$iterm getNet] getITerms] { dict set found [[$load getInst] getName] 1 }
