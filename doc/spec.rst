@@ -132,10 +132,12 @@ Floors
 
 Floors are taken per scene and per endpoint from the acceptance of the
 unedited start. ``s`` is an endpoint's start setup slack, ``h`` its start hold
-slack, and ``W`` the scene's start worst setup slack. An endpoint is touched
-when a net in its fan-in cone had its driver, its loads or its wires changed in
-the batch. After a reroute every endpoint is judged with the noise allowance,
-because the router can move nets that nobody edited.
+slack, and ``W`` the scene's start worst setup slack at a slow corner. At a
+fast corner ``W`` is taken as 0, so setup there only has to stay clear of the
+guard. The bar on WNS and TNS is a slow-corner bar, and holding the fast
+corner's WNS, which is several times larger, would freeze every near-critical
+path for no gain in sign-off. An endpoint is touched when a net in its
+fan-in cone had its driver, its loads or its wires changed in the batch.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +147,7 @@ because the router can move nets that nobody edited.
      - Touched endpoint
      - Untouched endpoint
    * - Setup
-     - ``min(s, max(W, 0) + setup_guard)``, less ``noise_allowance`` after a reroute
+     - ``min(s, max(W, 0) + setup_guard) - noise_allowance``
      - ``min(s, max(W, 0)) - noise_allowance``
    * - Hold
      - ``min(h, hold_guard)``, and ``0`` where ``0 <= h < hold_guard``
@@ -154,13 +156,19 @@ because the router can move nets that nobody edited.
      - no new violation, none worse
      - the same
 
+No setup floor is below ``min(s, 0)``, so the allowance never opens a new
+violation. The noise allowance comes off every setup floor, because a Vt swap
+of a register changes its clock-pin load (0.449 fF in RVT against 0.462 fF in
+LVT for DFFHQx4), which moves its clock leaf's arrival by about 0.1 ps and with
+it every port budget that counts from that leaf, and because a reroute moves
+nets that nobody edited.
+
 reclaim judges every endpoint as touched, which is the stricter floor,
 because tracing the fan-out cones of a batch costs more than the slack it
 would free. The unedited start passes every floor, for either sign of ``W``. An endpoint
-that is negative at the start may not get worse and is listed in
-``reasons.tsv``. A hold, slew or capacitance violation present at the start is
-a target of the repair step in the Vt phase and is listed only after every
-legal edit for it has been tried.
+that is negative at the start may not get worse. A hold violation present at
+the start is a target of the repair step that opens the Vt phase. Slew and
+capacitance violations present at the start are not repaired yet.
 
 Acceptance also requires ``check_placement`` to be clean and the router's DRC
 marker count to be no higher than at the start.
@@ -459,8 +467,9 @@ of every run.
      - 3 ps
      - the same for hold
    * - ``noise_allowance``
-     - 2 ps
-     - slack an endpoint may lose to a reroute that did not edit its cone
+     - 0.5 ps
+     - slack an endpoint may lose to clock-load shifts and to reroute noise;
+       it must not exceed the rerun noise that the no-edit replay measures
    * - ``vt_min_slack``
      - 10 ps
      - worst setup slack an instance needs, beyond the step's cost, to be a

@@ -8,7 +8,8 @@ namespace eval ::reclaim {
     variable family_sizes [dict create]
 }
 
-# Liberty leakage, averaged over the states of each cell's leakage groups.
+# Liberty leakage: the mean over states of each supply pin's leakage groups,
+# summed over the supply pins.
 # The figure only ranks flavours and estimates savings; the summary's leakage
 # comes from OpenSTA's power analysis.
 proc ::reclaim::read_liberty_leakage {files} {
@@ -33,14 +34,23 @@ proc ::reclaim::read_liberty_leakage {files} {
             set name [string range $text {*}$name_range]
             set stop [expr {$index + 2 < $count ? [lindex $cells [expr {$index + 2}] 0] : [string length $text]}]
             set body [string range $text $start $stop]
-            set values {}
-            foreach {- value} [regexp -all -inline {leakage_power\s*\(\s*\)\s*\{[^\}]*?value\s*:\s*"?([-0-9.eE+]+)} $body] {
-                lappend values $value
+            # mean over states for each supply pin, summed over the pins
+            set by_pin [dict create]
+            foreach group [regexp -all -inline {leakage_power\s*\(\s*\)\s*\{[^\}]*\}} $body] {
+                if {![regexp {value\s*:\s*"?([-0-9.eE+]+)} $group -> value]} { continue }
+                set pg ""
+                regexp {related_pg_pin\s*:\s*"?([A-Za-z0-9_]+)} $group -> pg
+                dict lappend by_pin $pg $value
             }
-            if {![llength $values]} {
-                if {[regexp {cell_leakage_power\s*:\s*([-0-9.eE+]+)} $body -> value]} {
-                    lappend values $value
+            set values {}
+            if {[dict size $by_pin]} {
+                set total 0.0
+                dict for {pg list} $by_pin {
+                    set total [expr {$total + [tcl::mathop::+ {*}$list] / double([llength $list])}]
                 }
+                lappend values $total
+            } elseif {[regexp {cell_leakage_power\s*:\s*([-0-9.eE+]+)} $body -> value]} {
+                lappend values $value
             }
             if {[llength $values]} {
                 set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values]) * $scale}]
@@ -101,6 +111,9 @@ proc ::reclaim::build_families {fast_libraries} {
             if {[$master isBlock] || ![$master isCore]} { continue }
             set name [$master getName]
             set lib_cell [find_fast_lib_cell $name $fast_libraries]
+            if {$lib_cell eq ""} {
+                set lib_cell [find_fast_lib_cell $name $::reclaim::slow_libraries]
+            }
             if {$lib_cell eq ""} { continue }
             if {![dict exists $leakage_pw $name]} { continue }
             set key [list [master_function $lib_cell] [master_footprint $master]]

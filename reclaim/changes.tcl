@@ -35,7 +35,6 @@ proc ::reclaim::record_batch {index kind lines} {
 proc ::reclaim::write_changes {path fingerprint} {
     variable change_batches
     set channel [open $path w]
-    puts $channel "# reclaim change list"
     puts $channel [list reclaim_fingerprint $fingerprint]
     foreach batch $change_batches {
         lassign $batch index kind lines

@@ -3,15 +3,20 @@
 # Slack below this is report rounding, not a change.
 set ::reclaim::slack_epsilon 0.005
 
+# The noise allowance comes off every floor, touched or not: a Vt swap of a
+# register changes its clock-pin load, which moves the clock arrival of its
+# leaf by about 0.1 ps and with it every port budget that counts from that
+# leaf. No floor is ever below zero where the start was at or above it, so
+# the allowance can never open a new violation.
 proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     set base [expr {max($scene_wns, 0.0)}]
     if {$touched} {
         set floor [expr {min($start_slack, $base + [setting setup_guard])}]
-        if {$rerouted} { set floor [expr {$floor - [setting noise_allowance]}] }
     } else {
-        set floor [expr {min($start_slack, $base) - [setting noise_allowance]}]
+        set floor [expr {min($start_slack, $base)}]
     }
-    return $floor
+    set floor [expr {$floor - [setting noise_allowance]}]
+    return [expr {max($floor, min($start_slack, 0.0))}]
 }
 
 proc ::reclaim::hold_floor {start_slack touched} {

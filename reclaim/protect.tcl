@@ -86,6 +86,51 @@ proc ::reclaim::find_protected {} {
         }
     }
 
+    # clock nets from the ports, in every mode
+    dict for {mode entry} $::reclaim::modes {
+        sta::set_cmd_scene [sta::find_scene [lindex [scene_names_of_mode $mode] 0]]
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL"} { continue }
+            set pin [sta::find_pin [$bterm getName]]
+            if {$pin ne "" && $pin ne "NULL" && [sta::is_clock $pin]} {
+                protect_net [$net getName] clock
+            }
+        }
+    }
+
+    # tree dummy loads and clock generators
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $protected $name]} { continue }
+        set master [$inst getMaster]
+        if {[$master isBlock]} { continue }
+        set lib_cell [sta::find_liberty_cell [$master getName]]
+        if {$lib_cell eq "" || $lib_cell eq "NULL" || [is_register_cell $lib_cell]} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [net_is_protected [$net getName]]
+                && [dict get $protected_nets [$net getName]] eq "clock"} {
+                protect $name clock
+                break
+            }
+        }
+    }
+    foreach name [dict keys $protected] {
+        if {[dict get $protected $name] ne "clock"} { continue }
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {![$driver isOutputSignal]} { continue }
+                set source [$driver getInst]
+                set lib_cell [sta::find_liberty_cell [[$source getMaster] getName]]
+                if {$lib_cell ne "" && $lib_cell ne "NULL" && [is_register_cell $lib_cell]} {
+                    protect [$source getName] clock
+                }
+            }
+        }
+    }
+
     # dont-touch nets and instances
     foreach net [$block getNets] {
         if {[$net isDoNotTouch]} {

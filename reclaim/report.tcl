@@ -35,7 +35,7 @@ proc ::reclaim::instance_reason {name master kind} {
         }
         return [list not_considered "" "" ""]
     }
-    if {[dict exists $rejected $name]} {
+    if {[dict exists $rejected $name] && [lindex [dict get $rejected $name] 0] ne "batch"} {
         lassign [dict get $rejected $name] reason figure scene
         return [list $reason $figure [expr {$figure eq "" ? "" : "ps"}] $scene]
     }

@@ -21,10 +21,7 @@ proc signal_nets_of {inst} {
 }
 
 set drc_file [dict get $job drc]
-if {![llength $edits]} {
-    # marker count only
-    detailed_route -output_drc $drc_file -verbose 0 -droute_end_iter 0
-} else {
+if {[llength $edits]} {
     global_route -start_incremental
 
     # edits
@@ -86,6 +83,9 @@ if {![llength $edits]} {
     global_connect
     write_db [dict get $job out]
 }
+
+# markers from the router's own checker, on the start and on every round alike
+drt::check_drc -output_file $drc_file
 
 set count 0
 if {[file exists $drc_file]} {

@@ -76,6 +76,12 @@ proc ::reclaim::load_scenes {work_dir} {
     write_derate_sdc $derate_sdc
     dict for {mode entry} $modes {
         foreach path [dict get $entry sdc] {
+            set channel [open $path]
+            set text [read $channel]
+            close $channel
+            if {![info complete $text]} {
+                fail "mode $mode: SDC does not read: incomplete command at end of file."
+            }
             if {[catch {read_sdc -mode $mode $path} message]} {
                 fail "mode $mode: SDC does not read: $message"
             }

@@ -268,6 +268,7 @@ proc ::reclaim::vt_candidates {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[protection $name] ne ""} { continue }
+        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ne "batch"} { continue }
         set master [[$inst getMaster] getName]
         set higher [higher_flavours $master]
         if {![llength $higher]} { continue }
@@ -313,33 +314,29 @@ proc ::reclaim::vt_batch {batch candidates} {
         undo_electrical max_capacitance [dict get $start_pins max_capacitance] $batch
     }
 
-    for {set round 0} {$round < 20} {incr round} {
+    # path first, then the fan-in cones, then the whole batch, so that a
+    # batch costs at most four screenings
+    set failing [screen_all]
+    if {[dict size $failing]} {
+        dict for {pin failures} $failing { mend_endpoint $pin $failures $batch }
         set failing [screen_all]
-        if {![dict size $failing]} { break }
-        set progress 0
-        dict for {pin failures} $failing {
-            if {[mend_endpoint $pin $failures $batch]} { incr progress }
-        }
-        if {$progress} { continue }
-
-        # a failure off the worst path, through a load or a clock pin: undo
-        # the batch's swaps in the whole fan-in cone, then the batch itself
-        set undone 0
+    }
+    if {[dict size $failing]} {
         dict for {pin failures} $failing {
             lassign [lindex $failures 0] scene check predicted
             foreach name [fanin_instances $pin] {
                 if {[dict exists $swaps $name] && [dict get $swaps $name batch] eq $batch} {
                     undo_swap $name $check [format %.2f $predicted] $scene
-                    incr undone
                 }
             }
         }
-        if {$undone && ![dict size [screen_all]]} { break }
+        set failing [screen_all]
+    }
+    if {[dict size $failing]} {
         note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
         foreach name [dict keys $swaps] {
-            if {[dict get $swaps $name batch] eq $batch} { undo_swap $name setup }
+            if {[dict get $swaps $name batch] eq $batch} { undo_swap $name batch }
         }
-        break
     }
     set kept 0
     dict for {name entry} $swaps {
@@ -356,6 +353,7 @@ proc ::reclaim::vt_phase {first_batch} {
         note "Vt pass $pass: [llength $candidates] candidates"
         if {![llength $candidates]} { break }
         set kept_in_pass 0
+        if {$pass} { set size [expr {max(50, $size / 4)}] }
         for {set index 0} {$index < [llength $candidates]} {incr index $size} {
             set chunk [lrange $candidates $index [expr {$index + $size - 1}]]
             set kept [vt_batch $batch $chunk]

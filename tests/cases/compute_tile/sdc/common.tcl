@@ -8,8 +8,12 @@ set_clock_uncertainty -setup $setup_margin [all_clocks]
 set_clock_uncertainty -hold  $hold_margin  [all_clocks]
 
 # derates
+# The SRAM has one Liberty view for every corner, so its own arcs carry twice
+# the derate of the cells.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
 
 # drivers and loads
 set dma_inputs  [get_ports {cmd_valid cmd_op* cmd_sel* cmd_addr* cmd_data* res_ready}]

@@ -1,0 +1,6 @@
+# slow corner only
+source $::env(UNIT_SETUP)
+slow_corner
+both_modes
+layer_rc
+run_start

@@ -1,0 +1,4 @@
+reclaim_fingerprint 5d41402abc4b2a76b9719d911017c592ae8f4a3c4a5d8a1b2e6f0c9d8e7f6a5b
+reclaim_batch 1 vt
+reclaim_swap {g_row[0].g_col[0].u_pe._1000_} INVx1_ASAP7_75t_SL INVx1_ASAP7_75t_L
+reclaim_batch_end 1

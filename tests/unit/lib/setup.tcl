@@ -1,0 +1,66 @@
+# Declarations of the reduced compute tile for test setups
+
+set unit_root [file normalize [file join [file dirname [info script]] .. .. ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set block_dir [file join $unit_root tests cases compute_tile]
+
+# Each input can be replaced through the environment, so that a setup gives
+# exactly one bad input.
+proc given {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+set start_dir [given UNIT_START [file join $unit_root build stock compute_tile_reduced results asap7 compute_tile_reduced base]]
+
+proc corner_libs {tag} {
+    global lib_dir
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO OA SIMPLE} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files $lib_dir/fakeram7_256x32.lib
+    return $files
+}
+
+proc slow_corner {} {
+    global start_dir platform
+    reclaim_corner slow -role slow -liberty [given UNIT_LIBERTY_SLOW [corner_libs SS]] \
+        -spef [given UNIT_SPEF_SLOW $start_dir/6_final.spef] \
+        -rcx_rules [given UNIT_RULES $platform/rcx_patterns.rules]
+}
+
+proc fast_corner {} {
+    global start_dir platform
+    reclaim_corner fast -role fast -liberty [given UNIT_LIBERTY_FAST [corner_libs FF]] \
+        -spef [given UNIT_SPEF_FAST $start_dir/6_final.spef] \
+        -rcx_rules [given UNIT_RULES $platform/rcx_patterns.rules]
+}
+
+proc both_modes {} {
+    global block_dir
+    reclaim_mode func -sdc [given UNIT_SDC_FUNC $block_dir/sdc/func.sdc]
+    reclaim_mode div -sdc [given UNIT_SDC_DIV $block_dir/sdc/div.sdc]
+}
+
+proc layer_rc {} {
+    global platform
+    reclaim_layer_rc [given UNIT_LAYER_RC $platform/setRC.tcl]
+}
+
+# Runs reclaim_run, or reclaim_replay when UNIT_CHANGES names a change list.
+proc run_start {} {
+    global start_dir
+    foreach {key value} [given UNIT_SETTINGS {threads 1}] { reclaim_set $key $value }
+    set db [given UNIT_DB $start_dir/6_final.odb]
+    if {[info exists ::env(UNIT_CHANGES)]} {
+        reclaim_replay -db $db -changes $::env(UNIT_CHANGES) -out $::env(UNIT_OUT)
+    } else {
+        reclaim_run -db $db -out $::env(UNIT_OUT)
+    }
+}

@@ -1,0 +1,5 @@
+# unit tests of the reclaim package
+.PHONY: unit
+
+unit:
+	@tests/unit/run.sh
