@@ -490,8 +490,9 @@ of every run.
      - 3
      - acceptance failures before a batch is undone whole
    * - ``footprint_phase``
-     - 1
-     - 0 leaves downsizing and removal out
+     - 0
+     - 1 runs downsizing and the reroute round; off by default while the
+       round's detailed route stalls (see the project's known issues)
    * - ``threads``
      - 15
      - threads for the router and the acceptance processes

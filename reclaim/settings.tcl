@@ -8,7 +8,7 @@ namespace eval ::reclaim {
         vt_batch_size        400 \
         vt_min_slack         10.0 \
         accept_retries       3 \
-        footprint_phase      1 \
+        footprint_phase      0 \
         footprint_batch_size 300 \
         threads              15 \
         spef_total_tolerance 0.02 \
