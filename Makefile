@@ -14,6 +14,8 @@ GRT_FIX       := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/grt_report_power.tcl)
 
 test: unit bench-compute_tile reclaim-reduced judge-reduced faults
 
+judge-reduced: reclaim-reduced
+
 # reduced compute tile, run in CI
 start-reduced:
 	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced
@@ -21,6 +23,7 @@ start-reduced:
 reclaim-reduced: start-reduced
 	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/reclaim/compute_tile_reduced) \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+	flow/stream_gds.sh build/stock/compute_tile_reduced build/reclaim/compute_tile_reduced
 
 replay-reduced: reclaim-reduced
 	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/replay/compute_tile_reduced) \
@@ -43,6 +46,7 @@ start-compute_tile: compute_tile_base
 reclaim-compute_tile: start-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/reclaim/compute_tile) \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+	flow/stream_gds.sh build/stock/compute_tile build/reclaim/compute_tile
 
 replay-compute_tile: reclaim-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/replay/compute_tile) \

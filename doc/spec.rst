@@ -157,11 +157,8 @@ fan-in cone had its driver, its loads or its wires changed in the batch.
      - the same
 
 No setup floor is below ``min(s, 0)``, so the allowance never opens a new
-violation. The noise allowance comes off every setup floor, because a Vt swap
-of a register changes its clock-pin load (0.449 fF in RVT against 0.462 fF in
-LVT for DFFHQx4), which moves its clock leaf's arrival by about 0.1 ps and with
-it every port budget that counts from that leaf, and because a reroute moves
-nets that nobody edited.
+violation. The noise allowance comes off every setup floor, for a reroute
+moves nets that nobody edited. It is 0 by default, so that WNS never drops.
 
 reclaim judges every endpoint as touched, which is the stricter floor,
 because tracing the fan-out cones of a batch costs more than the slack it
@@ -216,9 +213,14 @@ a protected net is destroyed. They are found by structure and timing.
    * - Physical cells
      - taps, fill, decap, tie cells and anything FIXED
 
-A register is not protected otherwise. It can change Vt, because its footprint
-and clock pin stay the same, and the clock network is then judged again like
-any other path.
+A register is not protected otherwise, but by default it keeps its Vt
+(setting ``swap_registers``). A register's clock pin has another capacitance in
+each flavour (0.449 fF in RVT against 0.462 fF in LVT for DFFHQx4), so a swap
+moves its clock leaf's arrival by about 0.1 ps, and with it every port budget
+that counts from that leaf. That is a loss of WNS that no floor may allow,
+because the bar keeps WNS no worse than the start. With the setting on,
+registers are swapped like other cells and the noise allowance must cover the
+shift.
 
 Edits
 -----
@@ -405,6 +407,8 @@ Reasons
        against the limit
    * - ``acceptance``
      - the edit passed screening and was undone by acceptance
+   * - ``register``
+     - a register, left at its Vt because ``swap_registers`` is off
    * - ``start_violation``
      - the endpoint this cell serves was already failing at the start and
        could not be mended; the figure is the start slack
@@ -467,9 +471,12 @@ of every run.
      - 3 ps
      - the same for hold
    * - ``noise_allowance``
-     - 0.5 ps
-     - slack an endpoint may lose to clock-load shifts and to reroute noise;
-       it must not exceed the rerun noise that the no-edit replay measures
+     - 0 ps
+     - slack an endpoint may lose to reroute noise; it must not exceed the
+       rerun noise that the no-edit replay measures
+   * - ``swap_registers``
+     - 0
+     - 1 lets registers change Vt (see Protected objects)
    * - ``vt_min_slack``
      - 10 ps
      - worst setup slack an instance needs, beyond the step's cost, to be a

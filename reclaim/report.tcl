@@ -28,6 +28,9 @@ proc ::reclaim::instance_reason {name master kind} {
     if {$kind eq "buffer" && ![setting footprint_phase]} {
         return [list not_considered "" "" ""]
     }
+    if {$kind eq "low_vt" && ![setting swap_registers] && [is_register_master $master]} {
+        return [list register "" "" ""]
+    }
     if {$kind eq "buffer"} {
         variable buffer_reasons
         if {[info exists buffer_reasons] && [dict exists $buffer_reasons $name]} {

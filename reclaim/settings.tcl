@@ -4,7 +4,8 @@ namespace eval ::reclaim {
     variable defaults [dict create \
         setup_guard          5.0 \
         hold_guard           3.0 \
-        noise_allowance      0.5 \
+        noise_allowance      0.0 \
+        swap_registers       0 \
         vt_batch_size        400 \
         vt_min_slack         10.0 \
         accept_retries       3 \

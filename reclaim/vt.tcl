@@ -272,6 +272,7 @@ proc ::reclaim::vt_candidates {} {
         set master [[$inst getMaster] getName]
         set higher [higher_flavours $master]
         if {![llength $higher]} { continue }
+        if {![setting swap_registers] && [is_register_master $master]} { continue }
         set target [lindex $higher 0]
         set pin [output_pin $inst]
         if {$pin eq ""} { continue }
@@ -466,4 +467,14 @@ proc ::reclaim::mend_start_violations {batch} {
     }
     note "start hold misses: $mended mended, [dict size $start_misses] left"
     return $mended
+}
+
+proc ::reclaim::is_register_master {name} {
+    variable register_masters
+    if {![info exists register_masters]} { set register_masters [dict create] }
+    if {![dict exists $register_masters $name]} {
+        set lib_cell [sta::find_liberty_cell $name]
+        dict set register_masters $name [expr {$lib_cell ne "" && $lib_cell ne "NULL" && [is_register_cell $lib_cell]}]
+    }
+    return [dict get $register_masters $name]
 }

@@ -173,7 +173,7 @@ proc summary {} {
     finished
     set lines [split [string trimright [::unit::read_text [output reasons.tsv]] "\n"] "\n"]
     ::unit::equal [join {instance master kind reason figure unit scene} "\t"] [lindex $lines 0] header
-    set structural {clock dont_touch sram_interface port_buffer synchronizer physical}
+    set structural {clock dont_touch sram_interface port_buffer synchronizer physical register}
     set measured {setup hold slew capacitance start_violation}
     set codes [concat $structural $measured acceptance not_considered]
     set result [dict get [result_dump] masters]

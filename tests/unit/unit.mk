@@ -1,5 +1,5 @@
 # unit tests of the reclaim package
 .PHONY: unit
 
-unit:
+unit: start-reduced
 	@tests/unit/run.sh

@@ -6,11 +6,26 @@
 `define TILE_MODULE compute_tile
 `endif
 
+// array size of the netlist under test; the reduced tile's design file sets
+// these, because a signoff bench may not override the dut's parameters
+`ifndef TILE_ROWS
+`define TILE_ROWS 4
+`endif
+`ifndef TILE_COLS
+`define TILE_COLS 8
+`endif
+`ifndef TILE_ROWS_PER_WMEM
+`define TILE_ROWS_PER_WMEM 1
+`endif
+`ifndef TILE_COLS_PER_AMEM
+`define TILE_COLS_PER_AMEM 1
+`endif
+
 module compute_tile_tb;
-    parameter ROWS          = 4;
-    parameter COLS          = 8;
-    parameter ROWS_PER_WMEM = 1;
-    parameter COLS_PER_AMEM = 1;
+    parameter ROWS          = `TILE_ROWS;
+    parameter COLS          = `TILE_COLS;
+    parameter ROWS_PER_WMEM = `TILE_ROWS_PER_WMEM;
+    parameter COLS_PER_AMEM = `TILE_COLS_PER_AMEM;
     parameter ACC_W         = 32;
     parameter FIFO_ADDR_W   = 3;
 
