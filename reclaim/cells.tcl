@@ -115,7 +115,9 @@ proc ::reclaim::build_families {fast_libraries} {
                 set lib_cell [find_fast_lib_cell $name $::reclaim::slow_libraries]
             }
             if {$lib_cell eq ""} { continue }
-            if {![dict exists $leakage_pw $name]} { continue }
+            # a flavour with no fast-corner leakage still joins its family,
+            # so that the corner check can name it
+            if {![dict exists $leakage_pw $name]} { dict set leakage_pw $name 0.0 }
             set key [list [master_function $lib_cell] [master_footprint $master]]
             dict lappend groups $key $name
         }

@@ -76,13 +76,13 @@ proc ::reclaim::load_scenes {work_dir} {
     write_derate_sdc $derate_sdc
     dict for {mode entry} $modes {
         foreach path [dict get $entry sdc] {
-            set channel [open $path]
-            set text [read $channel]
-            close $channel
-            if {![info complete $text]} {
-                fail "mode $mode: SDC does not read: incomplete command at end of file."
-            }
-            if {[catch {read_sdc -mode $mode $path} message]} {
+            # The tool's error is only its message ID; its text is taken from
+            # the log lines the read printed.
+            utl::teeStringBegin
+            set failed [catch {read_sdc -mode $mode $path} message]
+            set printed [utl::teeStringEnd]
+            if {$failed} {
+                if {[regexp -line {^\[ERROR \S+\] (.+)$} $printed -> text]} { set message $text }
                 fail "mode $mode: SDC does not read: $message"
             }
         }

@@ -10,6 +10,10 @@ reclaim_corner slow -role slow -liberty slow.lib -spef slow.spef -rcx_rules rcx.
 reclaim_corner fast -role fast -liberty fast.lib -spef fast.spef -rcx_rules rcx.rules
 reclaim_corner ss -role slow -liberty ss.lib -spef ss.spef -rcx_rules rcx.rules
 reclaim_corner ff -role fast -liberty ff.lib -spef ff.spef -rcx_rules rcx.rules
+
+# The formulas are tested with a nonzero noise allowance, so that each case
+# shows where the allowance comes off.
+reclaim_set noise_allowance 0.5
 reclaim_mode func -sdc func.sdc
 
 proc scene {wns endpoints {slew {}} {capacitance {}}} {
