@@ -27,8 +27,9 @@ First round
      - high
      - Floors per endpoint as the specification's floors table gives them.
        The unedited start passes them.
-     - ``tests/unit/test_floors.tcl`` (both signs of W); the start acceptance
-       of every run judges the start against its own floors
+     - ``tests/unit/floors.tcl`` (both signs of W, touched and untouched);
+       every run's first acceptance judges the unedited start against its
+       own floors
    * - 2
      - Hold judged only at the fast corner misses a wire-dominated path that
        is +10 ps at FF and -3 ps at SS.
@@ -43,8 +44,10 @@ First round
      - Extraction only in throwaway processes; the checkpoint is written by
        the reroute process straight after routing; plain fillers only; DRC
        markers and ``check_placement`` are part of acceptance.
-     - ``reclaim/extract.tcl`` and ``reclaim/reroute.tcl`` run as children;
-       the routing check of the full-size result is not run yet
+     - extraction and the reroute round run as child processes; markers
+       come from ``drt::check_drc`` on start and round alike; the routing
+       check of a rerouted full-size result is not run yet, since the
+       footprint phase is off
    * - 4
      - One failing endpoint threw away the whole Vt phase, and a failing last
        reroute batch threw away every footprint edit.
@@ -73,7 +76,8 @@ First round
      - high
      - Layer RC from the session's ``set_layer_rc``, routing layers only; a
        routing layer without resistance is an input error.
-     - ``tests/cases/bad/`` zero-resistance case; layer choice not built yet
+     - ``tests/unit/inputs_timing.tcl`` (zero resistance on M3); the layer
+       choice is not built yet
    * - 8
      - Three reroute rounds at ASAP7's 10 to 25 minutes each overrun a
        90-minute budget.
@@ -135,29 +139,34 @@ Second round
      - A swap that changes a register's clock-pin load moves a neighbour's
        clock arrival, which the undo rules never reach.
      - high
-     - Screening undoes swaps on the failing path and on every cell that
-       loads a net of that path; acceptance undoes the fan-in cone and the
-       loads of its nets; a batch that still fails is undone whole.
-     - no test yet
+     - Screening undoes swaps on the failing path, on every cell that loads
+       a net of that path and on the registers of the path's clock leaves;
+       acceptance undoes the fan-in cone and the loads of its nets; a batch
+       that still fails is undone whole. Registers keep their Vt by default,
+       because the clock-pin load differs between flavours.
+     - reduced-tile runs in ``runs/``; no directed test yet
    * - 4
      - Touched endpoints got no noise allowance, so router noise on an
        untouched net could fail every footprint round.
      - medium
      - After a reroute the noise allowance comes off every setup floor, and a
        start hold slack between 0 and the guard gets a floor of 0.
-     - ``tests/unit/test_floors.tcl``
+     - ``tests/unit/floors.tcl``
    * - 5
      - Downsizing the unmarked driver of a dont-touch net reroutes that net.
      - medium
      - Every instance with a pin on a dont-touch net is protected, and the
        reroute round stops with an error before destroying a protected net's
        wires.
-     - no test yet
+     - ``tests/unit/protect.tcl`` (dont_touch_net_instances); the refusal in
+       the reroute round has no test yet
    * - 6
      - A synchroniser's first stage has nearly a period of slack and is a
        prime Vt candidate, which cuts its MTBF without any timing miss.
      - high
      - Synchronisers are protected: registers whose data comes from a clock
        of another source, the registers they drive, and reset synchronisers
-       found from their asynchronous pins.
-     - no test yet
+       found from their asynchronous pins. Registers also keep their Vt by
+       default.
+     - ``tests/unit/protect.tcl`` (fifo_pointer_synchronizers,
+       reset_synchronizers)
