@@ -44,7 +44,10 @@ close $channel
 # electrical checks
 proc violators {kind} {
     set found {}
-    set text [report_check_types -$kind -violators]
+    # report_check_types prints its report and returns nothing
+    utl::redirectStringBegin
+    report_check_types -$kind -violators
+    set text [utl::redirectStringEnd]
     foreach line [split $text "\n"] {
         if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
             lappend found [list $pin $limit $value $slack]

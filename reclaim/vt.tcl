@@ -189,7 +189,10 @@ proc ::reclaim::electrical_counts {} {
 
 proc ::reclaim::violating_pins {kind} {
     set pins {}
-    foreach line [split [report_check_types -$kind -violators] "\n"] {
+    utl::redirectStringBegin
+    report_check_types -$kind -violators
+    set text [utl::redirectStringEnd]
+    foreach line [split $text "\n"] {
         if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
             lappend pins $pin
         }
