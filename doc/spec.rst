@@ -478,9 +478,10 @@ of every run.
      - 0
      - 1 lets registers change Vt (see Protected objects)
    * - ``vt_min_slack``
-     - 10 ps
-     - worst setup slack an instance needs, beyond the step's cost, to be a
-       Vt candidate
+     - 2 ps
+     - slack an instance needs above its floor, beyond the step's measured
+       cost, to be a Vt candidate; it covers the spread of a cost measured on
+       one sample instance of each master pair
    * - ``footprint_batch_size``
      - 300
      - downsizes per reroute round

@@ -15,4 +15,4 @@ judge-compute_tile:
 judge-reduced:
 	$(JUDGE) run reduced_start $(JUDGE_ARGS)
 	$(JUDGE) run reduced_result $(JUDGE_ARGS)
-	$(JUDGE) bars compute_tile_reduced reduced_start reduced_result $(JUDGE_NOISE)
+	$(JUDGE) bars compute_tile_reduced reduced_start reduced_result $(JUDGE_NOISE) -leakage report

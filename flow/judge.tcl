@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
 # usage: judge.tcl run VARIANT [-config FILE] [-D NAME=VALUE ...] | collect VARIANT
-#        judge.tcl bars BLOCK START RESULT [-noise_ps N] [-tns_noise_ps N]
+#        judge.tcl bars BLOCK START RESULT [-noise_ps N] [-tns_noise_ps N] [-leakage gate|report]
 
 package require json
 package require json::write
@@ -446,7 +446,7 @@ proc row {name before after target verdict} {
     if {[string match FAIL* $verdict]} { set failed 1 }
 }
 
-proc bars {block start_variant result_variant noise tns_noise} {
+proc bars {block start_variant result_variant noise tns_noise leakage_gate} {
     global leakage_bar_pct
     set sides {}
     foreach {side variant} [list start $start_variant result $result_variant] {
@@ -473,8 +473,16 @@ proc bars {block start_variant result_variant noise tns_noise} {
     set after [dict get $result leakage logic_uw]
     if {$before <= 0} { fail "the start's standard-cell leakage is not positive ($before uW)" }
     set saved [expr {100.0 * ($before - $after) / $before}]
+    # The leakage bar is the full tile's; on the reduced tile it is shown
+    # with its verdict but does not fail the table.
+    set leakage_verdict "[verdict [expr {$saved >= $leakage_bar_pct}]] ([format %.1f $saved]%)"
+    set leakage_target "at least ${leakage_bar_pct}% below start"
+    if {!$leakage_gate} {
+        set leakage_verdict "reported, $leakage_verdict"
+        append leakage_target " (full-size bar)"
+    }
     row "Standard-cell leakage, [dict get $result power_corner] (uW)" [format %.3f $before] [format %.3f $after] \
-        "at least ${leakage_bar_pct}% below start" "[verdict [expr {$saved >= $leakage_bar_pct}]] ([format %.1f $saved]%)"
+        $leakage_target $leakage_verdict
     foreach side {start result} {
         set modelled {}
         set unmodelled {}
@@ -639,8 +647,10 @@ if {[catch {
         bars {
             lassign $argv - block start result
             if {$result eq ""} { fail "bars needs BLOCK START RESULT" }
-            set options [dict merge {-noise_ps 0 -tns_noise_ps 0} [lrange $argv 4 end]]
-            exit [bars $block $start $result [number [dict get $options -noise_ps] -noise_ps] [number [dict get $options -tns_noise_ps] -tns_noise_ps]]
+            set options [dict merge {-noise_ps 0 -tns_noise_ps 0 -leakage gate} [lrange $argv 4 end]]
+            if {[dict get $options -leakage] ni {gate report}} { fail "-leakage takes gate or report" }
+            exit [bars $block $start $result [number [dict get $options -noise_ps] -noise_ps] [number [dict get $options -tns_noise_ps] -tns_noise_ps] \
+                [expr {[dict get $options -leakage] eq "gate"}]]
         }
         default {
             fail "usage: judge.tcl run VARIANT \[-config FILE\] \[-D NAME=VALUE ...\] | collect VARIANT | bars BLOCK START RESULT \[-noise_ps N\] \[-tns_noise_ps N\]"

@@ -7,7 +7,7 @@ namespace eval ::reclaim {
         noise_allowance      0.0 \
         swap_registers       0 \
         vt_batch_size        400 \
-        vt_min_slack         10.0 \
+        vt_min_slack         2.0 \
         accept_retries       3 \
         footprint_phase      0 \
         footprint_batch_size 300 \

@@ -55,16 +55,35 @@ Combinational          4.56e-02   5.73e-02   9.99e-05   1.03e-01  56.5%
 ```
 
 The baseline that the requirements ask for is the best of these values. Until
-the value 100 is routed and judged, the RP=0 start stands in, and the bars
-against it are provisional.
+the value 100 is routed and judged, the RP=0 start stands in for development
+runs only.
 
 ## Clock period
 
 The periods were chosen from the reduced tile, whose routed func_slow WNS was
 16.5 ps at 620/600 ps, and raised by 60 and 50 ps to allow for the longer
-wires of the full array. A second base at 720/680 ps was built beside it as a
-hedge (`compute_tile_base_b`); its routing had not finished when this record
-was written.
+wires of the full array. Reclaim's start acceptance of the RP=0 start reads:
+
+| Scene | Setup WNS (ps) | Setup TNS (ps) | Hold WNS (ps) | Slew violations | Cap violations |
+|---|---|---|---|---|---|
+| func_slow | 7.39 | 0 | 30.84 | 16 | 0 |
+| func_fast | 178.67 | 0 | 11.62 | 10 | 0 |
+| div_slow | 7.39 | 0 | 30.84 | 16 | 0 |
+| div_fast | 226.00 | 0 | 11.62 | 10 | 0 |
+
+The core clock sets WNS in both modes, as planned, but 7.39 ps is 1.1% of the
+680 ps period, well short of the 5 to 10% band. The stock repair stopped at
+zero slack after the tree (post-tree WNS +0.114 ps) and routing gave back only
+7 ps. So this start misses the band and cannot be the frozen start. The
+hedge built beside it at 720/680 ps (`compute_tile_base_b`) would put the
+same paths about 47 ps (6.5%) clear if they route alike; its routing had not
+finished when this record was written. The frozen start is to be rebuilt at
+that period with the power-recovery sweep on it.
+
+The 16 slew violations at the slow corner are on the clock pins of three
+SRAMs (up to 257 ps against the 160 ps limit), on the clock-mux select pins
+and on a few data pins. The stock flow left them; reclaim does not repair
+slew yet.
 
 ## Not checked
 
