@@ -62,14 +62,21 @@ proc ::reclaim::swap_lines {batch} {
     return $lines
 }
 
+# The output folder and database of a command, with a fresh log and a work
+# folder for the child processes.
+proc ::reclaim::open_command {values} {
+    set out [file normalize [dict get $values -out]]
+    set db_path [file normalize [dict get $values -db]]
+    prepare_out $out
+    set work [file join $out work]
+    file mkdir $work
+    return [list $out $db_path $work]
+}
+
 proc ::reclaim_run {args} {
     set values [::reclaim::parse_options reclaim_run {-db value -out value -time_budget value} $args]
     ::reclaim::require reclaim_run $values {-db -out}
-    set out [file normalize [dict get $values -out]]
-    set db_path [file normalize [dict get $values -db]]
-    ::reclaim::prepare_out $out
-    set work [file join $out work]
-    file mkdir $work
+    lassign [::reclaim::open_command $values] out db_path work
     if {[catch {::reclaim::run_body $db_path $out $work} message options]} {
         if {[lindex [dict get $options -errorcode] 0] eq "RECLAIM"} { ::reclaim::clean_out $out }
         ::reclaim::close_log
@@ -180,12 +187,8 @@ proc ::reclaim::run_body {db_path out work} {
 proc ::reclaim_replay {args} {
     set values [::reclaim::parse_options reclaim_replay {-db value -changes value -out value -no_edits flag} $args]
     ::reclaim::require reclaim_replay $values {-db -changes -out}
-    set out [file normalize [dict get $values -out]]
-    set db_path [file normalize [dict get $values -db]]
     set changes [file normalize [dict get $values -changes]]
-    ::reclaim::prepare_out $out
-    set work [file join $out work]
-    file mkdir $work
+    lassign [::reclaim::open_command $values] out db_path work
     if {[catch {::reclaim::replay_body $db_path $changes $out $work [dict exists $values -no_edits]} message options]} {
         if {[lindex [dict get $options -errorcode] 0] eq "RECLAIM"} { ::reclaim::clean_out $out }
         ::reclaim::close_log
@@ -247,11 +250,7 @@ proc ::reclaim::replay_body {db_path changes out work no_edits} {
 proc ::reclaim_measure {args} {
     set values [::reclaim::parse_options reclaim_measure {-db value -out value} $args]
     ::reclaim::require reclaim_measure $values {-db -out}
-    set out [file normalize [dict get $values -out]]
-    set db_path [file normalize [dict get $values -db]]
-    ::reclaim::prepare_out $out
-    set work [file join $out work]
-    file mkdir $work
+    lassign [::reclaim::open_command $values] out db_path work
     ::reclaim::check_declarations
     set result [::reclaim::accept_scenes $db_path [::reclaim::given_spefs] $work measure]
     set fields {}

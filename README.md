@@ -54,11 +54,63 @@ inputs, so a fresh checkout reuses finished stages.
 
 ## Status
 
-STATUS_TABLE
+The figures below come from the runs recorded in `runs/`. The reduced tile's
+come from commit f849341; the full tile's start from the stock flow on the
+sources of commit 291dedb (`runs/compute_tile/start.md`).
+
+| Requirement | Bar | Measured | State |
+|---|---|---|---|
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | FULL_LEAKAGE | open |
+| Setup WNS and TNS, slow corner, both modes | no worse than the start | reduced tile: func_slow 14.964 to 14.964 ps, div_slow 61.387 to 61.638 ps, TNS 0 to 0 (judge, fresh OpenSTA) | met on the reduced tile; full tile not judged |
+| Hold, max slew, max capacitance, both corners and modes | zero violations | reduced tile: none before or after; full start: 16 slew violations at the slow corner left by the stock flow | met on the reduced tile; open on the full tile |
+| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | reduced tile: area 1,230.4 to 1,230.4 um2, no new markers, legal, proved equal (signoff) | met on the reduced tile |
+| Leakage on the reduced tile (not a bar) | reported only | 16.35 to REDUCED_JUDGE_AFTER uW (REDUCED_JUDGE_PCT, signoff); 16.99 to 13.58 uW (-20.1%, reclaim's own) | reported |
+| Routed slow-corner WNS within 5 to 10% of the period | stock start | 7.39 ps at 680 ps (1.1%) | missed; a start at 720/680 ps is being routed |
+| At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
+| Utilisation about 65% | full tile, routed | 57.7% (cells, taps and SRAMs over the core) | missed |
+| Run time well under two hours per block | full tile | FULL_RUNTIME | open |
+| CI | about 20 minutes | about 75 minutes locally (stock flow of the reduced tile 15 to 40, judge 28) | over the aim |
 
 ## Known issues
 
-KNOWN_ISSUES
+- The full-size bars are not judged yet. The only full-size start so far
+  misses the slack band (7.39 ps, 1.1% of 680 ps) and was built before the
+  SRAM derate reached the SDCs, so it serves for development runs only. A
+  start at 720/680 ps and the stock power-recovery sweep on it are to be
+  routed and frozen, then judged with `make judge-compute_tile`.
+- The stock flow's power recovery stops every multi-corner run with a value
+  above zero (STA-0103, `report_power` without a scene). The global-route hook
+  `flow/grt_report_power.tcl` works around it. With the value 100 the flow's
+  recovery took 38 minutes and saved 2.9% of its own leakage estimate; the
+  values 50 and 10 were stopped for time, and the value 100 was still routing
+  at the end of this work.
+- The footprint phase (downsizing, buffer and hold-cell removal, layer
+  promotion) is off by default. Its reroute child stalled for 30 minutes in
+  detailed route's pin-query set-up on the reduced tile. Buffer removal and
+  layer promotion are not built, so every buffer is listed as
+  `not_considered`, and the way the router is asked for a lower-resistance
+  layer on chosen nets is not settled.
+- Registers keep their Vt by default, because a register's Vt swap moves its
+  clock leaf by about 0.1 ps and with it the port budgets; this gives up part
+  of the saving (29.1% on the reduced tile with registers swapped, 20.1%
+  without).
+- Slew and capacitance violations present at the start are not repaired;
+  the full start has 16 at the slow corner. Hold misses at the start are
+  mended by Vt changes, but no start so far has one, so that step has not run.
+- Mending a failed reroute round by Vt changes before reverting is not built.
+- No directed test yet for a change that breaks hold only at the slow corner,
+  for a failed acceptance undoing only its cone, for a forced router stop,
+  or for the reroute round's refusal to touch a protected net.
+- The signoff judge takes about 28 minutes on the reduced tile, most of it in
+  KLayout's DRC deck, which keeps CI at about 75 minutes against an aim of 20.
+- signoff's DRC deck runs on 36 of the die's 64 windows; the router's own
+  checker covers the whole die.
+- The mission text says the SRAM models have no power data;
+  `fakeram7_256x32.lib` carries leakage (about 129 uW each at FF). The
+  memories are left out of every leakage figure anyway.
+- Utilisation of the full tile is 57.7% against about 65%, because
+  `CORE_UTILIZATION = 55` sizes the core from an area that includes the SRAMs
+  and the cells grew only 9% on the way to routing.
 
 ## Repository
 
