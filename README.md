@@ -64,7 +64,7 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
 | Setup WNS and TNS, slow corner, both modes | no worse than the start | reduced tile: func_slow 14.964 to 14.964 ps, div_slow 61.387 to 61.638 ps, TNS 0 to 0 (judge, fresh OpenSTA) | met on the reduced tile; full tile not judged |
 | Hold, max slew, max capacitance, both corners and modes | zero violations | reduced tile: none before or after; full start: 16 slew violations at the slow corner left by the stock flow | met on the reduced tile; open on the full tile |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | reduced tile: area 1,230.4 to 1,230.4 um2, no new markers, legal, proved equal (signoff) | met on the reduced tile |
-| Leakage on the reduced tile (not a bar) | reported only | 16.35 to REDUCED_JUDGE_AFTER uW (REDUCED_JUDGE_PCT, signoff); 16.99 to 13.58 uW (-20.1%, reclaim's own) | reported |
+| Leakage on the reduced tile (not a bar) | reported only | 16.348 to 13.066 uW (-20.1%, signoff judge); 16.99 to 13.58 uW (-20.1%, reclaim's own) | reported |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | 7.39 ps at 680 ps (1.1%) | missed; a start at 720/680 ps is being routed |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 57.7% (cells, taps and SRAMs over the core) | missed |

@@ -66,7 +66,27 @@ saving is 20.1%.
 
 ## Judge
 
-JUDGE_TABLE
+The judge (`make judge-reduced`, signoff 1.6d on start and result, TNS from
+fresh OpenSTA sessions) ended with `BARS PASS`.
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 16.348 | 13.066 | reported, PASS (20.1%) |
+| Setup WNS, div_SS (ps) | 61.4 | 61.6 | PASS |
+| Setup TNS, div_SS (ps) | 0.0 | 0.0 | PASS |
+| Setup WNS, func_SS (ps) | 15.0 | 15.0 | PASS |
+| Setup TNS, func_SS (ps) | 0.0 | 0.0 | PASS |
+| Standard-cell area (um2) | 1230.377 | 1230.377 | PASS |
+| DRC markers beyond stock rules | 0 | 0 | PASS |
+| Router checker markers | 0 | 0 | PASS |
+| Legal placement | pass | pass | PASS |
+| Logic equal to synthesis | pass | pass | PASS |
+| Frozen logic, ports, pins, outline | n/a | pass | PASS |
+| Hold, max slew, max capacitance, 6 scenes (SS, TT, FF in both modes) | 0 | 0 | PASS |
+
+Signoff took 590 s on the start and 807 s on the result, 587 and 802 s of it
+in the DRC deck, on a machine shared with four other runs.
+
 
 ## Not checked
 
