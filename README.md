@@ -60,24 +60,26 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
-| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | FULL_LEAKAGE | open |
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | not measured: no frozen start yet; a Vt-only development run on the RP=0 start had kept 7,836 of 15,600 tried swaps after 39 batches when this work stopped (`runs/compute_tile/reclaim.md`) | open |
 | Setup WNS and TNS, slow corner, both modes | no worse than the start | reduced tile: func_slow 14.964 to 14.964 ps, div_slow 61.387 to 61.638 ps, TNS 0 to 0 (judge, fresh OpenSTA) | met on the reduced tile; full tile not judged |
 | Hold, max slew, max capacitance, both corners and modes | zero violations | reduced tile: none before or after; full start: 16 slew violations at the slow corner left by the stock flow | met on the reduced tile; open on the full tile |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | reduced tile: area 1,230.4 to 1,230.4 um2, no new markers, legal, proved equal (signoff) | met on the reduced tile |
 | Leakage on the reduced tile (not a bar) | reported only | 16.348 to 13.066 uW (-20.1%, signoff judge); 16.99 to 13.58 uW (-20.1%, reclaim's own) | reported |
-| Routed slow-corner WNS within 5 to 10% of the period | stock start | 7.39 ps at 680 ps (1.1%) | missed; a start at 720/680 ps is being routed |
+| Routed slow-corner WNS within 5 to 10% of the period | stock start | 7.39 ps at 680 ps (1.1%), 14.21 ps at 720 ps (2.0%) | missed twice; next try a setup margin in the flow's repair |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 57.7% (cells, taps and SRAMs over the core) | missed |
-| Run time well under two hours per block | full tile | FULL_RUNTIME | open |
+| Run time well under two hours per block | full tile | not measured; the development run read the block in 308 s, timed the start in 260 s, and took 1 to 3 minutes per Vt batch on a shared machine | open |
 | CI | about 20 minutes | about 75 minutes locally (stock flow of the reduced tile 15 to 40, judge 28) | over the aim |
 
 ## Known issues
 
-- The full-size bars are not judged yet. The only full-size start so far
-  misses the slack band (7.39 ps, 1.1% of 680 ps) and was built before the
-  SRAM derate reached the SDCs, so it serves for development runs only. A
-  start at 720/680 ps and the stock power-recovery sweep on it are to be
-  routed and frozen, then judged with `make judge-compute_tile`.
+- The full-size bars are not judged yet. Both full-size starts so far miss
+  the slack band (7.39 ps, 1.1% of 680 ps; 14.21 ps, 2.0% of 720 ps), because
+  the stock repair stops at zero slack on estimated parasitics and routing
+  gives back only 7 to 14 ps. Both were built before the SRAM derate reached
+  the SDCs, so they serve for development runs only. The next start uses a
+  setup margin in the flow's repair of about 7% of the period, then the
+  power-recovery sweep, freezing and `make judge-compute_tile`.
 - The stock flow's power recovery stops every multi-corner run with a value
   above zero (STA-0103, `report_power` without a scene). The global-route hook
   `flow/grt_report_power.tcl` works around it. With the value 100 the flow's

@@ -72,13 +72,24 @@ wires of the full array. Reclaim's start acceptance of the RP=0 start reads:
 | div_fast | 226.00 | 0 | 11.62 | 10 | 0 |
 
 The core clock sets WNS in both modes, as planned, but 7.39 ps is 1.1% of the
-680 ps period, well short of the 5 to 10% band. The stock repair stopped at
-zero slack after the tree (post-tree WNS +0.114 ps) and routing gave back only
-7 ps. So this start misses the band and cannot be the frozen start. The
-hedge built beside it at 720/680 ps (`compute_tile_base_b`) would put the
-same paths about 47 ps (6.5%) clear if they route alike; its routing had not
-finished when this record was written. The frozen start is to be rebuilt at
-that period with the power-recovery sweep on it.
+680 ps period, well short of the 5 to 10% band. The hedge built beside it at
+720/680 ps (`compute_tile_base_b`, RP=0, measured with `reclaim_measure` and
+its own SDCs) reads:
+
+| Scene | Setup WNS (ps) | Hold WNS (ps) | Slew violations | Fast-corner logic leakage (uW) |
+|---|---|---|---|---|
+| func_slow | 14.21 | 36.51 | 11 | |
+| func_fast | 182.72 | 12.34 | 3 | 107.87 |
+| div_slow | 14.21 | 36.51 | 11 | |
+| div_fast | 283.50 | 12.34 | 3 | 107.84 |
+
+That is 2.0% of 720 ps. In both runs the repair after the tree stopped at zero
+slack on the estimated parasitics (+0.114 ps at 680, +0.026 ps at 720), and
+routing gave back only 7 to 14 ps. A longer period alone therefore moves the
+critical paths along with it until repair is no longer needed at the tree
+stage. The next start sets `SETUP_SLACK_MARGIN` to about 7% of the period, so
+that the flow's own repair leaves the band's slack, and keeps the period at
+680 ps. Neither start can be frozen.
 
 The 16 slew violations at the slow corner are on the clock pins of three
 SRAMs (up to 257 ps against the 160 ps limit), on the clock-mux select pins
