@@ -69,7 +69,7 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 57.7% (cells, taps and SRAMs over the core) | missed |
 | Run time well under two hours per block | full tile | not measured; the development run read the block in 308 s, timed the start in 260 s, and took 1 to 3 minutes per Vt batch on a shared machine | open |
-| CI | about 20 minutes | about 75 minutes locally (stock flow of the reduced tile 15 to 40, judge 28) | over the aim |
+| CI | about 20 minutes | 39 minutes for `make test` in a fresh clone once the reduced tile's stock flow was built (judge 28 of them), plus that flow: 44 minutes on 3 cores shared with four other runs | over the aim |
 
 ## Known issues
 
@@ -104,7 +104,8 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
   for a failed acceptance undoing only its cone, for a forced router stop,
   or for the reroute round's refusal to touch a protected net.
 - The signoff judge takes about 28 minutes on the reduced tile, most of it in
-  KLayout's DRC deck, which keeps CI at about 75 minutes against an aim of 20.
+  KLayout's DRC deck, which keeps CI near an hour against an aim of 20
+  minutes.
 - signoff's DRC deck runs on 36 of the die's 64 windows; the router's own
   checker covers the whole die.
 - The mission text says the SRAM models have no power data;
