@@ -60,7 +60,7 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
-| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | not measured: no frozen start yet; a Vt-only development run on the RP=0 start had kept 7,836 of 15,600 tried swaps after 39 batches when this work stopped (`runs/compute_tile/reclaim.md`) | open |
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | not judged: no frozen start yet. A Vt-only development run on the RP=0 start (680 ps) read 111.04 to 64.81 uW (-41.6%) by reclaim's own acceptance, with slow-corner WNS 7.39 to 7.97 ps and no new violation (`runs/compute_tile/reclaim.md`) | open |
 | Setup WNS and TNS, slow corner, both modes | no worse than the start | reduced tile: func_slow 14.964 to 14.964 ps, div_slow 61.387 to 61.638 ps, TNS 0 to 0 (judge, fresh OpenSTA) | met on the reduced tile; full tile not judged |
 | Hold, max slew, max capacitance, both corners and modes | zero violations | reduced tile: none before or after; full start: 16 slew violations at the slow corner left by the stock flow | met on the reduced tile; open on the full tile |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | reduced tile: area 1,230.4 to 1,230.4 um2, no new markers, legal, proved equal (signoff) | met on the reduced tile |
@@ -68,7 +68,7 @@ sources of commit 291dedb (`runs/compute_tile/start.md`).
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | 7.39 ps at 680 ps (1.1%), 14.21 ps at 720 ps (2.0%) | missed twice; next try a setup margin in the flow's repair |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 57.7% (cells, taps and SRAMs over the core) | missed |
-| Run time well under two hours per block | full tile | not measured; the development run read the block in 308 s, timed the start in 260 s, and took 1 to 3 minutes per Vt batch on a shared machine | open |
+| Run time well under two hours per block | full tile | 91 minutes for the Vt-only development run, on a machine shared with four other runs | open until measured on the frozen start |
 | CI | about 20 minutes | 39 minutes for `make test` in a fresh clone once the reduced tile's stock flow was built (judge 28 of them), plus that flow: 44 minutes on 3 cores shared with four other runs | over the aim |
 
 ## Known issues
