@@ -123,8 +123,7 @@ proc ::reclaim::find_protected {} {
             foreach driver [[$iterm getNet] getITerms] {
                 if {![$driver isOutputSignal]} { continue }
                 set source [$driver getInst]
-                set lib_cell [sta::find_liberty_cell [[$source getMaster] getName]]
-                if {$lib_cell ne "" && $lib_cell ne "NULL" && [is_register_cell $lib_cell]} {
+                if {[is_register_master [[$source getMaster] getName]]} {
                     protect [$source getName] clock
                 }
             }
@@ -312,6 +311,16 @@ proc ::reclaim::is_register_cell {lib_cell} {
         if {[$arc_set role] in {"Reg Clk to Q" "Latch En to Q"}} { return 1 }
     }
     return 0
+}
+
+proc ::reclaim::is_register_master {name} {
+    variable register_masters
+    if {![info exists register_masters]} { set register_masters [dict create] }
+    if {![dict exists $register_masters $name]} {
+        set lib_cell [sta::find_liberty_cell $name]
+        dict set register_masters $name [expr {$lib_cell ne "" && $lib_cell ne "NULL" && [is_register_cell $lib_cell]}]
+    }
+    return [dict get $register_masters $name]
 }
 
 proc ::reclaim::reaches_port_combinationally {net depth} {

@@ -471,13 +471,3 @@ proc ::reclaim::mend_start_violations {batch} {
     note "start hold misses: $mended mended, [dict size $start_misses] left"
     return $mended
 }
-
-proc ::reclaim::is_register_master {name} {
-    variable register_masters
-    if {![info exists register_masters]} { set register_masters [dict create] }
-    if {![dict exists $register_masters $name]} {
-        set lib_cell [sta::find_liberty_cell $name]
-        dict set register_masters $name [expr {$lib_cell ne "" && $lib_cell ne "NULL" && [is_register_cell $lib_cell]}]
-    }
-    return [dict get $register_masters $name]
-}
