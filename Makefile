@@ -9,6 +9,7 @@ FULL_START    := build/stock/compute_tile/results/asap7/compute_tile/base
 RECOVER_POWER_SWEEP := 0 50 100
 START_RECOVER_POWER := 0
 FULL_TIME_BUDGET := 90
+FULL_SETTINGS := footprint_phase 1
 GRT_FIX       := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/grt_report_power.tcl)
 
 .PHONY: test unit start-reduced reclaim-reduced replay-reduced \
@@ -50,11 +51,12 @@ start-compute_tile: compute_tile_rp$(START_RECOVER_POWER)
 
 reclaim-compute_tile: start-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/reclaim/compute_tile) TIME_BUDGET=$(FULL_TIME_BUDGET) \
+	RECLAIM_SETTINGS="$(FULL_SETTINGS)" \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
 	flow/stream_gds.sh build/stock/compute_tile build/reclaim/compute_tile
 
 replay-compute_tile: reclaim-compute_tile
-	START=$(abspath $(FULL_START)) OUT=$(abspath build/replay/compute_tile) \
+	START=$(abspath $(FULL_START)) OUT=$(abspath build/replay/compute_tile) RECLAIM_SETTINGS="$(FULL_SETTINGS)" \
 	CHANGES=$(abspath build/reclaim/compute_tile/changes.tcl) NO_EDITS=1 \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
 

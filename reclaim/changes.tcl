@@ -115,11 +115,13 @@ proc ::reclaim::replay::reclaim_remove_buffer {inst master input_net output_net}
     incr count
 }
 
+# Without edits a promoted net is routed again on its own guides.
 proc ::reclaim::replay::reclaim_promote {net low high} {
     variable batch_edits
     variable count
+    variable no_edits
     check_fingerprint
-    lappend batch_edits [list promote $net $low $high]
+    lappend batch_edits [expr {$no_edits ? [list reroute $net] : [list promote $net $low $high]}]
     incr count
 }
 

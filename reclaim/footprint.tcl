@@ -283,14 +283,17 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         return [list $base $current [list [list $batch footprint $tried 0 $seconds]]]
     }
     lassign $counted start_drc start_report
+    set dropped 0
     for {set round 0} {$round < 2} {incr round} {
-        set tag footprint${batch}_$round
+        set tag footprint${batch}_$round[expr {$dropped ? "_again" : ""}]
         if {[catch {route_round $base $edits $work $tag $start_report $start_drc} routed]} {
             note "$tag: reroute failed ($routed)"
             set kept [edits_clear_of_stops $edits [file join $work $tag.reroute.log]]
-            if {!$round && [llength $kept] && [llength $kept] < [llength $edits]} {
+            if {!$dropped && [llength $kept] && [llength $kept] < [llength $edits]} {
                 note "$tag: dropping [expr {[llength $edits] - [llength $kept]}] edits on the nets of pins that the router could not reach"
                 set edits $kept
+                set dropped 1
+                incr round -1
                 continue
             }
             note "$tag: keeping the last accepted checkpoint"

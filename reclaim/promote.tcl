@@ -1,10 +1,9 @@
-# layer promotion: the layer pair, and a promoted net's route guides
+# layer promotion
 
 namespace eval ::reclaim {}
 
-# The two adjacent routing layers, by routing level, with the lowest pair
-# resistance per micron among the layers that the block's wires use. A pair's
-# resistance is the larger of its two layers'. Returns {LOW HIGH}.
+# A pair is rated by the larger resistance of its two layers. Returns
+# {LOW HIGH}.
 proc ::reclaim::promotion_layers {} {
     set scene [sta::find_scene [sta::cmd_scene]]
     set used {}
@@ -32,7 +31,7 @@ proc ::reclaim::promotion_layers {} {
     return [lrange $best 0 1]
 }
 
-# The tech's routing layers, bottom-up by routing level.
+# routing layers, bottom-up
 proc ::reclaim::routing_layers_by_level {} {
     set layers {}
     foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -41,13 +40,9 @@ proc ::reclaim::routing_layers_by_level {} {
     return [lmap entry [lsort -integer -index 0 $layers] {lindex $entry 1}]
 }
 
-# The new guides of a promoted net. guides and pin_gcells are lists of
-# {LAYER x0 y0 x1 y1} in DBU: the net's present guides, and the gcell box of
-# each of its pins with the pin's layer. layer_order names the routing
-# layers bottom-up. Every guide box goes onto LOW and HIGH. In a pin's gcell
-# the old boxes that lie in it stay, and a box goes onto every routing layer
-# from the pin's layer up to HIGH. The result holds no entry twice and is
-# sorted by layer position, then by x0, y0, x1, y1.
+# Guides and pin gcells are {LAYER x0 y0 x1 y1} in DBU. The old boxes stay
+# in a pin's gcell, with a via stack from the pin's layer up to HIGH, so that
+# the router can drop down to the pin.
 proc ::reclaim::promoted_guides {guides pin_gcells layer_order low high} {
     set position [dict create]
     set index 0
@@ -86,7 +81,7 @@ proc ::reclaim::promoted_guides {guides pin_gcells layer_order low high} {
     return [lmap entry $sorted {lrange $entry 1 end}]
 }
 
-# One {LAYER x0 y0 x1 y1} entry, checked, with plain integer coordinates.
+# one checked guide box
 proc ::reclaim::guide_entry {entry position} {
     if {[llength $entry] != 5} { error "reclaim: a guide box needs a layer and four coordinates, got '$entry'" }
     set coordinates [lassign $entry layer]
@@ -99,7 +94,7 @@ proc ::reclaim::guide_entry {entry position} {
     return [list $layer $x0 $y0 $x1 $y1]
 }
 
-# The net's route guides as {LAYER x0 y0 x1 y1}.
+# route guides as boxes
 proc ::reclaim::net_guides {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -109,7 +104,7 @@ proc ::reclaim::net_guides {net} {
     return $guides
 }
 
-# The net's pins as {NAME box LAYER}, with the pin's lowest routing layer.
+# pins with their lowest routing layer
 proc ::reclaim::net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -140,9 +135,8 @@ proc ::reclaim::net_pins {net} {
     return $found
 }
 
-# The gcell box of each of the net's pins, with the pin's lowest routing
-# layer, as {LAYER x0 y0 x1 y1}. A pin whose shapes cross a gcell edge gives
-# every gcell they reach into, as the detailed router maps pin shapes.
+# A pin whose shape crosses a gcell edge gives every gcell it reaches into,
+# as the detailed router maps pin shapes.
 proc ::reclaim::pin_gcells {net} {
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
@@ -166,8 +160,7 @@ proc ::reclaim::pin_gcells {net} {
     return [lsort -unique $gcells]
 }
 
-# The first and last gcell index that the open interval (low, high) reaches,
-# along one axis whose gcell edges are lines.
+# gcells reached along one axis
 proc ::reclaim::gcell_span {lines low high} {
     if {$high - $low >= 2} {
         return [list [gcell_index $lines [expr {$low + 1}]] [gcell_index $lines [expr {$high - 1}]]]
@@ -181,16 +174,15 @@ proc ::reclaim::gcell_index {lines coordinate} {
     return [expr {max(0, min($index, [llength $lines] - 1))}]
 }
 
-# A gcell's edges along one axis; the first and last gcells reach the die
-# edge, as in the detailed router.
+# The first and last gcells reach the die edge, as in the detailed router.
 proc ::reclaim::gcell_edges {lines index die_low die_high} {
     set low [expr {$index == 0 ? $die_low : [lindex $lines $index]}]
     set high [expr {$index == [llength $lines] - 1 ? $die_high : [lindex $lines [expr {$index + 1}]]}]
     return [list $low $high]
 }
 
-# Replaces the net's route guides. The detailed router reads a guide's layer
-# and box only, and refuses a guide marked congested.
+# The detailed router reads only a guide's layer and box, and stops on a
+# guide marked congested (DRT-352).
 proc ::reclaim::write_guides {net guides} {
     set tech [[ord::get_db] getTech]
     $net clearGuides

@@ -1,7 +1,7 @@
 # Reroute round on a copy of the last accepted checkpoint, a later pass for
 # the nets of new markers, or a marker count. RECLAIM_JOB sets job: db,
 # edits, free_nets, out, drc, steps, protected_nets, liberty, layer_rc. An
-# edit is {resize INST FROM TO} or {promote NET LOW HIGH}.
+# edit is {resize INST FROM TO}, {promote NET LOW HIGH} or {reroute NET}.
 
 source $::env(RECLAIM_JOB)
 source [file join [file dirname [file normalize [info script]]] footprint.tcl]
@@ -155,6 +155,11 @@ if {[llength $edits]} {
                 if {$net eq "NULL"} { error "reclaim: no net $name" }
                 check_promotion $net $from $to
                 lappend promoted [list $net $from $to]
+                dict set dirty $name $net
+            }
+            reroute {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "reclaim: no net $name" }
                 dict set dirty $name $net
             }
             default { error "reclaim: reroute round has no edit $kind" }
