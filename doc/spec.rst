@@ -334,6 +334,14 @@ checkpoint as the result. A round fails when its child exits with an error or
 runs longer than ``reroute_timeout``, and the batch is then recorded as not
 accepted.
 
+A round is judged against the start's floors, except for the start violations
+that the Vt phase repaired. These keep what the repair gained, so that a round
+cannot bring them back within the start's own figure. A hold endpoint that was
+negative at the start takes as its start slack the larger of its start slack
+and its slack at the Vt acceptance, capped at zero. Slew and capacitance are
+compared with the Vt acceptance's own violations, so a pin that the repair
+cleared fails on any new violation.
+
 When acceptance of a round fails, the failing checks are first mended by Vt
 changes, which need no routing. The main session applies the round's edits,
 and for each failing check it steps cells one flavour at a time until the
@@ -355,8 +363,9 @@ guard (``setup_guard`` for setup, ``hold_guard`` for hold):
    * - slew, capacitance
      - the driver of the pin's net one flavour down
 
-Registers (unless ``swap_registers`` is on), protected instances and the
-round's own edited instances are never stepped. Each step is screened like a
+Registers (unless ``swap_registers`` is on), protected instances, the
+round's own edited instances and the cells that the start repair stepped or
+kept at their Vt are never stepped. Each step is screened like a
 Vt batch and undone if any other endpoint falls below its floor or another
 slew or capacitance violation appears or worsens. The steps are applied to the
 round's checkpoint by a child process, which changes masters only, so the

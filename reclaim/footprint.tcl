@@ -256,9 +256,32 @@ proc ::reclaim::failure_count {failures} {
     return $count
 }
 
+# Start violations that the Vt phase mended keep what they gained: hold
+# counts from the Vt result, capped at zero, and slew and capacitance from
+# the Vt result's own list. Otherwise a round could bring them back and still
+# pass the start's floors.
+proc ::reclaim::rebased_start {start current} {
+    set rebased $start
+    dict for {scene data} $start {
+        if {![dict exists $current $scene]} { continue }
+        foreach kind {slew capacitance} {
+            dict set rebased $scene summary $kind [dict get $current $scene summary $kind]
+        }
+        dict for {pin slacks} [dict get $data endpoints] {
+            lassign $slacks setup hold
+            if {$hold eq "inf" || $hold >= 0 || ![dict exists $current $scene endpoints $pin]} { continue }
+            set now [lindex [dict get $current $scene endpoints $pin] 1]
+            if {$now eq "inf"} { continue }
+            dict set rebased $scene endpoints $pin [list $setup [expr {max($hold, min($now, 0.0))}]]
+        }
+    }
+    return $rebased
+}
+
 proc ::reclaim::footprint_phase {first_batch work base current} {
     variable footprint_edits
     variable start_accept
+    set baseline [rebased_start $start_accept $current]
     set batch $first_batch
     set started [clock milliseconds]
     set edits {}
@@ -302,7 +325,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         lassign $routed checkpoint drc
         set spefs [extract_checkpoint $checkpoint $work $tag]
         set result [accept_scenes $checkpoint $spefs $work $tag]
-        set failures [judge $start_accept $result 1]
+        set failures [judge $baseline $result 1]
         note "$tag: [llength $edits] edits, DRC markers $drc (start $start_drc), [failure_count $failures] failing checks"
         foreach {scene list} $failures {
             foreach failure [lrange $list 0 4] { note "  $scene $failure" }
@@ -325,7 +348,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                     set mended_result ""
                 }
                 if {$mended_result ne ""} {
-                    set mended_failures [judge $start_accept $mended_result 1]
+                    set mended_failures [judge $baseline $mended_result 1]
                     note "${tag}_mend: [failure_count $mended_failures] failing checks"
                     foreach {scene list} $mended_failures {
                         foreach failure [lrange $list 0 4] { note "  $scene $failure" }
@@ -489,6 +512,11 @@ proc ::reclaim::mend_failures {failures edited batch} {
     variable mend_snapshot [list $swaps $rejected]
     set skip [dict create]
     foreach name $edited { dict set skip $name 1 }
+
+    # a cell that repairs a start violation keeps its step
+    if {[info exists ::reclaim::repair_cells]} {
+        foreach name [dict keys $::reclaim::repair_cells] { dict set skip $name 1 }
+    }
     set block [ord::get_db_block]
     set steps {}
     dict for {key target} [mend_targets $failures] {
