@@ -334,16 +334,17 @@ checkpoint as the result. A round fails when its child exits with an error or
 runs longer than ``reroute_timeout``, and the batch is then recorded as not
 accepted.
 
-A round is judged against the start's floors, except for the start violations
-that the Vt phase repaired. These keep what the repair gained, so that a round
-cannot bring them back within the start's own figure. A hold endpoint that was
+A round is judged against the start's floors, except that the start's hold,
+slew and capacitance violations keep what the Vt phase gained on them, so that
+a round cannot bring a repaired one back within the start's own figure. A hold endpoint that was
 negative at the start takes as its start slack the larger of its start slack
 and its slack at the Vt acceptance, capped at zero. Slew and capacitance are
 compared with the Vt acceptance's own violations, so a pin that the repair
 cleared fails on any new violation.
 
 When acceptance of a round fails, the failing checks are first mended by Vt
-changes, which need no routing. The main session applies the round's edits,
+changes, which need no routing, as long as no more than ``mend_limit`` checks
+fail. The main session applies the round's edits,
 and for each failing check it steps cells one flavour at a time until the
 change that it predicts covers the shortfall at acceptance plus the check's
 guard (``setup_guard`` for setup, ``hold_guard`` for hold):
@@ -626,6 +627,10 @@ of every run.
    * - ``footprint_batch_size``
      - 300
      - downsizes per reroute round
+   * - ``mend_limit``
+     - 40
+     - failing checks of a round that mending takes on; a round with more
+       goes straight to the revert, because each check costs a screening pass
    * - ``hold_nets``
      - 0
      - 1 holds every net that a reroute round did not free while the router

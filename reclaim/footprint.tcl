@@ -334,8 +334,14 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         apply_edits $edits do
 
         # The first round's misses are mended by Vt steps, which change no
-        # wire, so the round's own extraction still holds.
-        if {[failure_count $failures] && $drc <= $start_drc && !$round} {
+        # wire, so the round's own extraction still holds. Each target costs
+        # a full screening pass or more, so a round with many misses goes
+        # straight to the revert.
+        set targets [dict size [mend_targets $failures]]
+        if {!$round && $targets > [setting mend_limit]} {
+            note "$tag: $targets checks to mend, more than mend_limit; no mending"
+        }
+        if {[failure_count $failures] && $drc <= $start_drc && !$round && $targets <= [setting mend_limit]} {
             set edited [lmap edit $edits {lindex $edit 1}]
             set mends [mend_failures $failures $edited $batch]
             note "$tag: [llength $mends] Vt steps to mend [failure_count $failures] failing checks"

@@ -11,6 +11,7 @@ namespace eval ::reclaim {
         accept_retries       3 \
         footprint_phase      0 \
         footprint_batch_size 300 \
+        mend_limit           40 \
         hold_nets            0 \
         threads              15 \
         spef_total_tolerance 0.02 \

@@ -64,6 +64,8 @@ parse_unit_lines() {
         elif [[ $line =~ ^SKIP\  ]]; then
             skipped=$((skipped + 1))
             cases=$((cases + 1))
+        elif [ -z "$label" ] && [[ $line =~ ^NOT\ RUN\ [A-Za-z0-9_]+:\  ]]; then
+            :
         elif [ -n "$label" ] && [ "$line" = "END $label" ]; then
             ended=1
         elif [ -z "$label" ] && [[ $line =~ ^FAIL\ [A-Za-z0-9_]+:\  ]]; then

@@ -498,6 +498,40 @@ proc loaded {} {
     report $problems
 }
 
+# The cells that a plain mend steps are given as start-repair cells, once as
+# stepped by the repair and once as kept at their Vt. Neither time may they
+# be stepped, though they lie on the failing path.
+::unit::test repair_cells_never_stepped {
+    loaded
+    set endpoint [dict get $setup_case endpoint]
+    set scene [dict get $setup_case scene]
+    set first [::reclaim::mend_failures [setup_failures 3.0] {} 21]
+    restore_start
+    if {![llength $first]} { ::unit::fail "the plain mend took no step" }
+    set names [lsort -unique [lmap step $first {lindex $step 0}]]
+    set saved $::reclaim::repair_cells
+    set problems {}
+    try {
+        foreach reason {hold start_violation} {
+            set ::reclaim::repair_cells [dict create]
+            foreach name $names { dict set ::reclaim::repair_cells $name [list $reason -2.00 ps $scene] }
+            set before [all_masters]
+            set steps [::reclaim::mend_failures [setup_failures 3.0] {} 21]
+            puts "steps with $names as start-repair cells for $reason: $steps"
+            lappend problems {*}[check_steps $steps down $endpoint $before {}]
+            foreach step $steps {
+                if {[lindex $step 0] in $names} { lappend problems "[lindex $step 0] is a start-repair cell for $reason" }
+            }
+            if {![llength $steps]} { lappend problems "no step with $reason cells, though other cells of the path can step" }
+            restore_start
+        }
+    } finally {
+        set ::reclaim::repair_cells $saved
+        restore_start
+    }
+    report $problems
+}
+
 # hold
 
 # The early path's launching register can be raised, but keeps its Vt while
