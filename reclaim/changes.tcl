@@ -53,6 +53,7 @@ namespace eval ::reclaim::replay {
     variable batch_edits {}
     variable count 0
     variable no_edits 0
+    variable skipped_masters [dict create]
     variable final_db ""
 }
 
@@ -78,17 +79,32 @@ proc ::reclaim::replay::reclaim_batch {index kind} {
     set batch_edits {}
 }
 
+# Without edits the swaps are skipped, so later lines expect the master that
+# the run had, and each instance keeps the master it has.
+proc ::reclaim::replay::expected_master {inst from} {
+    variable skipped_masters
+    set db_inst [[ord::get_db_block] findInst $inst]
+    if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
+    set master [[$db_inst getMaster] getName]
+    if {[dict exists $skipped_masters $inst]} { set master [dict get $skipped_masters $inst] }
+    if {$master ne $from} {
+        ::reclaim::fail "change list expects $inst as $from, database has $master"
+    }
+    return [[$db_inst getMaster] getName]
+}
+
 proc ::reclaim::replay::reclaim_swap {inst from to} {
     variable batch_edits
     variable count
     check_fingerprint
-    set db_inst [[ord::get_db_block] findInst $inst]
-    if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
-    if {[[$db_inst getMaster] getName] ne $from} {
-        ::reclaim::fail "change list expects $inst as $from, database has [[$db_inst getMaster] getName]"
-    }
+    expected_master $inst $from
     variable no_edits
-    if {!$no_edits} { ::reclaim::swap_master $inst $to }
+    variable skipped_masters
+    if {$no_edits} {
+        dict set skipped_masters $inst $to
+    } else {
+        ::reclaim::swap_master $inst $to
+    }
     lappend batch_edits [list swap $inst $from $to]
     incr count
 }
@@ -97,13 +113,9 @@ proc ::reclaim::replay::reclaim_resize {inst from to} {
     variable batch_edits
     variable count
     check_fingerprint
-    set db_inst [[ord::get_db_block] findInst $inst]
-    if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
-    if {[[$db_inst getMaster] getName] ne $from} {
-        ::reclaim::fail "change list expects $inst as $from, database has [[$db_inst getMaster] getName]"
-    }
+    set master [expected_master $inst $from]
     variable no_edits
-    lappend batch_edits [list resize $inst $from [expr {$no_edits ? $from : $to}]]
+    lappend batch_edits [expr {$no_edits ? [list resize $inst $master $master] : [list resize $inst $from $to]}]
     incr count
 }
 
