@@ -151,8 +151,9 @@ fan-in cone had its driver, its loads or its wires changed in the batch.
      - Touched endpoint
      - Untouched endpoint
    * - Setup
-     - ``min(s, max(W, 0) + setup_guard) - noise_allowance``
-     - ``min(s, max(W, 0)) - noise_allowance``
+     - ``min(s, max(W, 0) + setup_guard)``, less ``noise_allowance`` after a
+       reroute
+     - ``min(s, max(W, 0))``, less ``noise_allowance`` after a reroute
    * - Hold
      - ``min(h, hold_guard)``, and ``0`` where ``0 <= h < hold_guard``
      - ``min(h, 0)``
@@ -161,8 +162,12 @@ fan-in cone had its driver, its loads or its wires changed in the batch.
      - the same
 
 No setup floor is below ``min(s, 0)``, so the allowance never opens a new
-violation. The noise allowance comes off every setup floor, for a reroute
-moves nets that nobody edited. It is 0 by default, so that WNS never drops.
+violation. The noise allowance comes off the setup floors of a rerouted batch
+only, because a reroute moves nets that nobody edited. A Vt batch changes no
+wire, so its floors keep the start's figures, and the allowance is left whole
+for the reroute round. With ``swap_registers`` on, the allowance comes off the
+floors of every batch (see Protected objects). It is 0 by default, so that WNS
+never drops.
 
 reclaim judges every endpoint as touched, which is the stricter floor,
 because tracing the fan-out cones of a batch costs more than the slack it
@@ -495,6 +500,12 @@ The fingerprint is the SHA-256 of the sorted lines ``instance master`` and
 batch, and runs the reroute round after every footprint batch. A replay gives
 the same netlist as the run. Its routing may differ, so its timing is judged
 again and must stay within the rerun noise.
+
+With ``-no_edits`` every instance keeps its start master. The swaps are
+skipped, a resized instance is routed again with its start master, and a
+promoted net is routed again on its own guides. A line that names an instance
+expects the master that the run gave it, so a resize of a cell that an
+earlier swap changed is checked against that swap's new master.
 
 Reasons
 ~~~~~~~

@@ -86,9 +86,13 @@ proc ::reclaim::replay::expected_master {inst from} {
     set db_inst [[ord::get_db_block] findInst $inst]
     if {$db_inst eq "NULL"} { ::reclaim::fail "change list names instance $inst, which the database lacks" }
     set master [[$db_inst getMaster] getName]
-    if {[dict exists $skipped_masters $inst]} { set master [dict get $skipped_masters $inst] }
+    set source "database has"
+    if {[dict exists $skipped_masters $inst]} {
+        set master [dict get $skipped_masters $inst]
+        set source "the skipped swap gave"
+    }
     if {$master ne $from} {
-        ::reclaim::fail "change list expects $inst as $from, database has $master"
+        ::reclaim::fail "change list expects $inst as $from, $source $master"
     }
     return [[$db_inst getMaster] getName]
 }

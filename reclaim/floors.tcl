@@ -5,11 +5,11 @@
 # real loss through (0.004 ps at 0.005).
 set ::reclaim::slack_epsilon 1e-6
 
-# The noise allowance comes off every floor, touched or not: a Vt swap of a
-# register changes its clock-pin load, which moves the clock arrival of its
-# leaf by about 0.1 ps and with it every port budget that counts from that
-# leaf. No floor is ever below zero where the start was at or above it, so
-# the allowance can never open a new violation.
+# The noise allowance is for nets that a reroute moved. A Vt swap of a
+# register also moves its clock leaf by about 0.1 ps, through the clock-pin
+# load, so with register swaps on every batch takes the allowance. No floor
+# is ever below zero where the start was at or above it, so the allowance can
+# never open a new violation.
 proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     set base [expr {max($scene_wns, 0.0)}]
     if {$touched} {
@@ -17,7 +17,9 @@ proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     } else {
         set floor [expr {min($start_slack, $base)}]
     }
-    set floor [expr {$floor - [setting noise_allowance]}]
+    if {$rerouted || [setting swap_registers]} {
+        set floor [expr {$floor - [setting noise_allowance]}]
+    }
     return [expr {max($floor, min($start_slack, 0.0))}]
 }
 

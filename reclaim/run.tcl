@@ -225,6 +225,7 @@ proc ::reclaim::replay_body {db_path changes out work no_edits} {
     set ::reclaim::replay_work $work
     set ::reclaim::replay::expected ""
     set ::reclaim::replay::no_edits $no_edits
+    set ::reclaim::replay::skipped_masters [dict create]
     set ::reclaim::replay::final_db ""
     namespace eval ::reclaim::replay [list source $changes]
     if {$::reclaim::replay::expected eq ""} { fail "change list has no reclaim_fingerprint line" }

@@ -40,43 +40,69 @@ proc failing_checks {failures} {
 # setup floors with a guard of 5 ps and an allowance of 0.5 ps
 
 ::unit::test setup_touched_positive_wns {
-    ::unit::number 14.5 [::reclaim::setup_floor 50 10 1 0] "s=50 W=10"
-    ::unit::number 11.5 [::reclaim::setup_floor 12 10 1 0] "s=12 W=10"
-    ::unit::number 9.5 [::reclaim::setup_floor 10 10 1 0] "s=10 W=10"
+    ::unit::number 14.5 [::reclaim::setup_floor 50 10 1 1] "s=50 W=10"
+    ::unit::number 11.5 [::reclaim::setup_floor 12 10 1 1] "s=12 W=10"
+    ::unit::number 9.5 [::reclaim::setup_floor 10 10 1 1] "s=10 W=10"
 }
 
 ::unit::test setup_touched_negative_wns {
-    ::unit::number 4.5 [::reclaim::setup_floor 50 -20 1 0] "s=50 W=-20"
-    ::unit::number 2.5 [::reclaim::setup_floor 3 -20 1 0] "s=3 W=-20"
-    ::unit::number 0.0 [::reclaim::setup_floor 0.2 -20 1 0] "s=0.2 W=-20"
-    ::unit::number -5.0 [::reclaim::setup_floor -5 -20 1 0] "s=-5 W=-20"
-    ::unit::number -20.0 [::reclaim::setup_floor -20 -20 1 0] "s=-20 W=-20"
+    ::unit::number 4.5 [::reclaim::setup_floor 50 -20 1 1] "s=50 W=-20"
+    ::unit::number 2.5 [::reclaim::setup_floor 3 -20 1 1] "s=3 W=-20"
+    ::unit::number 0.0 [::reclaim::setup_floor 0.2 -20 1 1] "s=0.2 W=-20"
+    ::unit::number -5.0 [::reclaim::setup_floor -5 -20 1 1] "s=-5 W=-20"
+    ::unit::number -20.0 [::reclaim::setup_floor -20 -20 1 1] "s=-20 W=-20"
 }
 
 ::unit::test setup_untouched {
-    ::unit::number 9.5 [::reclaim::setup_floor 50 10 0 0] "s=50 W=10"
-    ::unit::number 9.5 [::reclaim::setup_floor 12 10 0 0] "s=12 W=10"
-    ::unit::number 0.0 [::reclaim::setup_floor 0.3 10 0 0] "s=0.3 W=10"
-    ::unit::number 0.0 [::reclaim::setup_floor 50 -20 0 0] "s=50 W=-20"
-    ::unit::number -20.0 [::reclaim::setup_floor -20 -20 0 0] "s=-20 W=-20"
+    ::unit::number 9.5 [::reclaim::setup_floor 50 10 0 1] "s=50 W=10"
+    ::unit::number 9.5 [::reclaim::setup_floor 12 10 0 1] "s=12 W=10"
+    ::unit::number 0.0 [::reclaim::setup_floor 0.3 10 0 1] "s=0.3 W=10"
+    ::unit::number 0.0 [::reclaim::setup_floor 50 -20 0 1] "s=50 W=-20"
+    ::unit::number -20.0 [::reclaim::setup_floor -20 -20 0 1] "s=-20 W=-20"
 }
 
-# The allowance comes off every setup floor once, so a reroute must not take
-# it off a second time.
-::unit::test setup_same_after_reroute {
-    foreach {start_slack wns touched} {50 10 1  3 -20 1  -20 -20 1  50 10 0  0.3 10 0  -20 -20 0} {
-        ::unit::number [::reclaim::setup_floor $start_slack $wns $touched 0] \
-            [::reclaim::setup_floor $start_slack $wns $touched 1] \
-            "s=$start_slack W=$wns touched=$touched after reroute"
+# start slack, W, touched, floor without and with the allowance
+set allowance_cases {
+    50 10 1 15.0 14.5
+    3 -20 1 3.0 2.5
+    -20 -20 1 -20.0 -20.0
+    50 10 0 10.0 9.5
+    0.3 10 0 0.3 0.0
+    -20 -20 0 -20.0 -20.0
+}
+
+# A Vt batch changes no wire, so only the reroute takes the allowance off.
+::unit::test setup_allowance_after_reroute_only {
+    foreach {start_slack wns touched without with} $::allowance_cases {
+        set label "s=$start_slack W=$wns touched=$touched"
+        ::unit::number $without [::reclaim::setup_floor $start_slack $wns $touched 0] "$label, no reroute"
+        ::unit::number $with [::reclaim::setup_floor $start_slack $wns $touched 1] "$label, after reroute"
+    }
+}
+
+::unit::test setup_allowance_with_register_swaps {
+    set saved [::reclaim::setting swap_registers]
+    reclaim_set swap_registers 1
+    set floors {}
+    foreach {start_slack wns touched without with} $::allowance_cases {
+        foreach rerouted {0 1} {
+            lappend floors $start_slack $wns $touched $rerouted $with \
+                [::reclaim::setup_floor $start_slack $wns $touched $rerouted]
+        }
+    }
+    reclaim_set swap_registers $saved
+    foreach {start_slack wns touched rerouted expected floor} $floors {
+        ::unit::number $expected $floor \
+            "s=$start_slack W=$wns touched=$touched rerouted=$rerouted, swap_registers 1"
     }
 }
 
 ::unit::test setup_never_below_start_or_zero {
     set saved [::reclaim::setting noise_allowance]
     reclaim_set noise_allowance 4
-    set positive [::reclaim::setup_floor 2 -20 1 0]
-    set negative [::reclaim::setup_floor -3 -20 1 0]
-    set untouched [::reclaim::setup_floor 50 1 0 0]
+    set positive [::reclaim::setup_floor 2 -20 1 1]
+    set negative [::reclaim::setup_floor -3 -20 1 1]
+    set untouched [::reclaim::setup_floor 50 1 0 1]
     reclaim_set noise_allowance $saved
     ::unit::number 0.0 $positive "s=2 W=-20, noise_allowance 4"
     ::unit::number -3.0 $negative "s=-3 W=-20, noise_allowance 4"
@@ -88,8 +114,8 @@ proc failing_checks {failures} {
     foreach key {setup_guard noise_allowance} { lappend saved $key [::reclaim::setting $key] }
     reclaim_set setup_guard 7
     reclaim_set noise_allowance 1.5
-    set touched [::reclaim::setup_floor 50 10 1 0]
-    set untouched [::reclaim::setup_floor 50 10 0 0]
+    set touched [::reclaim::setup_floor 50 10 1 1]
+    set untouched [::reclaim::setup_floor 50 10 0 1]
     foreach {key value} $saved { reclaim_set $key $value }
     ::unit::number 15.5 $touched "touched, setup_guard 7, noise_allowance 1.5"
     ::unit::number 8.5 $untouched "untouched, noise_allowance 1.5"
@@ -156,73 +182,74 @@ proc failing_checks {failures} {
 ::unit::test setup_below_floor_is_reported {
     set start [scene 10 {a/D {50 20} b/D {12 20} c/D {30 20}}]
     set result [scene 9 {a/D {14.4 20} b/D {11.6 20} c/D {14.6 20}}]
-    set failures [::reclaim::scene_failures func_slow $start $result [touched a/D b/D c/D] 0]
+    set failures [::reclaim::scene_failures func_slow $start $result [touched a/D b/D c/D] 1]
     ::unit::equal {{a/D setup}} [failing_checks $failures] "failing checks"
 }
 
 # W is the start WNS at a slow corner and 0 at a fast one, so the same start
-# and result give floors of 44.5 and 4.5.
+# and result give floors of 44.5 and 4.5 after a reroute.
 ::unit::test slow_scene_keeps_its_wns {
     set start [scene 40 {a/D {120 20} b/D {120 20}}]
-    set result [scene 30 {a/D {45.0 20} b/D {44.0 20}}]
+    set result [scene 30 {a/D {44.6 20} b/D {44.4 20}}]
     foreach name {func_slow func_ss} {
-        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D] 0]
+        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D] 1]
         ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks at $name, floor 44.5"
     }
 }
 
 ::unit::test fast_scene_takes_zero_wns {
     set start [scene 40 {a/D {120 20} b/D {120 20} c/D {3 20}}]
-    set result [scene 3 {a/D {5.0 20} b/D {4.0 20} c/D {3 20}}]
+    set result [scene 3 {a/D {4.6 20} b/D {4.4 20} c/D {3 20}}]
     foreach name {func_fast func_ff} {
-        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D c/D] 0]
+        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D c/D] 1]
         ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks at $name, floor 4.5"
     }
 }
 
 ::unit::test fast_scene_untouched {
-    set start [scene 40 {a/D {120 20} b/D {120 20}}]
-    set result [scene -0.5 {a/D {0.5 20} b/D {-0.5 20}}]
-    set failures [::reclaim::scene_failures func_fast $start $result [touched] 0]
+    set start [scene 40 {a/D {120 20} b/D {120 20} c/D {120 20}}]
+    set result [scene -0.5 {a/D {0.5 20} b/D {-0.5 20} c/D {39.6 20}}]
+    set failures [::reclaim::scene_failures func_fast $start $result [touched] 1]
     ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks at func_fast, floor 0"
-    set failures [::reclaim::scene_failures func_slow $start $result [touched] 0]
+    set failures [::reclaim::scene_failures func_slow $start $result [touched] 1]
     ::unit::equal {{a/D setup} {b/D setup}} [failing_checks $failures] \
         "failing checks at func_slow, floor 39.5"
 }
 
 # A negative start WNS gives the same floor at either role.
 ::unit::test negative_wns_either_role {
-    set start [scene -20 {a/D {-20 5} b/D {50 5}}]
-    set result [scene -20 {a/D {-20 5} b/D {4.0 5}}]
+    set start [scene -20 {a/D {-20 5} b/D {50 5} c/D {50 5}}]
+    set result [scene -20 {a/D {-20 5} b/D {4.4 5} c/D {4.6 5}}]
     foreach name {func_slow func_fast} {
-        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D] 0]
+        set failures [::reclaim::scene_failures $name $start $result [touched a/D b/D c/D] 1]
         ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks at $name, floor 4.5"
     }
 }
 
+# floors of 10 and 9.5
 ::unit::test untouched_keeps_noise_allowance {
     set start [scene 10 {a/D {50 20} b/D {50 20}}]
     set result [scene 9 {a/D {9.6 20} b/D {9.4 20}}]
-    foreach rerouted {0 1} {
+    foreach {rerouted expected} {0 {{a/D setup} {b/D setup}}  1 {{b/D setup}}} {
         set failures [::reclaim::scene_failures func_slow $start $result [touched] $rerouted]
-        ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks, untouched, rerouted=$rerouted"
+        ::unit::equal $expected [failing_checks $failures] "failing checks, untouched, rerouted=$rerouted"
     }
 }
 
-# The floor is 14.5 with or without a reroute, not 15 and not 14.
+# The floor is 15 without a reroute and 14.5 after one, never 14.
 ::unit::test touched_gets_allowance_once {
     set start [scene 10 {a/D {50 20} b/D {50 20}}]
     set result [scene 9 {a/D {14.6 20} b/D {14.4 20}}]
-    foreach rerouted {0 1} {
+    foreach {rerouted expected} {0 {{a/D setup} {b/D setup}}  1 {{b/D setup}}} {
         set failures [::reclaim::scene_failures func_slow $start $result [touched a/D b/D] $rerouted]
-        ::unit::equal {{b/D setup}} [failing_checks $failures] "failing checks, touched, rerouted=$rerouted"
+        ::unit::equal $expected [failing_checks $failures] "failing checks, touched, rerouted=$rerouted"
     }
 }
 
 ::unit::test negative_start_may_not_get_worse {
     set start [scene -20 {a/D {-20 5} b/D {-8 5}}]
     set result [scene -20.3 {a/D {-20.3 5} b/D {-7 5}}]
-    set failures [::reclaim::scene_failures func_slow $start $result [touched a/D b/D] 0]
+    set failures [::reclaim::scene_failures func_slow $start $result [touched a/D b/D] 1]
     ::unit::equal {{a/D setup}} [failing_checks $failures] "failing checks"
 }
 

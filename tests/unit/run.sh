@@ -28,6 +28,7 @@ tests=(
     "openroad protected_nets.tcl"
     "openroad undo_cone.tcl"
     "openroad protect.tcl"
+    "openroad replay_masters.tcl"
     "openroad cells.tcl"
     "openroad fingerprint.tcl"
     "openroad buffers.tcl"
