@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each of them worked concrete
 cases through it and reported only the faults they could show. A second round
-of cases was raised later against the plan and the requirements. The tables
+of cases was raised later against the plan and the requirements, and a third
+against the built reroute round and its mending. The tables
 below keep each case with its severity, what was changed, and the test or run
 that covers it. A row whose test does not exist yet says so.
 
@@ -46,10 +47,12 @@ First round
        markers and ``check_placement`` are part of acceptance.
      - extraction and the reroute round run as child processes; markers
        come from ``drt::check_drc`` on start and round alike; on the reduced
-       tile a round ends with the start's own marker count (80 against 80);
-       the full-size result passes signoff's routing check
-       (``runs/compute_tile/reclaim.md``), but with the footprint phase off
-       it was not rerouted
+       tile a round ends with the start's own marker count (80 against 80)
+       and on the full tile with 414 against 415 (run 3, counted on the
+       written checkpoint in a fresh process); the full-size result passes
+       signoff's routing check (``runs/compute_tile/reclaim.md``), but run 3
+       kept its Vt checkpoint, so no rerouted full-size result has been
+       judged yet
    * - 4
      - One failing endpoint threw away the whole Vt phase, and a failing last
        reroute batch threw away every footprint edit.
@@ -70,8 +73,10 @@ First round
        and routes once more; a second stop leaves the checkpoint as it was.
      - ``tests/unit/reroute.tcl`` (the stop parser, and a stand-in router
        that stops once and twice); ``tests/unit/reroute_stop.tcl`` (a round
-       stopped by its time limit leaves the Vt checkpoint as the result). No
-       real DRT-1231 stop has been met yet
+       stopped by its time limit leaves the Vt checkpoint as the result).
+       Real DRT-1231 stops were met on the reduced tile (``_11322_/B``) and on
+       the full tile (a reset pin), and each retry finished
+       (``runs/compute_tile_reduced/reroute.md``, ``runs/compute_tile/reclaim.md``)
    * - 6
      - A four-scene session gives a divided clock the slow corner's latency
        at the fast corner, so absolute screening slack reads tens of ps wrong.
@@ -97,8 +102,9 @@ First round
      - high
      - One reroute round in the usual case, a revert-only second round at
        worst.
-     - run time by step in ``summary.json``; the full-size run took 51
-       minutes with no reroute round (``runs/compute_tile/reclaim.md``)
+     - run time by step in ``summary.json``; run 2 took 51 minutes with no
+       reroute round and run 3 took 89 minutes with two
+       (``runs/compute_tile/reclaim.md``)
    * - 9
      - The slack band in both modes would force the DMA domain's worst path to
        twice the core's, because div runs it at twice the core period.
@@ -191,3 +197,115 @@ Second round
        default.
      - ``tests/unit/protect.tcl`` (fifo_pointer_synchronizers,
        reset_synchronizers)
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With ``hold_nets`` off the router rips up and reroutes nets that nobody
+       edited, clock trunks included, and the marker passes and the DRT-1231
+       retry free protected nets too.
+     - high
+     - Holding every unedited net as a special net was built, but the router
+       reads the design once, at ``pin_access``, and then writes a wire on
+       every held net. Acceptance retimes the whole block with every endpoint
+       judged as touched, so a moved trunk shows up as failing checks (21 in
+       run 3), which are mended or reverted. The noise allowance now comes
+       from a no-edit reroute of the same nets and applies to rerouted
+       batches only.
+     - ``tests/unit/hold.tcl`` (its route case fails and runs outside CI);
+       the full tile's run 3 in ``runs/compute_tile/reclaim.md``
+   * - 2
+     - A start hold, slew or capacitance violation that the Vt phase repaired
+       keeps its start figure as floor, so a round or its mending can bring
+       it back and still pass.
+     - high
+     - A round is judged against a start re-based on the Vt acceptance for
+       those checks, and mending never steps a start-repair cell.
+     - ``tests/unit/rebase.tcl``; ``tests/unit/mend.tcl``
+       (repair_cells_never_stepped)
+   * - 3
+     - At the measured figures (a round of 23 minutes, a marker count of
+       about 10, acceptance and mending) the usual run takes at least 114
+       minutes against the plan's 72.
+     - high
+     - None yet. Run 3 took 89 minutes with a Vt phase of 42 minutes and two
+       rounds in a footprint phase of 43, inside the two hours that the
+       requirements give but not well under them.
+     - the full tile's run 3 in ``runs/compute_tile/reclaim.md``
+   * - 4
+     - With ``hold_nets`` off a round with its passes for new markers can
+       outrun ``reroute_timeout``.
+     - medium
+     - None. Each child has its own limit of 3,600 s. The longest full-tile
+       routing child so far took 1,160 s (the no-edit reroute, with one
+       DRT-1231 stop), and run 3's rounds took 740 and 770 s.
+     - the full tile's run 3 and noise measurement in
+       ``runs/compute_tile/reclaim.md``
+   * - 5
+     - A failing slew, capacitance or marker check has no endpoint cone, so
+       the revert round loses every edit.
+     - high
+     - For slew and capacitance the cone is taken with ``get_fanin`` to the
+       failing pin, which holds the net's driver, and the loads of every net
+       in the cone are added, so those checks do have a cone (read in the
+       code, not tested). A round with more markers than the start drops
+       every edit, after two passes over the nets of the new markers. No
+       further fix.
+     - no test yet
+   * - 6
+     - Mending reads the worst slack over the four scenes, so it can step a
+       path that is not the one failing at acceptance.
+     - medium
+     - None. The mended checkpoint is judged again in every scene, so a
+       wrong step costs leakage or fails the mend, which then reverts.
+     - ``tests/unit/mend.tcl``
+   * - 7
+     - Mending predicts each step's gain in the main session, whose wires
+       are the start's, not the round's.
+     - medium
+     - None. A Vt step keeps the footprint, so its gain depends little on
+       the wires, and acceptance on the round's own extraction decides.
+     - ``tests/unit/mend.tcl``
+   * - 8
+     - A kept round can cost more leakage in mending steps than its
+       downsizes save.
+     - medium
+     - None yet. The run record gives both figures for every kept round.
+     - no test yet
+   * - 9
+     - Acceptance compares marker counts, so a round that adds one marker and
+       removes another passes with a new marker.
+     - medium
+     - None in the tool. The judge's routing and DRC checks compare the
+       result with the start.
+     - the judge of each full-size result
+   * - 10
+     - The change list replays a round's mending steps before the round, not
+       after it.
+     - low
+     - None. A Vt step keeps the footprint and pin shapes, so the route is
+       the same in either order.
+     - ``tests/unit/replay.tcl``
+   * - 11
+     - The noise allowance could pull a setup floor below zero for an
+       endpoint that started positive.
+     - low
+     - Already covered: no setup floor is below ``min(s, 0)``.
+     - ``tests/unit/floors.tcl``
+   * - 12
+     - Slew and capacitance mending takes one step on the driver even when
+       that does not cover the shortfall.
+     - low
+     - None. The driver has at most one faster flavour left in most cases,
+       and acceptance decides.
+     - ``tests/unit/mend.tcl``

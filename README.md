@@ -45,9 +45,10 @@ Full-size targets, outside CI:
 | `make compute_tile_base` | stock flow of the full compute tile up to the clock tree |
 | `make sweep-recover_power` | global route to sign-off for each stock power-recovery value, from the same tree (`-j 3` runs them side by side) |
 | `make start-compute_tile` | the start: the sweep branch that gave the best result still meeting timing (RP=0) |
-| `make reclaim-compute_tile` | reclaim on the start, with a 90-minute budget |
-| `make replay-compute_tile` | the no-edit replay that measures rerun noise |
+| `make reclaim-compute_tile` | reclaim on the start, with a 90-minute budget and the footprint phase on |
+| `make replay-compute_tile` | the no-edit replay that measures rerun noise, rerouting the nets of the run's footprint batches |
 | `make judge-compute_tile` | signoff on start and result, and the bars table |
+| `make unit-hold` | the unit test of holding unedited nets during a reroute, outside CI because that setting is off and its route case fails |
 
 Build results go to `build/`, in folders named by the content of their
 inputs, so a fresh checkout reuses finished stages.
@@ -55,41 +56,43 @@ inputs, so a fresh checkout reuses finished stages.
 ## Status
 
 The figures below come from the runs recorded in `runs/`. The reduced tile's
-come from `.ci/run` in a fresh clone of commit 7812a90
+come from `.ci/run` in fresh clones of commits 7812a90, 118157d and a81caae
 (`runs/compute_tile_reduced/record.md`). The full tile's start comes from the
 stock flow on the sources of commit 8a11217 (`runs/compute_tile/start.md`),
-and its reclaim figures from run 2 in `runs/compute_tile/reclaim.md`, made
-with the code of commit 74f586e and judged with `flow/judge.tcl` of commit
-7812a90.
+and its reclaim figures from run 3 in `runs/compute_tile/reclaim.md`, made
+with the code of commit 118157d and judged with `flow/judge.tcl` of the same
+commit. Run 3 rerouted with the footprint phase on but kept its Vt
+checkpoint, so its bars equal run 2's (code of commit 74f586e).
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
 | Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 111.235 to 78.677 uW, -29.3% (judge) | met |
 | Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | full tile: func_SS 51.6745 to 51.6763 ps, div_SS 56.6063 to 57.1097 ps, TNS 0 to 0; reduced tile: func_SS 21.8 to 21.8 ps, div_SS 57.7 to 57.7 ps | met |
-| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | full tile: hold 0, capacitance 0, slow-corner slew 1 to 0, fast-corner slew 4 to 4 in each mode (the start's own, listed `no_flavour`, slightly smaller); reduced tile: none before or after | missed on the 4 fast-corner slew pins |
+| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | full tile: hold 0, capacitance 0, slow-corner slew 1 to 0, fast-corner slew 4 to 4 in each mode (the start's own, listed `no_flavour`, slightly smaller; promoting their net cleared them, but that round failed acceptance on router noise); reduced tile: none before or after | missed on the 4 fast-corner slew pins |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | full tile: 5,856.436 to 5,856.436 um2, no new markers, legal, proved equal, frozen pass; reduced tile: the same | met |
 | Leakage on the reduced tile (not a bar) | reported only | 16.249 to 10.260 uW (-36.9%, judge) | reported |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 51.67 ps (7.4% of 700 ps; the DMA domain 7.7% of 670 ps), div 56.61 ps (8.1%) | met |
 | Stock power recovery at its best value | stock start | RP=0 kept: RP=100 saved 2.9% of leakage but left 690 slow-corner slew violations and 4.4% slack; RP=50 was not routed | met, with RP=50 unrouted |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 60.7% (cells, taps and SRAMs over the core) | missed |
-| Run time well under two hours per block | full tile | 51 minutes, 2.4 GB in the main session | met |
+| Run time well under two hours per block | full tile | 89 minutes with one Vt phase (42 minutes) and two reroute rounds (43 minutes); 2.3 GB in the main session, 35.6 GB for all processes at peak | met, but not well under |
 | Change list replays | full tile | `reclaim_replay` gave a `result.v` identical to the run's | met |
-| CI | about 20 minutes | 20.5 minutes for `.ci/run` in a fresh clone of 7812a90 (unit 148 passed, bench 32 of 32, faults 4 of 4 caught, bars pass) | met |
+| CI | about 20 minutes | 18.9 minutes for `.ci/run` in a fresh clone of 118157d beside the full tile's run 3, and 26.2 minutes for a81caae beside a full-size reroute (unit 191 passed and `hold.tcl` left to `make unit-hold`, bench 32 of 32, faults 4 of 4 caught, bars pass) | met on a machine shared with one full-size job |
 
 ## Known issues
 
 - The full tile's four fast-corner slew violations at the start
   (place8080/A, _50495_/B, _50613_/B, _47990_/A, 0.8 to 4.0 ps over the
-  160 ps limit) are still there after reclaim, 0.1 to 0.15 ps smaller. Their
-  drivers are already at SLVT, and upsizing them changes the footprint, which
-  needs the reroute round. Resizing within the area already freed is not
-  built, so they are listed with `no_flavour` rather than shown to be
-  unfixable.
-- The footprint phase is off, so no full-size run has rerouted anything. The
-  no-edit replay of the full tile therefore measures no router noise, and the
-  routing check of a rerouted full-size result, the DRT-1231 retry and the
-  reroute round's run time at full size are unexercised.
+  160 ps limit) are still there after run 3, 0.1 to 0.15 ps smaller. Their
+  driver is already at SLVT. Promoting their net to M6 and M7 clears all four
+  (76 ps against 164 ps), but run 3's round with that promotion failed
+  acceptance on router noise, so they are listed with `no_flavour`.
+- The full tile's footprint round does not pass acceptance. In run 3 the
+  router moved nets that nobody had edited, and 21 near-critical setup
+  endpoints lost 0.003 to 0.71 ps. Mending by Vt cleared 18 of them, and the
+  second round failed on the same endpoints by the same amounts. The noise
+  allowance that would cover this must come from a no-edit reroute of the
+  same nets, and it is 0 by default.
 - Screening reads the worst slack over the four scenes, so at the fast corner
   it predicts hold up to 38 ps too high and setup up to 86 ps too low (full
   tile, run 2). Acceptance is the authority and undoes what screening let
@@ -110,19 +113,41 @@ with the code of commit 74f586e and judged with `flow/judge.tcl` of commit
   SRAM inputs found no site beside the macros (DPL-0036), because the macro
   placer packs the SRAMs into groups with their pins facing each other or the
   die edge. A floorplan with the pins facing the logic was not tried.
-- The footprint phase (downsizing and its reroute round) is off by default.
-  Its rounds now finish on the reduced tile in 13 to 16 minutes on 4 threads
-  with the start's own router markers, but the router also rewrites about 20
-  protected clock-trunk nets, which moves untouched port paths by 0.07 to
-  0.27 ps, and acceptance with a noise allowance of 0 rejects every round.
-  The 31 downsizes that screening passed would have saved only 0.16% there.
-  Mending a failed round by Vt changes is not built, a real DRT-1231 stop has
-  not been met yet, and the new-marker pass has only run against a stand-in
-  router.
-- Buffer and hold-cell removal and layer promotion are not built, so every
-  buffer is listed as `not_considered`. The layer-promotion mechanism (route
-  guides rewritten onto the lowest-resistance pair) is settled in the
-  specification only.
+- The footprint phase (downsizing, layer promotion and the reroute round)
+  is off by default, and the reduced tile in CI runs without it, so CI does
+  not exercise a reroute. The full-size target turns it on. With the plain
+  router a round rips up and reroutes nets that nobody edited, clock trunks
+  among them. On the full start one promoted net moved 22 clock nets and 5
+  other nets and cost 0.19 ps of func WNS (`runs/compute_tile/reclaim.md`),
+  which a noise allowance of zero rejects.
+- Holding every unedited net as a special net during the route
+  (`hold_nets`) does not work. The router reads the design once, at
+  `pin_access`, while those nets are still plain, and then writes a wire on
+  every one of them. `tests/unit/hold.tcl` keeps that route case, which
+  fails, and runs outside CI (`make unit-hold`). Holding before `pin_access`
+  crashes the router.
+- Pin `_11322_/B` of the reduced tile (an XOR2x1 under a DECAPx10) has no
+  access point whenever access points are computed afresh, so every round
+  there stops once with DRT-1231 and routes again with that net's wires
+  destroyed.
+- The router's checker takes about 29 GB on the full tile at 15 threads, so
+  the marker count runs in a child with half the threads and only one
+  full-size routing job fits on the machine at a time.
+- Acceptance compares the router's marker count with the start's, so a round
+  that adds one marker and removes another passes. The judge's routing and
+  DRC checks compare against the start.
+- Mending reads the worst slack over the four scenes in the main session,
+  whose wires are the start's. Acceptance on the round's own extraction
+  decides, so a wrong prediction costs leakage or fails the mend. A kept
+  round's mending steps can cost more leakage than its downsizes save, and
+  nothing checks that yet. Slew and capacitance mending takes one step on
+  the driver even when that does not cover the shortfall.
+- A downsize that a failed round drops overwrites the cell's reason in
+  `reasons.tsv` with `acceptance`, although the cell's Vt was decided by the
+  Vt phase (27 cells in run 3).
+- Buffer and hold-cell removal are not built, so every buffer is listed as
+  `not_considered`. Layer promotion is built for the nets of start slew
+  violations that the start repair could not mend.
 - Registers keep their Vt by default, because a register's Vt swap moves its
   clock leaf by about 0.1 ps and with it the port budgets.
 - The main session's fast-corner slews differ from acceptance (116 ps

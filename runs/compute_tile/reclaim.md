@@ -1,14 +1,107 @@
 # Compute tile, reclaim at full size
 
-Both runs below start from the frozen RP=0 start of `start.md` (SHA-256
-`884d5210...`), use `make reclaim-compute_tile` with its 90-minute budget
-and the default settings (15 threads, registers kept at their Vt, footprint
-phase off), and are judged by `tclsh flow/judge.tcl run result` and `bars`
-beside the start's own judge run, with no noise allowance. The machine had
-15 cores. The unit suite ran beside both runs, and `.ci/run` in a fresh clone
-beside run 1. Run 2's result was judged from a second checkout, so its bars
-were collected again with the judge of commit 7812a90, which compares the
-constraint files by content rather than by path.
+Every run below starts from the frozen RP=0 start of `start.md` (SHA-256
+`884d5210...`), uses `make reclaim-compute_tile` with its 90-minute budget
+and 15 threads, keeps registers at their Vt, and is judged by
+`tclsh flow/judge.tcl run result` and `bars` beside the start's own judge
+run. Runs 1 and 2 had the footprint phase off and run 3 had it on. The
+machine had 15 cores and 47 GB. Run 2's result was judged from a second
+checkout, so its bars were collected again with the judge of commit 7812a90,
+which compares the constraint files by content rather than by path.
+
+## Run 3, code of commit 118157d, footprint phase on
+
+Run 3 was the first full-size run to reroute. Its Vt phase repeated run 2's
+exactly (7,085 swaps), and its footprint round was routed, counted, extracted
+and judged, but router noise failed acceptance in both rounds, so the Vt
+checkpoint became the result. The bars are run 2's to the last digit.
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 111.235 | 78.677 (-29.3%) | PASS |
+| Setup WNS, func_SS (ps) | 51.6745 | 51.6763 | PASS |
+| Setup WNS, div_SS (ps) | 56.6063 | 57.1097 | PASS |
+| Setup TNS, both slow scenes | 0 | 0 | PASS |
+| Hold violations, six scenes | 0 | 0 | PASS |
+| Max slew violations, func_SS and div_SS | 1 | 0 | PASS |
+| Max slew violations, func_FF and div_FF | 4 | 4 | FAIL |
+| Max capacitance violations, six scenes | 0 | 0 | PASS |
+| Standard-cell area (um2) | 5,856.436 | 5,856.436 | PASS |
+| DRC beyond stock rules, router markers | 0, 0 | 0, 0 | PASS |
+| Legal placement, logic equal, frozen | pass | pass | PASS |
+
+The footprint batch promoted net8082 (the net of the four fast-corner slew
+pins) to M6 and M7 and took 42 of the 300 downsizes that screening tried.
+The round stopped once with DRT-1231 on a synchroniser's reset pin, and the
+retry routed it. The router's checker then read 414 markers against 415 at
+the start, so no marker pass was needed. Acceptance found 21 setup endpoints
+below their floors, all of them near-critical endpoints that lost 0.003 to
+0.71 ps to nets that the router moved.
+
+```
+reclaim: footprint72_0: 43 edits, DRC markers 414 (start 415), 21 failing checks
+reclaim:   func_slow {u_cmd_fifo.store[0][30]$_DFFE_PP_/D} setup 51.487759 51.6745
+reclaim:   div_slow {g_row[0].g_col[7].u_pe.product[14]$_DFFE_PP_/D} setup 56.900928 57.606331
+reclaim: footprint72_0: 77 Vt steps to mend 21 failing checks
+reclaim: footprint72_0_mend: 3 failing checks
+reclaim: footprint72_1: 19 edits, DRC markers 414 (start 415), 20 failing checks
+```
+
+Mending took 77 Vt steps and cleared 18 of the 21. Two div endpoints did not
+move at all, and one got slightly worse, so the round was reverted. The
+second round dropped the 24 edits in the failing cones and routed the other
+19, and the same endpoints failed by the same amounts (the func endpoint at
+51.487759 ps both times). The loss therefore comes from nets that the router
+moves whatever the edits are, which is what the noise allowance is for, and
+the allowance was zero. The promotion test below lost 0.19 ps on the same
+func endpoint.
+
+| Step | Seconds |
+|---|---|
+| read and SPEF check | 82 |
+| start acceptance | 70 |
+| start repair and Vt phase | 2,543 |
+| Vt acceptance | 39 |
+| footprint screening and the start's marker count (77 s) | about 220 |
+| round 0: route (329 s to the stop, 395 s after it) | 740 |
+| round 0: marker count, extraction and acceptance | about 200 |
+| mending (77 steps) and its acceptance | about 500 |
+| round 1: route, marker count, extraction and acceptance | about 940 |
+| footprint phase in all | 2,566 |
+| finish | 20 |
+| total | 5,319 (89 minutes) |
+
+The main session peaked at 2.3 GB. The processes of the run together peaked
+at 35.6 GB, during the second round's detailed route (RSS sampled every 5 s
+from the first round on; the Vt phase's children were not summed correctly
+and are left out). The reasons file lists 17,878 cells left at low Vt for
+setup, 2,837 registers, 327 clock cells, 27 cells whose downsize the round
+dropped (`acceptance`), and 4,311 buffers not considered. The no-edit replay
+had no footprint batch to reroute and read zero loss in every scene, so it
+measured no noise. The change list replayed on the start gave a `result.v`
+identical to the run's.
+
+## Noise of a no-edit reroute, code of commit fd3d156
+
+To measure the rerun noise of run 3's round, we added its first round's 43
+edits to run 3's change list as a footprint batch and replayed the list on the
+start with `-no_edits`. Every instance kept its start master, and the 42 cells
+and the promoted net were routed again as they were. The route stopped once
+with DRT-1231 after 526 s and finished 634 s after the retry.
+
+| Scene | Setup WNS, start (ps) | Setup WNS, rerouted (ps) | Worst endpoint loss (ps) |
+|---|---|---|---|
+| func_slow | 51.6745 | 51.4861 | 3.425 |
+| div_slow | 56.6063 | 56.6511 | 3.425 |
+| func_fast | 193.3155 | 193.2706 | 4.401 |
+| div_fast | 258.6047 | 259.2477 | 4.401 |
+
+The func WNS moved by 0.188 ps with no edit at all, as in run 3's rounds
+(51.4878 ps) and in the promotion test (51.487 ps). The worst endpoint loss
+at the slow corner, 3.425 ps, is the noise allowance that the full-size
+target now uses (commit 2dc1398), as the specification's Margins section
+defines it. Since the change to commit a81caae the allowance comes off the
+floors of a rerouted batch only, so the Vt phase cannot spend it.
 
 ## Run 2, code of commit 74f586e
 
@@ -96,6 +189,42 @@ considered, since buffer removal is not built.
 No reroute ran, so the router's noise, the DRT-1231 handling and the routing
 check of a rerouted result were not exercised at full size. signoff's DRC
 deck ran on 40 of the die's 196 windows, as for the start.
+
+## Layer promotion on the start, by hand
+
+Before the footprint phase ran at full size, we promoted the one net behind
+the start's four fast-corner slew violations (net8082, driven by an SLVT
+cell) with the reroute child of commit 14e30fa, on the start itself and with
+the plain router. Its guides were rewritten onto M6 and M7, the pair with the
+lowest resistance under the platform's layer RC.
+
+| Figure | Start | Promoted |
+|---|---|---|
+| Worst fast-corner slew on the net (ps) | 164.0 | 76.3 |
+| Fast-corner slew violations, func and div | 4, 4 | 0, 0 |
+| Net capacitance (fF) | 17.79 | 12.28 |
+| Router markers (`drt::check_drc`) | 415 | 415 |
+| Setup WNS, func_slow (ps) | 51.675 | 51.487 |
+| Setup WNS, div_slow (ps) | 56.606 | 56.508 |
+| Hold WNS, func_slow (ps) | 23.054 | 22.857 |
+
+The promotion itself works. The round took 1,386 s, including one DRT-1231
+stop on a reset pin of net7910, which the retry routed. The cost is router
+noise. Besides the promoted net, the router rewrote 22 clock nets and 5 other
+signal nets that nobody had edited, and the worst endpoint lost 1.609 ps of
+setup slack. The WNS losses of 0.19 and 0.10 ps would fail acceptance with
+the default noise allowance of zero. The slow-corner slew pin hold10470/A
+(167.7 ps) was there before and after, because this test skipped the start
+repair that mends it.
+
+## fp1, code of commit 128c78f with footprint_phase 1
+
+The first full-size run with the footprint phase on repeated run 2's Vt phase
+exactly (7,085 swaps). The count of the start's router markers, then taken in
+a child with 15 threads, was killed by the kernel at 29.5 GB while the
+promotion test above ran beside it, so the footprint batch was skipped and
+the Vt checkpoint became the result. The marker count now runs in a child of
+its own with half the threads.
 
 ## Run 1, code of commit 4e5c0a7
 

@@ -89,11 +89,18 @@ screening against acceptance, func_slow setup: 966 changed endpoints, mean |erro
 screening against acceptance, div_fast hold: 696 changed endpoints, mean |error| 8.799 ps, 387 over 1 ps, range -25.47 to 2.36 ps
 ```
 
+## Later clones
+
+`.ci/run` passed again in fresh clones of commit 118157d (1,133 s, beside the
+full tile's Vt phase) and commit a81caae (1,573 s, beside a full-size reroute
+and signoff on the full tile). Both built the start `4535ed16...` and gave
+the same 1,440 swaps, leakage and WNS as above. The unit suite passed 180 and
+191 tests, with `hold.tcl` left to `make unit-hold`, the bench 32 of 32 runs
+and the planted faults 4 of 4.
+
 ## Not checked
 
-The footprint phase did not run in CI. On this block its rounds now finish in
-13 to 16 minutes on 4 threads with the start's own 80 router markers, but
-acceptance rejected every one by 0.07 to 0.27 ps on untouched ports, because
-the router rewrote about 20 clock-trunk nets (see the known issues). No
-no-edit replay was run, since the change list holds no footprint batch and so
+The footprint phase does not run in CI. On this block the plain round with
+its DRT-1231 retry was accepted once by hand (see `reroute.md`). No no-edit
+replay runs in CI, since the change list holds no footprint batch and so
 reroutes nothing.
