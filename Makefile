@@ -9,9 +9,10 @@ FULL_START    := build/stock/compute_tile/results/asap7/compute_tile/base
 RECOVER_POWER_SWEEP := 0 50 100
 START_RECOVER_POWER := 0
 FULL_TIME_BUDGET := 90
-# The noise allowance is the worst endpoint loss that a no-edit reroute of
-# the footprint round's nets gave on the start (runs/compute_tile/reclaim.md).
-FULL_SETTINGS := footprint_phase 1 noise_allowance 3.425
+# No noise allowance: the allowance of 3.425 ps, measured as the worst
+# endpoint loss of a no-edit reroute, let the round cost the div WNS 1.1 ps
+# (run 4 in runs/compute_tile/reclaim.md).
+FULL_SETTINGS := footprint_phase 1
 GRT_FIX       := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/grt_report_power.tcl)
 
 .PHONY: test unit start-reduced reclaim-reduced replay-reduced \

@@ -219,11 +219,12 @@ Third round
        reads the design once, at ``pin_access``, and then writes a wire on
        every held net. Acceptance retimes the whole block with every endpoint
        judged as touched, so a moved trunk shows up as failing checks (21 in
-       run 3), which are mended or reverted. The noise allowance now comes
-       from a no-edit reroute of the same nets and applies to rerouted
-       batches only.
+       run 3), which are mended or reverted. The noise allowance applies to
+       rerouted batches only. Taken as the worst endpoint loss of a no-edit
+       reroute it let the round cost 1.11 ps of div WNS (run 4), so the
+       full-size target uses none.
      - ``tests/unit/hold.tcl`` (its route case fails and runs outside CI);
-       the full tile's run 3 in ``runs/compute_tile/reclaim.md``
+       the full tile's runs 3 and 4 in ``runs/compute_tile/reclaim.md``
    * - 2
      - A start hold, slew or capacitance violation that the Vt phase repaired
        keeps its start figure as floor, so a round or its mending can bring

@@ -684,7 +684,11 @@ tile, which are kept in the project's run records. The guards cover the gap
 between screening in the four-scene session and acceptance in single-scene
 processes, and the gap between acceptance and sign-off. The noise allowance is
 the worst endpoint loss seen in a no-edit reroute (``reclaim_replay
--no_edits``) of the same nets.
+-no_edits``) of the same nets. On the full compute tile that figure was
+3.425 ps, at an endpoint with 168 ps of slack, while the endpoints near the
+WNS moved by 0.8 ps at most. Used as the allowance it let a round's own loss
+of about 3 ps through at a near-critical div endpoint, so one figure for the
+whole block is too loose, and the full-size target runs with no allowance.
 
 On the full compute tile, with Vt swaps only, acceptance and the judge's fresh
 OpenSTA agreed on every slow-corner WNS to 1e-4 ps, at the start and on the

@@ -10,7 +10,7 @@ both_modes
 layer_rc
 
 # Expected members of each row of the table, found here from the database and
-# OpenSTA without the package's own helpers. rows_of maps an instance to the
+# OpenSTA without the package's own procs. rows_of maps an instance to the
 # rows it belongs to, because the package gives one reason only and we can
 # check that reason only where the rows do not overlap.
 set rows [dict create]

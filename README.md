@@ -62,20 +62,23 @@ stock flow on the sources of commit 8a11217 (`runs/compute_tile/start.md`),
 and its reclaim figures from run 3 in `runs/compute_tile/reclaim.md`, made
 with the code of commit 118157d and judged with `flow/judge.tcl` of the same
 commit. Run 3 rerouted with the footprint phase on but kept its Vt
-checkpoint, so its bars equal run 2's (code of commit 74f586e).
+checkpoint, so its bars equal run 2's (code of commit 74f586e). Run 4 (code
+of commit 2dc1398, with a noise allowance of 3.425 ps) kept its round and
+cleared the fast-corner slew pins, but lost 1.11 ps of div WNS, so the
+full-size target is back at run 3's settings.
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
 | Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 111.235 to 78.677 uW, -29.3% (judge) | met |
 | Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | full tile: func_SS 51.6745 to 51.6763 ps, div_SS 56.6063 to 57.1097 ps, TNS 0 to 0; reduced tile: func_SS 21.8 to 21.8 ps, div_SS 57.7 to 57.7 ps | met |
-| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | full tile: hold 0, capacitance 0, slow-corner slew 1 to 0, fast-corner slew 4 to 4 in each mode (the start's own, listed `no_flavour`, slightly smaller; promoting their net cleared them, but that round failed acceptance on router noise); reduced tile: none before or after | missed on the 4 fast-corner slew pins |
+| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | full tile: hold 0, capacitance 0, slow-corner slew 1 to 0, fast-corner slew 4 to 4 in each mode (the start's own, listed `no_flavour`, slightly smaller; run 4 cleared them by promoting their net, at a div WNS of 55.4929 ps); reduced tile: none before or after | missed on the 4 fast-corner slew pins |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | full tile: 5,856.436 to 5,856.436 um2, no new markers, legal, proved equal, frozen pass; reduced tile: the same | met |
 | Leakage on the reduced tile (not a bar) | reported only | 16.249 to 10.260 uW (-36.9%, judge) | reported |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 51.67 ps (7.4% of 700 ps; the DMA domain 7.7% of 670 ps), div 56.61 ps (8.1%) | met |
 | Stock power recovery at its best value | stock start | RP=0 kept: RP=100 saved 2.9% of leakage but left 690 slow-corner slew violations and 4.4% slack; RP=50 was not routed | met, with RP=50 unrouted |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 60.7% (cells, taps and SRAMs over the core) | missed |
-| Run time well under two hours per block | full tile | 89 minutes with one Vt phase (42 minutes) and two reroute rounds (43 minutes); 2.3 GB in the main session, 35.6 GB for all processes at peak | met, but not well under |
+| Run time well under two hours per block | full tile | run 3: 89 minutes with a Vt phase of 42 minutes and two reroute rounds in 43 minutes; run 4: 71 minutes with one round in 20 minutes; 2.3 GB in the main session, 35.6 to 40.6 GB for all processes at peak | met, but not well under |
 | Change list replays | full tile | `reclaim_replay` gave a `result.v` identical to the run's | met |
 | CI | about 20 minutes | 18.9 minutes for `.ci/run` in a fresh clone of 118157d beside the full tile's run 3, and 26.2 minutes for a81caae beside a full-size reroute (unit 191 passed and `hold.tcl` left to `make unit-hold`, bench 32 of 32, faults 4 of 4 caught, bars pass) | met on a machine shared with one full-size job |
 
@@ -83,16 +86,23 @@ checkpoint, so its bars equal run 2's (code of commit 74f586e).
 
 - The full tile's four fast-corner slew violations at the start
   (place8080/A, _50495_/B, _50613_/B, _47990_/A, 0.8 to 4.0 ps over the
-  160 ps limit) are still there after run 3, 0.1 to 0.15 ps smaller. Their
-  driver is already at SLVT. Promoting their net to M6 and M7 clears all four
-  (76 ps against 164 ps), but run 3's round with that promotion failed
-  acceptance on router noise, so they are listed with `no_flavour`.
-- The full tile's footprint round does not pass acceptance. In run 3 the
-  router moved nets that nobody had edited, and 21 near-critical setup
-  endpoints lost 0.003 to 0.71 ps. Mending by Vt cleared 18 of them, and the
-  second round failed on the same endpoints by the same amounts. The noise
-  allowance that would cover this must come from a no-edit reroute of the
-  same nets, and it is 0 by default.
+  160 ps limit) are still there after run 3, 0.1 to 0.15 ps smaller, and are
+  listed with `no_flavour`. Three attempts have missed this bar. The start
+  repair by Vt has no faster flavour for their SLVT driver (runs 2 and 3).
+  Promoting their net to M6 and M7 clears all four (76 ps against 164 ps),
+  but with no noise allowance router noise failed that round (run 3). With
+  the worst endpoint loss of a no-edit reroute as the allowance (3.425 ps)
+  the round was kept and the pins were cleared, but the div WNS fell from
+  56.6063 to 55.4929 ps (run 4). The cause is the allowance itself, which
+  is one figure for the whole block. An allowance per endpoint, or a floor
+  that keeps each scene's WNS within the no-edit reroute's own change, is not
+  built.
+- With no noise allowance the full tile's footprint round does not pass
+  acceptance. In run 3 the router moved nets that nobody had edited, and 21
+  near-critical setup endpoints lost 0.003 to 0.71 ps. Mending by Vt cleared
+  18 of them, and the second round failed on the same endpoints by the same
+  amounts. The downsizes that screening passes save little (0.1% of leakage
+  in run 4).
 - Screening reads the worst slack over the four scenes, so at the fast corner
   it predicts hold up to 38 ps too high and setup up to 86 ps too low (full
   tile, run 2). Acceptance is the authority and undoes what screening let

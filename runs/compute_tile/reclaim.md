@@ -4,10 +4,54 @@ Every run below starts from the frozen RP=0 start of `start.md` (SHA-256
 `884d5210...`), uses `make reclaim-compute_tile` with its 90-minute budget
 and 15 threads, keeps registers at their Vt, and is judged by
 `tclsh flow/judge.tcl run result` and `bars` beside the start's own judge
-run. Runs 1 and 2 had the footprint phase off and run 3 had it on. The
+run. Runs 1 and 2 had the footprint phase off, and runs 3 and 4 had it on. The
 machine had 15 cores and 47 GB. Run 2's result was judged from a second
 checkout, so its bars were collected again with the judge of commit 7812a90,
 which compares the constraint files by content rather than by path.
+
+## Run 4, code of commit 2dc1398, noise allowance 3.425 ps
+
+Run 4 repeated run 3 with the noise allowance that the no-edit reroute below
+measured, taken off the floors of the rerouted batch only. Its Vt phase was
+run 3's again (7,085 swaps), and the same round of one promotion and 42
+downsizes passed acceptance at once: 414 markers against 415 and no failing
+check. The promotion cleared the start's four fast-corner slew violations.
+But the allowance was too loose. The worst div endpoint lost 3.6 ps in the
+round, from 59.13 ps after the Vt phase to 55.49 ps, while the no-edit
+reroute had moved it by only 0.54 ps. Most of that loss is the edits' own,
+and the allowance, taken from an endpoint with 168 ps of slack, let it
+through. The div WNS ended 1.11 ps below the start.
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 111.235 | 78.590 (-29.3%) | PASS |
+| Setup WNS, func_SS (ps) | 51.6745 | 51.4878 | within the no-edit reroute's own change (51.4861) |
+| Setup WNS, div_SS (ps) | 56.6063 | 55.4929 | FAIL (the no-edit reroute gave 56.6511) |
+| Setup TNS, both slow scenes | 0 | 0 | PASS |
+| Hold violations, six scenes | 0 | 0 | PASS |
+| Max slew violations, six scenes | 1 at SS and 4 at FF in each mode | 0 | PASS |
+| Max capacitance violations, six scenes | 0 | 0 | PASS |
+| Standard-cell area (um2) | 5,856.436 | 5,855.211 | PASS |
+| DRC beyond stock rules, router markers | 0, 0 | 0, 0 | PASS (stock-rule markers 10,422 to 10,441, not judged) |
+| Legal placement, logic equal, frozen | pass | pass | PASS |
+
+```
+reclaim: footprint72_0: 43 edits, DRC markers 414 (start 415), 0 failing checks
+g_row[1].g_col[6].u_pe.product[14]$_DFFE_PP_/D   start 73.0227   Vt 59.1274   round 55.4929   (div_slow)
+judge: BARS FAIL compute_tile
+```
+
+The downsizes saved little: reclaim's own leakage figure went from 87.77 uW
+after the Vt phase to 87.66 uW. The run took 4,281 s (71 minutes): read 99,
+start acceptance 70, Vt phase 2,847, Vt acceptance 49, footprint phase 1,212
+(one round, its route 830 s with one DRT-1231 stop), finish 5. The main
+session peaked at 2.3 GB and the processes of the make target at 40.6 GB.
+
+A single allowance taken from the worst endpoint anywhere in the block is
+the wrong measure for endpoints near the WNS. The full-size target is back
+at no allowance, which gives run 3's result. What the allowance would need is
+each endpoint's own loss in the no-edit reroute, or a floor that keeps each
+scene's WNS within what the no-edit reroute did to it, and neither is built.
 
 ## Run 3, code of commit 118157d, footprint phase on
 
@@ -98,10 +142,12 @@ with DRT-1231 after 526 s and finished 634 s after the retry.
 
 The func WNS moved by 0.188 ps with no edit at all, as in run 3's rounds
 (51.4878 ps) and in the promotion test (51.487 ps). The worst endpoint loss
-at the slow corner, 3.425 ps, is the noise allowance that the full-size
-target now uses (commit 2dc1398), as the specification's Margins section
-defines it. Since the change to commit a81caae the allowance comes off the
-floors of a rerouted batch only, so the Vt phase cannot spend it.
+at the slow corner, 3.425 ps, became the noise allowance of run 4 (commit
+2dc1398), as the specification's Margins section defines it, and was
+withdrawn after run 4. Since commit a81caae the allowance comes off the
+floors of a rerouted batch only, so the Vt phase cannot spend it. The worst
+loss was at an endpoint with 168 ps of slack, and the 11 endpoints within 5 ps
+of the WNS in each slow scene lost 0.80 ps at most.
 
 ## Run 2, code of commit 74f586e
 
