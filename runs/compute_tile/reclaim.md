@@ -25,8 +25,8 @@ through. The div WNS ended 1.11 ps below the start.
 | Bar | Start | Result | Verdict |
 |---|---|---|---|
 | Standard-cell leakage, FF (uW) | 111.235 | 78.590 (-29.3%) | PASS |
-| Setup WNS, func_SS (ps) | 51.6745 | 51.4878 | within the no-edit reroute's own change (51.4861) |
-| Setup WNS, div_SS (ps) | 56.6063 | 55.4929 | FAIL (the no-edit reroute gave 56.6511) |
+| Setup WNS, func_SS (ps) | 51.6745 | 51.4878 | PASS (no-edit reroute 51.4861) |
+| Setup WNS, div_SS (ps) | 56.6063 | 55.4929 | FAIL (no-edit reroute 56.6511) |
 | Setup TNS, both slow scenes | 0 | 0 | PASS |
 | Hold violations, six scenes | 0 | 0 | PASS |
 | Max slew violations, six scenes | 1 at SS and 4 at FF in each mode | 0 | PASS |
@@ -38,8 +38,17 @@ through. The div WNS ended 1.11 ps below the start.
 ```
 reclaim: footprint72_0: 43 edits, DRC markers 414 (start 415), 0 failing checks
 g_row[1].g_col[6].u_pe.product[14]$_DFFE_PP_/D   start 73.0227   Vt 59.1274   round 55.4929   (div_slow)
+| Setup WNS, div_SS (ps) | 56.6 | 55.5 | no worse than start less 0.1884 ps | FAIL |
 judge: BARS FAIL compute_tile
 ```
+
+Run 4's own no-edit replay rerouted the same nets and gave the figures of
+the measurement below to the last digit. The bars above take as the rerun
+noise the largest drop of a slow scene's WNS in that replay, 0.1884 ps in
+func (`bars ... -noise_ps 0.1884`), because the bar is on WNS. With the
+worst endpoint loss (3.425 ps) as the noise instead, the judge passes every
+bar, but that reading would excuse a loss that the reroute alone never
+caused at the WNS.
 
 The downsizes saved little: reclaim's own leakage figure went from 87.77 uW
 after the Vt phase to 87.66 uW. The run took 4,281 s (71 minutes): read 99,
