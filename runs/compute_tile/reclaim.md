@@ -56,6 +56,10 @@ start acceptance 70, Vt phase 2,847, Vt acceptance 49, footprint phase 1,212
 (one round, its route 830 s with one DRT-1231 stop), finish 5. The main
 session peaked at 2.3 GB and the processes of the make target at 40.6 GB.
 
+The change list replayed on the start, footprint batch and reroute included,
+gave a `result.v` identical to the run's and the same slow-corner WNS in both
+modes (51.4878 and 55.4929 ps), so the router repeated its route exactly.
+
 A single allowance taken from the worst endpoint anywhere in the block is
 the wrong measure for endpoints near the WNS. The full-size target is back
 at no allowance, which gives run 3's result. What the allowance would need is

@@ -92,9 +92,10 @@ screening against acceptance, div_fast hold: 696 changed endpoints, mean |error|
 ## Later clones
 
 `.ci/run` passed again in fresh clones of commit 118157d (1,133 s, beside the
-full tile's Vt phase) and commit a81caae (1,573 s, beside a full-size reroute
-and signoff on the full tile). Both built the start `4535ed16...` and gave
-the same 1,440 swaps, leakage and WNS as above. The unit suite passed 180 and
+full tile's Vt phase), commit a81caae (1,573 s, beside a full-size reroute
+and signoff on the full tile) and commit 7721d9b (1,560 s, beside a
+full-size reroute). They built the start `4535ed16...` and gave the same
+1,440 swaps, leakage and WNS as above. The unit suite passed 180, 191 and
 191 tests, with `hold.tcl` left to `make unit-hold`, the bench 32 of 32 runs
 and the planted faults 4 of 4.
 
