@@ -57,8 +57,8 @@ inputs, so a fresh checkout reuses finished stages.
 ## Status
 
 The figures below come from the runs recorded in `runs/`. The reduced tile's
-come from `.ci/run` in fresh clones of commits 7812a90, 118157d, a81caae and
-7721d9b
+come from `.ci/run` in fresh clones of commits 7812a90, 118157d, a81caae,
+7721d9b and 8eb3d7e
 (`runs/compute_tile_reduced/record.md`). The full tile's start comes from the
 stock flow on the sources of commit 8a11217 (`runs/compute_tile/start.md`),
 and its reclaim figures from run 3 in `runs/compute_tile/reclaim.md`, made
@@ -82,7 +82,7 @@ full-size target is back at run 3's settings.
 | Utilisation about 65% | full tile, routed | 60.7% (cells, taps and SRAMs over the core) | missed |
 | Run time well under two hours per block | full tile | run 3: 89 minutes with a Vt phase of 42 minutes and two reroute rounds in 43 minutes; run 4: 71 minutes with one round in 20 minutes; 2.3 GB in the main session, 35.6 to 40.6 GB for all processes at peak | met, but not well under |
 | Change list replays | full tile | `reclaim_replay` gave a `result.v` identical to the run's in runs 3 and 4, and in run 4 with its reroute the same WNS to 1e-4 ps | met |
-| CI | about 20 minutes | 18.9 minutes for `.ci/run` in a fresh clone of 118157d beside the full tile's run 3, and 26.2 and 26.0 minutes for a81caae and 7721d9b beside full-size reroutes (unit 191 passed and `hold.tcl` left to `make unit-hold`, bench 32 of 32, faults 4 of 4 caught, bars pass) | met on a machine shared with one full-size job |
+| CI | about 20 minutes | 19.0 minutes for `.ci/run` in a fresh clone of 8eb3d7e on an idle machine (unit 191 passed and `hold.tcl` left to `make unit-hold`, bench 32 of 32, faults 4 of 4 caught, bars pass); 26.0 to 26.2 minutes beside a full-size reroute | met |
 
 ## Known issues
 

@@ -93,11 +93,12 @@ screening against acceptance, div_fast hold: 696 changed endpoints, mean |error|
 
 `.ci/run` passed again in fresh clones of commit 118157d (1,133 s, beside the
 full tile's Vt phase), commit a81caae (1,573 s, beside a full-size reroute
-and signoff on the full tile) and commit 7721d9b (1,560 s, beside a
-full-size reroute). They built the start `4535ed16...` and gave the same
-1,440 swaps, leakage and WNS as above. The unit suite passed 180, 191 and
-191 tests, with `hold.tcl` left to `make unit-hold`, the bench 32 of 32 runs
-and the planted faults 4 of 4.
+and signoff on the full tile), commit 7721d9b (1,560 s, beside a full-size
+reroute) and commit 8eb3d7e (1,137 s, on an idle machine). They built the
+start `4535ed16...` and gave the same 1,440 swaps, leakage and WNS as above.
+The unit suite passed 180 tests in the first and 191 in the others, with
+`hold.tcl` left to `make unit-hold`, the bench 32 of 32 runs and the planted
+faults 4 of 4.
 
 ## Not checked
 
