@@ -10,14 +10,7 @@ if {![file exists $database]} {
     set setup_error "start database missing: $database"
 } elseif {[catch {
     read_db $database
-    set files [lrange [corner_libs FF] 0 end-1]
-    foreach path $files { read_liberty $path }
-    set libraries {}
-    set iterator [sta::liberty_library_iterator]
-    while {[$iterator has_next]} { lappend libraries [$iterator next] }
-    $iterator finish
-    set ::reclaim::leakage_pw [::reclaim::read_liberty_leakage $files]
-    ::reclaim::build_families $libraries
+    read_fast_families
 } message]} {
     set setup_error $message
 }

@@ -4,21 +4,13 @@ source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
 
-# The families come from the fast-corner Liberty, without the SRAM view.
 set database [::unit::start_file 6_final.odb]
 set setup_error ""
 if {![file exists $database]} {
     set setup_error "start database missing: $database"
 } elseif {[catch {
     read_db $database
-    set files [lrange [corner_libs FF] 0 end-1]
-    foreach path $files { read_liberty $path }
-    set libraries {}
-    set iterator [sta::liberty_library_iterator]
-    while {[$iterator has_next]} { lappend libraries [$iterator next] }
-    $iterator finish
-    set ::reclaim::leakage_pw [::reclaim::read_liberty_leakage $files]
-    ::reclaim::build_families $libraries
+    read_fast_families
     namespace eval ::reclaim::replay [list reclaim_fingerprint [::reclaim::fingerprint]]
 } message]} {
     set setup_error $message
@@ -88,6 +80,14 @@ proc put_back {} {
     }
 }
 
+# a skipped or applied swap to the partner flavour, then a footprint batch
+proc swapped_into_footprint {name} {
+    replay reclaim_batch 1 vt
+    replay reclaim_swap $name $::start_master $::partner
+    replay reclaim_batch_end 1
+    replay reclaim_batch 2 footprint
+}
+
 proc last_edit {} {
     return [lindex $::reclaim::replay::batch_edits end]
 }
@@ -118,10 +118,7 @@ proc refused {command what} {
     begin 1
     try {
         set name [$inst getName]
-        replay reclaim_batch 1 vt
-        replay reclaim_swap $name $start_master $partner
-        replay reclaim_batch_end 1
-        replay reclaim_batch 2 footprint
+        swapped_into_footprint $name
         replay reclaim_resize $name $partner $smaller
         ::unit::equal [list resize $name $start_master $start_master] [last_edit] "resize entry"
         ::unit::equal $start_master [master_now] "master after the resize line"
@@ -166,10 +163,7 @@ proc refused {command what} {
     begin 1
     try {
         set name [$inst getName]
-        replay reclaim_batch 1 vt
-        replay reclaim_swap $name $start_master $partner
-        replay reclaim_batch_end 1
-        replay reclaim_batch 2 footprint
+        swapped_into_footprint $name
         refused [list reclaim_resize $name $smaller $partner] "a resize from $smaller"
         ::unit::equal {} $::reclaim::replay::batch_edits "edits after the refused resize"
     } finally {
@@ -183,10 +177,7 @@ proc refused {command what} {
     begin 1
     try {
         set name [$inst getName]
-        replay reclaim_batch 1 vt
-        replay reclaim_swap $name $start_master $partner
-        replay reclaim_batch_end 1
-        replay reclaim_batch 2 footprint
+        swapped_into_footprint $name
         refused [list reclaim_resize $name $start_master $smaller] "a resize from the start master"
     } finally {
         put_back

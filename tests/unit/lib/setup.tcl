@@ -28,6 +28,18 @@ proc corner_libs {tag} {
     return $files
 }
 
+# Vt families from the fast-corner Liberty, without the SRAM view
+proc read_fast_families {} {
+    set files [lrange [corner_libs FF] 0 end-1]
+    foreach path $files { read_liberty $path }
+    set libraries {}
+    set iterator [sta::liberty_library_iterator]
+    while {[$iterator has_next]} { lappend libraries [$iterator next] }
+    $iterator finish
+    set ::reclaim::leakage_pw [::reclaim::read_liberty_leakage $files]
+    ::reclaim::build_families $libraries
+}
+
 proc slow_corner {} {
     global start_dir platform
     reclaim_corner slow -role slow -liberty [given UNIT_LIBERTY_SLOW [corner_libs SS]] \
