@@ -165,9 +165,8 @@ No setup floor is below ``min(s, 0)``, so the allowance never opens a new
 violation. The noise allowance comes off the setup floors of a rerouted batch
 only, because a reroute moves nets that nobody edited. A Vt batch changes no
 wire, so its floors keep the start's figures, and the allowance is left whole
-for the reroute round. With ``swap_registers`` on, the allowance comes off the
-floors of every batch (see Protected objects). It is 0 by default, so that WNS
-never drops.
+for the reroute round. It is 0 by default, so that WNS never drops, and the
+reroute round holds the near-critical nets instead (see Held nets).
 
 reclaim judges every endpoint as touched, which is the stricter floor,
 because tracing the fan-out cones of a batch costs more than the slack it
@@ -176,8 +175,10 @@ that is negative at the start may not get worse. A hold violation present at
 the start is a target of the repair step that opens the Vt phase, and so are
 the slew and capacitance violations present at the start.
 
-Acceptance also requires ``check_placement`` to be clean and the router's DRC
-marker count to be no higher than at the start.
+Acceptance also requires ``check_placement`` to be clean, the standard-cell
+area to be no larger than at the start, and, after a reroute round, no router
+marker that the start does not have (see Reroute round) and every protected
+net's wire unchanged.
 
 Cells and families
 ------------------
@@ -222,14 +223,15 @@ a protected net is destroyed. They are found by structure and timing.
    * - Physical cells
      - taps, fill, decap, tie cells and anything FIXED
 
-A register is not protected otherwise, but by default it keeps its Vt
-(setting ``swap_registers``). A register's clock pin has another capacitance in
-each flavour (0.449 fF in RVT against 0.462 fF in LVT for DFFHQx4), so a swap
-moves its clock leaf's arrival by about 0.1 ps, and with it every port budget
-that counts from that leaf. That is a loss of WNS that no floor may allow,
-because the bar keeps WNS no worse than the start. With the setting on,
-registers are swapped like other cells and the noise allowance must cover the
-shift.
+A register is not protected otherwise and is a Vt candidate (setting
+``swap_registers``, on by default). A register's clock pin has another
+capacitance in each flavour (0.449 fF in RVT against 0.462 fF in LVT for
+DFFHQx4), so a swap moves its clock leaf's arrival by up to about 0.1 ps, and
+with it every endpoint launched or captured on that leaf. A register swap
+therefore marks every endpoint on its clock leaf as touched. Screening
+refuses the swap when one of those endpoints is within ``leaf_shift`` of its
+floor, and the undo rules search the registers of the failing endpoint's
+launch and capture leaves as well as its path. Synchronisers stay protected.
 
 Edits
 -----
@@ -253,10 +255,17 @@ Edits
    * - Layer promotion
      - none
      - the promoted net, on the lowest-resistance routing layers
+   * - Repair upsize
+     - wider driver, pins move
+     - the instance's nets
 
-No edit makes a cell larger, so area cannot grow. A buffer is any single-input
-cell whose function is its input, or a delay cell. Whether it served as a
-repeater or a hold fix is decided by timing.
+The block's standard-cell area never grows, and every acceptance checks it
+against the start. A repair upsize is the only edit that makes a cell larger.
+It is used only in a reroute round, to clear a hold, slew or capacitance
+violation that no Vt step can, and it spends area that the same round's
+downsizes and removals free. A buffer is any single-input cell whose function
+is its input, or a delay cell. Whether it served as a repeater or a hold fix
+is decided by timing.
 
 Vt phase
 ~~~~~~~~
@@ -325,34 +334,90 @@ stopped it:
 Footprint phase
 ~~~~~~~~~~~~~~~
 
-Downsizes and removals are screened in the main session. Each changed net gets
-a wire estimate from the session's layer RC: the highest resistance and
-capacitance among the routing layers for setup and slew, the lowest for hold.
-A removal whose merged net fails slew or setup at screening is tried again with
-layer promotion. A slew violation of the start that the start repair could not
-mend is also tried with layer promotion of its net, when the net is not
-protected, because its driver is already at the fastest flavour and a larger
-driver would grow the area. The screened edits go into one reroute round,
-spread so that no two touch the same net. The round runs in a child process on
-a copy of the last accepted checkpoint, so a failed round leaves that
-checkpoint as the result. A round fails when its child exits with an error or
-runs longer than ``reroute_timeout``, and the batch is then recorded as not
-accepted.
+The footprint phase runs by default (setting ``footprint_phase``). It screens
+downsizes, buffer and hold-cell removals and repair edits in the main session,
+routes them in one reroute round, and judges the round like any batch. Each
+changed net gets a wire estimate from the session's layer RC: the highest
+resistance and capacitance among the routing layers for setup and slew, the
+lowest for hold. The screened edits are spread so that no two touch the same
+net, and no edit touches a held net (see Held nets) except a repair edit. The
+round runs in a child process on a copy of the last accepted checkpoint, so a
+failed round leaves that checkpoint as the result. A round fails when its
+child exits with an error or runs longer than ``reroute_timeout``, and the
+batch is then recorded as not accepted.
+
+Buffer and hold-cell removal
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A candidate is an unprotected instance whose master is a buffer by function
+(one input, output equal to it) or a delay cell, found from Liberty, never by
+name. A buffer on a protected net, a port buffer, a synchroniser cell and a
+buffer whose input or output net is held are never removed. Removing one
+connects the loads of its output net to its input net and deletes the
+instance and the output net. Its role is read from timing before it is tried:
+it is a hold fix when, in some scene, the early path through it has less
+hold slack than the cell's own early delay, so that the endpoint would fail
+hold without it, and a repeater otherwise. Both kinds are screened alike, and
+the role is written to ``reasons.tsv`` for a buffer that stays.
+
+Screening removes the buffer in the main session, gives the merged net a
+wire estimate (its pins' Steiner length on the highest layer RC for setup and
+slew, on the lowest for hold) in every corner, and judges the edit against
+the floors, in all four scenes for hold, because a hold cell is often needed
+only at the fast corner. A removal that fails slew or setup there is tried
+once more with the merged net promoted to the lowest-resistance layer pair,
+estimated with that pair's RC; if it passes, the round promotes the net. A
+removal that fails either way is undone, and the buffer is listed with the
+check, the scene and the slack that the removal left.
+
+Repair upsizes
+^^^^^^^^^^^^^^
+
+A hold, slew or capacitance violation of the start that the Vt phase could
+not mend gets every other legal edit in the round, in this order, each
+screened like any edit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Violation
+     - Edits tried after the Vt steps
+   * - slew, capacitance
+     - the next larger size of the net's driver, in the same flavour; then
+       promotion of the net
+   * - hold
+     - a downsize of a cell on the early path that has setup slack; then the
+       next larger size of a load on the early path's last net, whose larger
+       input pin slows that net
+
+A repair edit's nets leave the held set for its round, and their endpoints
+are judged as touched. A protected net never leaves it, so an edit that would
+need to free one is not legal. An upsize is kept only while the round's
+accepted downsizes and removals have freed at least the area that the
+round's upsizes add, and it is refused otherwise. When the revert round takes
+back freed area, the upsizes that gained least slack go with it. Every try
+is written to ``summary.json`` under the violation's ``tries``, and a
+violation is listed as unfixable only after every edit in its row has been
+tried.
+
+Judging a round
+^^^^^^^^^^^^^^^
 
 A round is judged against the start's floors, except that the start's hold,
 slew and capacitance violations keep what the Vt phase gained on them, so that
-a round cannot bring a repaired one back within the start's own figure. A hold endpoint that was
-negative at the start takes as its start slack the larger of its start slack
-and its slack at the Vt acceptance, capped at zero. Slew and capacitance are
-compared with the Vt acceptance's own violations, so a pin that the repair
-cleared fails on any new violation.
+a round cannot bring a repaired one back within the start's own figure. A
+hold endpoint that was negative at the start takes as its start slack the
+larger of its start slack and its slack at the Vt acceptance, capped at zero.
+Slew and capacitance are compared with the Vt acceptance's own violations, so
+a pin that the repair cleared fails on any new violation.
 
 When acceptance of a round fails, the failing checks are first mended by Vt
 changes, which need no routing, as long as no more than ``mend_limit`` checks
-fail. The main session applies the round's edits,
-and for each failing check it steps cells one flavour at a time until the
-change that it predicts covers the shortfall at acceptance plus the check's
-guard (``setup_guard`` for setup, ``hold_guard`` for hold):
+fail. The main session applies the round's edits, and for each failing check
+it steps cells one flavour at a time until the change that it predicts
+covers the shortfall at acceptance plus the check's guard (``setup_guard``
+for setup, ``hold_guard`` for hold):
 
 .. list-table::
    :header-rows: 1
@@ -369,21 +434,47 @@ guard (``setup_guard`` for setup, ``hold_guard`` for hold):
    * - slew, capacitance
      - the driver of the pin's net one flavour down
 
-Registers (unless ``swap_registers`` is on), protected instances, the
+Mending uses Vt steps only, never an upsize. Protected instances, the
 round's own edited instances and the cells that the start repair stepped or
-kept at their Vt are never stepped. Each step is screened like a
-Vt batch and undone if any other endpoint falls below its floor or another
-slew or capacitance violation appears or worsens. The steps are applied to the
+kept at their Vt are never stepped. Each step is screened like a Vt batch
+and undone if any other endpoint falls below its floor or another slew or
+capacitance violation appears or worsens. The steps are applied to the
 round's checkpoint by a child process, which changes masters only, so the
 round's extraction stays valid and acceptance runs again on the same
 parasitics. If it passes, the round is kept with its mending steps, and both
-go into the batch's change list. Otherwise the steps are undone in the main
-session, the edits in the failing endpoints' fan-in cones are dropped, and a
-second round, which makes no new edit and no mending, routes the rest from the
-same checkpoint. When no edit lies in a failing cone, the failures come from
-nets that the router moved on its own, and no second round is run. Buffer
-removal is screened and routed by the same round once built. Until then every
-buffer is listed with the reason ``not_considered``.
+go into the batch's change list.
+
+Otherwise the steps are undone in the main session and a second round, which
+makes no new edit and no mending, routes from the same checkpoint. It drops
+the edits in the failing endpoints' fan-in cones. A failing endpoint whose
+cone holds no edit was moved by the router alone. Its cone's nets that the
+round moved get their pre-round wires back and are held in the second round,
+instead of edits being reverted for it.
+
+Held nets
+^^^^^^^^^
+
+Every reroute round, its later marker passes and its pin-access retry hold
+two sets of nets in place while the router runs. The protected nets are held
+always. The near-critical nets are the nets on the worst setup path of every
+endpoint whose slow-corner setup slack is within ``critical_margin`` of its
+scene's WNS, and on the early path of every endpoint whose hold slack is
+within ``critical_margin`` of its hold floor at either corner, in either
+mode. The margin is set from the no-edit reroute of the compute tile, whose
+worst endpoint loss was 3.425 ps, so a moved net off that set cannot take an
+endpoint below its floor.
+
+The nets that a round's edits change are freed, and a repair edit's nets are
+freed even when they are near-critical. A protected net is never freed. The
+detailed router never rips up a wire whose first path is FIXED, so each held
+net's wire is re-encoded with a FIXED first path for the route and restored
+to its own encoding after it. A marker between a freed net and a held net is
+resolved by dropping the edit that freed the net, never by freeing the held
+one.
+
+After every round, each protected net's wire is compared, shape by shape,
+with its wire before the round. A change fails the round with the error
+``reclaim: the round moved protected net NAME``.
 
 Reroute round
 ~~~~~~~~~~~~~
@@ -396,46 +487,43 @@ Reroute round
 #. ``odb::dbWire_destroy`` on every net whose pins changed or moved, and on
    every promoted net
 #. ``global_route -end_incremental``, then the promoted nets' guides
-#. with ``hold_nets`` on, ``pin_access`` and hold every other routed net
-#. ``detailed_route`` (``-no_pin_access`` while nets are held), release
+#. hold the held nets (FIXED first path)
+#. ``detailed_route``, then release the held nets
+#. compare every protected net's wire with its wire before the round
 #. ``global_connect``, write the checkpoint
-#. count the router's markers on the written checkpoint in a fresh process,
-   and route the nets of new markers again among the held rest, at most twice
+#. read the router's markers on the written checkpoint in a fresh process and
+   compare them with the start's by rule, layer and box; route the nets of
+   new markers again, at most twice, dropping the edit that freed a net
+   whose new marker touches a held net
 
-The router rips up and reroutes any net with a plain wire, so a plain
-``detailed_route`` on the whole block moved about 20 clock-trunk nets of the
-reduced tile that nobody had edited, and moved untouched port paths by 0.07 to
-0.27 ps. A FIXED wire type keeps a net in place but slows the router down, and
-``dont_touch`` changes nothing. A special net, on the other hand, is a fixed
-obstacle to the router. Each held net's wire is therefore detached and kept,
-its shapes are copied into special boxes, its guides are saved and cleared
-(the router refuses guides of a net it cannot route), and the net is made
-special. After the route the boxes go, the wire and guides are put back, and
-the net is plain again. Only the freed nets can change, so the noise
-allowance stays at zero. The setting ``hold_nets`` is off by default: on the
-reduced tile the freed nets of a round met markers against held nets that the
-router cannot move, and its passes did not converge (see the run records).
+The router rips up and reroutes any net with a plain wire near a marker in
+its later passes, so a plain round on the reduced tile moved about 20 clock
+nets that nobody had edited, and a no-edit reroute of the compute tile moved
+WNS by 0.19 ps. Holding by special nets, an earlier approach, failed because
+the router reads the design once at ``pin_access``, before the nets are made
+special, and wrote a wire on every held net.
 
-The router keeps the access points that ``pin_access`` stored beforehand,
-because computing them during the route fails on instances whose nets are
-special. The router's own checker does not check corner spacing to the held
-nets' boxes, and a count in the routing process read fewer markers than one
-on the written database, so the count that acceptance compares is taken on
-the written checkpoint in a fresh process. When it finds more markers than
-the checkpoint had before the round, the nets of the new markers, held or
-not, are freed with their wires and routed again while the rest stays held.
+A marker is new when no marker of the start has the same rule, layer and
+box. A round that adds one marker and removes another therefore fails. The
+router's own checker does not check corner spacing to some fixed shapes, and
+a count in the routing process read fewer markers than one on the written
+database, so the markers are read on the written checkpoint in a fresh
+process.
 
-When ``detailed_route`` stops on a pin-access error (DRT-1231), the wires of
-the nets on the pins it names are destroyed and the router runs once more.
-The error that reaches Tcl carries only the message number, so the pins are
-read from the router's own output. If it stops again, the child fails and the
-last accepted checkpoint stays the result. The main session applies a batch's
-edits only once the round has routed, so a router failure leaves it nothing to
-revert. A round's child that
-runs longer than ``reroute_timeout`` is stopped, and so is any other child
-longer than ``child_timeout``. Acceptance always retimes the whole block. When
-the run cannot be accepted at all, the result is the last accepted checkpoint,
-so a run never ends worse than its start.
+When ``detailed_route`` stops on a pin-access error (DRT-1231), the error
+that reaches Tcl carries only the message number, so the pins are read from
+the router's own output. A pin on a freed net has its net's wire destroyed.
+A pin on a held net never frees that net: the edited instances and fillers
+within ``access_sites`` sites of the pin are dropped (an edited instance gets
+its master back, a removed filler comes back) and legalised again. The router
+then runs once more. If it stops again, the child fails and the last
+accepted checkpoint stays the result. The main session applies a batch's
+edits only once the round has routed, so a router failure leaves it nothing
+to revert. A round's child that runs longer than ``reroute_timeout`` is
+stopped, and so is any other child longer than ``child_timeout``. Acceptance
+always retimes the whole block. When the run cannot be accepted at all, the
+result is the last accepted checkpoint, so a run never ends worse than its
+start.
 
 Layer promotion
 ~~~~~~~~~~~~~~~
@@ -532,6 +620,9 @@ Reasons
      - ``ps``, ``fF`` or empty
    * - ``scene``
      - the scene that decided, or empty
+   * - ``role``
+     - for a buffer, ``repeater`` or ``hold_fix`` as read from timing;
+       otherwise empty
 
 .. list-table::
    :header-rows: 1
@@ -552,15 +643,23 @@ Reasons
      - the edit would add or worsen a violation; the figure is the worst slack
        against the limit
    * - ``acceptance``
-     - the edit passed screening and was undone by acceptance
+     - the edit passed screening and was undone by acceptance; a downsize
+       that acceptance dropped leaves the instance's own Vt reason in place
+   * - ``held_net``
+     - a buffer on a near-critical net, which the round holds in place
+   * - ``marker``
+     - the removal's merged net met a router marker, and the edit was dropped
    * - ``register``
      - a register, left at its Vt because ``swap_registers`` is off
+   * - ``leaf``
+     - a register whose swap would take an endpoint on its clock leaf within
+       ``leaf_shift`` of its floor; the figure is that endpoint's margin
    * - ``start_violation``
      - the endpoint this cell serves was already failing at the start and
        could not be mended; the figure is the start slack
    * - ``not_considered``
-     - the edit kind was not tried in this run (for example buffer removal
-       when the footprint phase is off, or the time budget ran out)
+     - the edit was not tried because the time budget ran out, or because
+       the footprint phase is off
 
 Summary
 ~~~~~~~
@@ -587,8 +686,20 @@ Summary
    * - ``area_um2``
      - ``before`` and ``after``, standard cells only
    * - ``edits``
-     - ``vt_swaps``, ``downsizes``, ``buffer_removals``, ``promotions``,
-       ``undone_screening``, ``undone_acceptance``
+     - ``vt_swaps`` (logic cells), ``register_swaps``, ``downsizes``,
+       ``buffer_removals`` (repeaters), ``hold_removals`` (hold fixes),
+       ``promotions``, ``upsizes``, ``undone_screening``,
+       ``undone_acceptance``
+   * - ``leakage_saved_uw``
+     - the fast-corner Liberty leakage saved by each kept edit kind, with the
+       keys of ``edits``
+   * - ``buffers_not_considered``
+     - buffers that the time budget left untried
+   * - ``rounds``
+     - a list with one object per reroute round: ``tag``, ``edits``,
+       ``held_nets``, ``protected_nets_compared``,
+       ``protected_nets_changed``, ``markers_start``, ``markers_new``,
+       ``markers_gone``, ``failing_checks``, ``kept``
    * - ``batches``
      - a list of ``{index, kind, edits, accepted, seconds}``; batch 1 is the
        start repair, a Vt batch's time is its screening (the Vt acceptance
@@ -597,9 +708,11 @@ Summary
    * - ``seconds``
      - run time by step and in total
    * - ``start_violations``
-     - a list of ``{scene, kind, pin, start, end, reason}`` for every hold,
-       slew or capacitance violation of the start that is still there at the
-       end; ``start`` and ``end`` are slacks against the limit, in ps or fF
+     - a list of ``{scene, kind, pin, start, end, reason, tries}`` for every
+       hold, slew or capacitance violation of the start that is still there
+       at the end; ``start`` and ``end`` are slacks against the limit, in ps
+       or fF, and ``tries`` lists each edit tried for it as ``{edit, object,
+       figure, outcome}``
    * - ``result``
      - ``edited`` or ``start`` (nothing could be accepted)
 
@@ -628,8 +741,12 @@ of every run.
      - slack an endpoint may lose to reroute noise; it must not exceed the
        rerun noise that the no-edit replay measures
    * - ``swap_registers``
-     - 0
-     - 1 lets registers change Vt (see Protected objects)
+     - 1
+     - 0 keeps every register at its Vt (see Protected objects)
+   * - ``leaf_shift``
+     - 0.1 ps
+     - the largest clock-leaf shift that a register swap can cause; a swap
+       is refused where an endpoint on its leaf is this close to its floor
    * - ``vt_min_slack``
      - 2 ps
      - slack an instance needs above its floor, beyond the step's measured
@@ -643,9 +760,16 @@ of every run.
      - failing checks of a round that mending takes on; a round with more
        goes straight to the revert, because each check costs a screening pass
    * - ``hold_nets``
-     - 0
-     - 1 holds every net that a reroute round did not free while the router
-       runs (see Reroute round)
+     - 1
+     - 0 routes a round with no held nets, for measurements only
+   * - ``critical_margin``
+     - 5 ps
+     - an endpoint this close to its scene's WNS, or to its hold floor, has
+       the nets of its worst path held (see Held nets)
+   * - ``access_sites``
+     - 10
+     - sites around a held net's unreachable pin within which edits and
+       fillers are dropped
    * - ``derate``
      - 0.05
      - early and late derate on cells and nets
@@ -662,10 +786,8 @@ of every run.
      - 3
      - acceptance failures before a batch is undone whole
    * - ``footprint_phase``
-     - 0
-     - 1 runs downsizing and the reroute round; off by default because the
-       round's router noise fails acceptance on the reduced tile (see the
-       project's known issues)
+     - 1
+     - 0 stops after the Vt phase
    * - ``threads``
      - 15
      - threads for the router and the acceptance processes

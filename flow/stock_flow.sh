@@ -18,8 +18,8 @@ branch=${BRANCH_FROM:-}
 key=$(
     {
         cat "$config" "$repo/flow/asap7_stock.mk" "$repo"/flow/hooks/*.tcl
-        cat "$block_dir"/rtl/*.v "$block_dir"/sdc/*
-        printf '%s\n' "$@" "target=$target"
+        cat "$block_dir"/rtl/*.v "$block_dir"/sdc/* "$block_dir"/*.tcl
+        printf '%s\n' "${@//$repo/}" "target=$target"
         for setting in "$@"; do
             case "$setting" in *=*.tcl) cat "${setting#*=}" ;; esac
         done
