@@ -441,8 +441,9 @@ and undone if any other endpoint falls below its floor or another slew or
 capacitance violation appears or worsens. The steps are applied to the
 round's checkpoint by a child process, which changes masters only, so the
 round's extraction stays valid and acceptance runs again on the same
-parasitics. If it passes, the round is kept with its mending steps, and both
-go into the batch's change list.
+parasitics. If it passes, and the fast-corner leakage that the mending steps
+add is less than what the round's edits save, the round is kept with its
+mending steps, and both go into the batch's change list.
 
 Otherwise the steps are undone in the main session and a second round, which
 makes no new edit and no mending, routes from the same checkpoint. It drops

@@ -6,5 +6,6 @@ export DESIGN_NICKNAME ?= compute_tile_reduced
 export VERILOG_TOP_PARAMS = ROWS 2 COLS 2 ROWS_PER_WMEM 2 COLS_PER_AMEM 2
 export CORE_UTILIZATION ?= 35
 export RECOVER_POWER ?= 0
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 
 include $(REPO_DIR)/flow/asap7_stock.mk
