@@ -4,14 +4,14 @@ reclaim user guide
 reclaim takes a block that the stock flow has already placed, routed and
 extracted, and gives back some of its standard-cell leakage. It raises cells
 to a higher threshold voltage where the slack allows it, downsizes cells, and
-removes buffers and hold cells that the netlist no longer needs. Every batch
-of edits is timed at the slow and the fast corner in every mode, with a 5%
-early and late derate, and a batch is kept only if no endpoint falls below its
+removes buffers and hold cells that the netlist no longer needs. Each batch of
+edits is timed at the slow and the fast corner in all modes, with a 5% early
+and late derate, and a batch is kept only if no endpoint falls below its
 floor. The floors come from the start itself. An endpoint may give up slack
-that it does not need, but the setup WNS at the slow corner does not fall
-and no new hold, slew or capacitance violation appears. What you get back is the edited block, a
-change list that replays on the same start, and a reason for every cell that
-stayed at low Vt.
+that it does not need, but the setup WNS at the slow corner does not fall and
+no new hold, slew or capacitance violation appears. What you get back is the
+edited block, a change list that replays on the same start, and a reason for
+each cell that stayed at low Vt.
 
 A run goes through six steps, and ``run.log`` names each one as it starts
 and says how long it took.
@@ -19,7 +19,7 @@ and says how long it took.
 #. ``read`` reads and checks the database, Liberty, SPEF and SDCs, and
    compares the SPEF with reclaim's own extraction.
 #. ``start_acceptance`` times the unedited start in one fresh OpenROAD per
-   scene. The floors of every endpoint are taken from this.
+   scene. The endpoint floors are taken from this timing.
 #. ``vt`` repairs the start's hold, slew and capacitance violations by Vt
    changes, then swaps the Vt candidates up in ranked batches.
 #. ``vt_acceptance`` times the Vt result again in fresh processes on a fresh
@@ -44,11 +44,10 @@ Inputs
      - Requirement
      - Compute tile
    * - Database
-     - placed and routed, every signal net with wires
+     - placed and routed, all signal nets with wires
      - ``6_final.odb`` from the stock flow
    * - Liberty
-     - every Vt flavour of every family in use, and every macro, at each
-       corner
+     - all Vt flavours of the families in use, and all macros, at each corner
      - ASAP7 NLDM files for LVT, RVT and SLVT at SS and FF, and
        ``fakeram7_256x32.lib``
    * - SPEF
@@ -67,26 +66,26 @@ Inputs
 
 Families and their Vt flavours are built from the fast-corner Liberty, by
 function, pin names and LEF footprint, never from cell names. A flavour that
-the fast corner has and another corner lacks stops the run. A flavour that
-you leave out at every corner is not an error, and reclaim simply never uses
-it, so check the Liberty list before you blame the tool for a small saving.
+the fast corner has and another corner lacks stops the run. A flavour that you
+leave out at all corners is not an error. reclaim simply does not use it, and
+the saving is smaller.
 
 Note that the ASAP7 ``lib/NLDM`` folder holds the FF corner of the RVT
 ``SIMPLE`` library under two names (the ``211120`` name is a link to the
 ``250407`` file) and a set of ``DFFHQN*_FAKE`` files, so a glob over the
 folder reads cells twice. List the files that the stock flow read, as the
-example below does. Reading them gives about 150 warnings on the reduced
-tile (STA-1212 from the libraries, STA-1111 because the FF RVT ``SIMPLE``
-library has XOR2 arcs that the SS one lacks, and STA-1062 from the
-forwarded DMA clock). The project's own setup gives the same warnings.
+example below does. Reading them gives about 150 warnings on the reduced tile
+(STA-1212 from the libraries, STA-1111 because the FF RVT ``SIMPLE`` library
+has XOR2 arcs that the SS one lacks, and STA-1062 from the forwarded DMA
+clock). The project's setup for the test blocks gives the same warnings.
 
 The stock flow on ASAP7 writes one SPEF, and its rules file has a single
-process corner, so both corners name the same SPEF. reclaim extracts every
+process corner, so both corners name the same SPEF. reclaim extracts each
 checkpoint again with the rules you give, and the start's floors are only
 meaningful if the given SPEF agrees with that extraction. The check at the
-start compares total capacitance per net and stops the run when they differ
-by more than ``spef_total_tolerance`` over the block or ``spef_net_tolerance``
-on any net above 1 fF.
+start compares total capacitance per net and stops the run when they differ by
+more than ``spef_total_tolerance`` over the block or ``spef_net_tolerance`` on
+any net above 1 fF.
 
 Each mode's SDC files are read with ``read_sdc -mode`` and with
 ``::clock_tree_built`` set, so budgets count from the built tree. All clocks
@@ -147,7 +146,7 @@ It is started with
 
 which runs the script in a fresh OpenROAD with the package loaded. Relative
 paths in the script are taken from the folder that ``bin/reclaim`` is started
-in. The repository's own setup for the test blocks, ``flow/reclaim_setup.tcl``,
+in. The repository's setup for the test blocks, ``flow/reclaim_setup.tcl``,
 does the same with the start, output and case folders taken from the
 environment (``START``, ``OUT``, ``BLOCK_DIR``).
 
@@ -169,9 +168,9 @@ The exit status tells you how the run ended.
      - any other stop, with ``reclaim: internal error: TEXT`` on standard
        error and the Tcl trace in the OpenROAD output
 
-Note that ``reclaim_run`` empties its output folder before it starts, so
-never point ``-out`` at a folder that holds anything you want to keep. The
-input database is never written.
+Note that ``reclaim_run`` empties its output folder before it starts, so never
+point ``-out`` at a folder that holds anything you want to keep. The input
+database is not written.
 
 The child processes (extraction, one acceptance per scene, the reroute
 round and the marker count) write their jobs and logs under ``work/`` in the
@@ -188,11 +187,10 @@ Commands
    * - Command
      - Use
    * - ``reclaim_corner NAME -role slow|fast -liberty FILES -spef FILE -rcx_rules FILE``
-     - Declares a corner. FILES holds every Vt flavour and every macro
-       view for that corner. At least one slow and one fast corner are
-       needed.
+     - Declares a corner. FILES holds all Vt flavours and macro views for
+       that corner. At least one slow and one fast corner are needed.
    * - ``reclaim_mode NAME -sdc FILES``
-     - Declares a mode. Every mode is timed at every corner, and the scene of
+     - Declares a mode. Each mode is timed at each corner, and the scene of
        mode M at corner C is named ``M_C`` (``div_fast``).
    * - ``reclaim_layer_rc FILE``
      - Names the layer RC script, sourced once the database is read. Wire
@@ -220,10 +218,10 @@ measurement aid and not part of the specification.
 Settings
 --------
 
-Every setting in force is printed at the top of ``run.log`` and written to
+The settings in force are printed at the top of ``run.log`` and written to
 ``summary.json``. The defaults below are the specification's. Where the
-present code still has another default, or does not know the setting yet,
-the default column says so.
+present code still has another default, or does not know the setting yet, the
+default column says so.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +242,11 @@ the default column says so.
    * - ``noise_allowance``
      - 0 ps
      - Setup slack that an endpoint may lose to router noise in a reroute
-       round. Leave it at 0 (see Known limits). It must never exceed what a
+       round. Leave it at 0 (see Known limits). It must not exceed what a
        no-edit replay measures.
    * - ``swap_registers``
      - 1 (0 in the present code)
-     - 0 keeps every register at its Vt. Set it to 0 when the clock
+     - 0 keeps all registers at their Vt. Set it to 0 when the clock
        arrivals at the registers must not move at all.
    * - ``leaf_shift``
      - 0.1 ps (not built yet)
@@ -315,8 +313,7 @@ the default column says so.
      - 0.10
      - The same per net over 1 fF. Extract again with the right rules
        rather than loosening either tolerance, because the start's floors
-       are taken on the given SPEF and every batch is judged on reclaim's
-       own extraction.
+       are taken on the given SPEF and each batch is judged on reclaim's extraction.
 
 Outputs
 -------
@@ -332,8 +329,7 @@ Outputs
    * - ``changes.tcl``
      - the change list
    * - ``reasons.tsv``
-     - a row for every cell left below the highest flavour of its family
-       and for every buffer kept
+     - a row for each cell left below the highest flavour of its family and for each buffer kept
    * - ``summary.json``
      - figures before and after, edits, batches and run time
    * - ``run.log``
@@ -386,8 +382,7 @@ A cell that is both below its highest flavour and a buffer has two rows.
      - nothing, or remove a ``dont_touch`` you did not mean
    * - ``setup``
      - the next step or the removal would leave the figure, a slack below
-       its floor, at the scene given. With no scene the step was never
-       tried, because the cell's worst setup slack (the figure) was not
+       its floor, at the scene given. With no scene the step was not tried, because the cell's worst setup slack (the figure) was not
        above its floor by ``vt_min_slack`` plus the step's cost.
      - nothing, unless many cells sit just under ``vt_min_slack``
    * - ``hold``
@@ -430,13 +425,13 @@ tabs shown as spaces.
 
 .. code-block:: text
 
-   instance                                               master                   kind    reason          figure  unit  scene
-   place795                                               BUFx5_ASAP7_75t_L        low_vt  setup           22.32   ps    func_slow
-   place946                                               BUFx2_ASAP7_75t_L        low_vt  setup           68.95   ps
-   act_bc\[0\]\[0\]$_DFFE_PP_                               DFFHQx4_ASAP7_75t_L      low_vt  register
-   clkbuf_regs_0_core_clk                                 BUFx16f_ASAP7_75t_L      low_vt  clock
-   u_cmd_fifo.g_ptr_sync\[0\].u_rd_to_wr.meta$_DFF_PN0_    DFFASRHQNx1_ASAP7_75t_L  low_vt  synchronizer
-   hold1086                                               BUFx2_ASAP7_75t_R        buffer  not_considered
+   instance                                              master                   kind    reason          figure  unit  scene
+   place795                                              BUFx5_ASAP7_75t_L        low_vt  setup           22.32   ps    func_slow
+   place946                                              BUFx2_ASAP7_75t_L        low_vt  setup           68.95   ps
+   act_bc\[0\]\[0\]$_DFFE_PP_                            DFFHQx4_ASAP7_75t_L      low_vt  register
+   clkbuf_regs_0_core_clk                                BUFx16f_ASAP7_75t_L      low_vt  clock
+   u_cmd_fifo.g_ptr_sync\[0\].u_rd_to_wr.meta$_DFF_PN0_  DFFASRHQNx1_ASAP7_75t_L  low_vt  synchronizer
+   hold1086                                              BUFx2_ASAP7_75t_R        buffer  not_considered
 
 The first row says that raising ``place795`` from LVT to RVT would have left
 an endpoint in ``func_slow`` at 22.32 ps, under its floor of 22.80 ps (the
@@ -444,8 +439,8 @@ scene's WNS of 21.80 ps plus ``setup_guard``). The second has no scene, so
 the step was never tried. Its figure is the main session's worst slack at
 the cell's output over all four scenes, which the candidate needed to beat
 by ``vt_min_slack`` plus the step's cost above its floor. Note that this
-figure is the main session's own and not an acceptance slack. The present
-code also writes it for every low-Vt cell with no other recorded reason,
+figure belongs to the main session and is not an acceptance slack. The present
+code also writes it for any low-Vt cell with no other recorded reason,
 and on the reduced tile 55 of these rows show negative figures (down to
 -176 ps) although no scene has a negative setup slack. The buffer in the
 last row was not considered because buffer removal is not built yet.
@@ -454,7 +449,7 @@ summary.json
 ~~~~~~~~~~~~
 
 ``summary.json`` holds one object. Slacks are in ps, leakage in uW and area
-in um2. Every timing figure comes from acceptance, never from screening.
+in um2. All timing figures come from acceptance, not from screening.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +460,7 @@ in um2. Every timing figure comes from acceptance, never from screening.
    * - ``fingerprint``
      - the start database's fingerprint, as in the change list
    * - ``settings``
-     - every setting in force
+     - the settings in force
    * - ``scenes``
      - per scene, ``before`` and ``after`` objects with ``setup_wns_ps``,
        ``setup_tns_ps``, ``hold_wns_ps``, ``hold_tns_ps``,
@@ -602,7 +597,7 @@ A replay takes the same setup script with ``reclaim_replay`` in place of
    reclaim_replay -db $start/6_final.odb -changes build/reclaim/my_run/changes.tcl -out build/replay/my_run
 
 It refuses a database with another fingerprint, applies each batch, and runs
-a reroute round after every footprint batch. Every line that names an
+a reroute round after each footprint batch. Each line that names an
 instance checks that the instance has the master the line expects, so a
 change list made on another start stops at its first line. A replay gives
 the same netlist as the run. Its routing can differ, so it times the start
@@ -630,13 +625,13 @@ the run's. The last column of a replay with edits mostly shows the slack that
 the edits spent (135 ps on the reduced tile, where the Vt swaps use up slack
 that endpoints did not need), so it says nothing about noise.
 
-With ``-no_edits`` every instance keeps its start master. The swaps are
+With ``-no_edits`` each instance keeps its start master. The swaps are
 skipped, a resized instance is routed again with its start master, and a
 promoted net is routed again on its own guides. What is left is a reroute of
 the same nets on an unchanged netlist, so ``replay.tsv`` shows how far the
 router alone moves the timing. That is the rerun noise of the run. A change
 list with no footprint batch reroutes nothing, and its no-edit replay reads
-zero loss in every scene.
+zero loss in all scenes.
 
 The project's judge runs sign-off on a start and a result and then checks
 the bars.
@@ -668,12 +663,13 @@ bar is on WNS. With ``make judge-compute_tile`` the options go in
 Run time and memory
 -------------------
 
-Every figure below was measured on the earlier starts, before the compute
+The figures below were measured on the earlier starts, before the compute
 tile's floorplan was revised. The full tile's was the frozen start
 ``884d5210...``, built with a core utilisation of 58% and a setup repair
-margin of 45 ps, and the reduced tile's was ``dbcac920...``. The machine had 15 cores and 47 GB. They come from the run
-records "Compute tile, reclaim at full size" and "Reduced compute tile:
-start, reclaim and judge" and from the README's status table.
+margin of 45 ps, and the reduced tile's was ``dbcac920...``. The machine had
+15 cores and 47 GB. They come from the run records "Compute tile, reclaim at
+full size" and "Reduced compute tile: start, reclaim and judge" and from the
+README's status table.
 
 .. list-table::
    :header-rows: 1
@@ -711,8 +707,7 @@ router's checker alone reached 29 GB at 15 threads, so only one full-size
 reroute fits on the machine at a time. The specification's budget of 72
 minutes in the usual case and 98 at worst is an estimate and has not been
 measured as such. No run has yet been made with the revised footprint phase
-(held nets, buffer removal, repair upsizes), so its time and memory are not
-known.
+(held nets, buffer removal, repair upsizes). Its time and memory are not known.
 
 Error messages
 --------------
@@ -743,11 +738,11 @@ alone.
    * - ``database is not placed: N instances``
      - Give the routed result of the flow, not an earlier stage.
    * - ``database is not routed: N nets``
-     - The same. Every signal net with two or more pins needs wires.
+     - The same. Each signal net with two or more pins needs wires.
    * - ``corner C has no Liberty cell for master M``
      - Add the Liberty file that holds M to corner C.
    * - ``corner C lacks flavour M of family F``
-     - Give every corner the same set of Vt flavours.
+     - Give all corners the same set of Vt flavours.
    * - ``mode M: SDC does not read: MESSAGE``
      - Fix the SDC. It is read after the Liberty, with ``-mode M``.
    * - ``routing layer L has no resistance``
@@ -771,13 +766,11 @@ alone.
    * - ``change list is for another database: fingerprint F, database D``
      - Replay on the start that the run used.
    * - ``change list has no reclaim_fingerprint line``, ``change list has no reclaim_fingerprint line before its first edit``
-     - The file is not a complete change list. Use the run's own
-       ``changes.tcl``.
+     - The file is not a complete change list. Use the run's ``changes.tcl``.
    * - ``change list names instance I, which the database lacks``
      - The same as another fingerprint. Replay on the run's start.
    * - ``change list expects I as M, database has M2``, ``change list expects I as M, the skipped swap gave M2``
-     - The list was edited by hand or lines are out of order. Use the run's
-       own ``changes.tcl``.
+     - The list was edited by hand or lines are out of order. Use the run's ``changes.tcl``.
    * - ``layer promotion needs two routing layers in use, ...``, ``layer promotion needs two adjacent routing layers in use, ...``
      - The block's wires use too few layers for promotion. This is found
        only in the footprint phase, after the Vt phase, and the output
@@ -806,7 +799,7 @@ below can reach you in either way.
    * - ``extraction left no FILE``, ``mending left no FILE``
      - The child finished without its output. Read its log in ``work/``.
    * - ``the router's checker wrote no report FILE``, ``marker without a box in the checker's report: ...``
-     - The marker count could not be read, so the round is not judged.
+     - The marker count could not be read, and the round is not judged.
        Read the checker's log in ``work/``.
    * - ``detailed route failed: MESSAGE``, ``detailed route stopped again: MESSAGE``, ``detailed route stopped at pins whose nets have no wires left``
      - The router stopped in the round, and the round is dropped. Read the
@@ -818,7 +811,7 @@ below can reach you in either way.
      - Faults in the reroute child, which drop the round. Report them with
        the reroute log and the setup script.
    * - ``cannot swap I to M``, ``no instance I``, ``I is not M``, ``no net N``, ``no master M``, ``I does not take M``, ``no instance I in DB``, ``I is M, not M2``, ``no scene S``
-     - Faults in reclaim's own bookkeeping. Report them with ``run.log`` and
+     - Faults in reclaim's bookkeeping. Report them with ``run.log`` and
        the setup script.
    * - ``max KIND report gave N violator lines for a count of C``, ``KIND at PIN has no check in some scene of the main session``, ``hold miss at PIN has no hold slack in the main session``, ``start KIND violation at PIN has no repair outcome``
      - The start repair could not read OpenSTA's report for a violation.
@@ -834,18 +827,18 @@ built yet in this guide is also a limit of the present code.
   acceptance. The router moves nets that nobody edited, and near-critical
   endpoints lost up to 0.71 ps in run 3. An allowance of one figure for the
   whole block (3.425 ps in run 4) let a real loss of 1.11 ps of div WNS
-  through, so keep ``noise_allowance`` at 0.
+  through. Keep ``noise_allowance`` at 0.
 - The full tile's four fast-corner slew violations of the start are still
   there after a run with no noise allowance and are listed ``no_flavour``,
   because their driver is already SLVT.
 - Holding the near-critical nets during the route (``hold_nets``,
-  ``critical_margin``) is not built, and neither is the comparison of every
-  protected net's wire after a round. The earlier hold by special nets does
+  ``critical_margin``) is not built, and neither is the comparison of the
+  protected nets' wires after a round. The earlier hold by special nets does
   not work, because the router reads the design once at ``pin_access`` and
-  then writes a wire on every held net.
-- Buffer and hold-cell removal and repair upsizes are not built, so every
-  buffer is listed ``not_considered``. Layer promotion is built only for the
-  nets of start slew violations that the Vt repair could not mend.
+  then writes a wire on each held net.
+- Buffer and hold-cell removal and repair upsizes are not built. All buffers
+  are listed ``not_considered``. Layer promotion is built only for the nets of
+  start slew violations that the Vt repair could not mend.
 - Registers keep their Vt by default in the present code. A register swap
   moves its clock leaf by about 0.1 ps and with it the port budgets, and the
   ``leaf_shift`` rule that guards such a swap is not built.
@@ -854,24 +847,23 @@ built yet in this guide is also a limit of the present code.
   another passes.
 - A kept round's mending steps can cost more leakage than its downsizes
   save, and nothing checks that yet.
-- Screening reads the worst slack over the four scenes. At the fast corner
-  it predicted hold up to 38 ps too high and setup up to 86 ps too low on the
-  full tile, so acceptance undoes what screening let through and a
-  hold-limited batch can need a retry.
+- Screening reads the worst slack over the four scenes. At the fast corner it
+  predicted hold up to 38 ps too high and setup up to 86 ps too low on the
+  full tile. Acceptance undoes what screening let through, and a hold-limited
+  batch can need a retry.
 - A Vt batch's swaps often share the cones of the few hundred endpoints near
   the WNS. The first pass kept 4 to 69% of each batch on the full tile, and
   swaps undone in screening are not tried again.
-- The main session's fast-corner slews differ from acceptance (116 ps
-  against 133 ps on one reduced-tile pin), so the start repair can pass a
-  step that acceptance then finds short. ``reasons.tsv`` follows the
-  repair's own outcome.
+- The main session's fast-corner slews differ from acceptance (116 ps against
+  133 ps on one reduced-tile pin), so the start repair can pass a step that
+  acceptance then finds short. ``reasons.tsv`` follows the repair's outcome.
 - A downsize that a failed round drops overwrites the cell's reason with
   ``acceptance``, although its Vt was decided by the Vt phase.
 - A ``setup`` row of ``reasons.tsv`` with no scene carries the main
   session's slack, which can be far from acceptance (see reasons.tsv).
 - On the reduced tile, pin ``_11322_/B`` has no access point whenever access
-  points are computed afresh, so every round there stops once with DRT-1231
+  points are computed afresh, and each round there stops once with DRT-1231
   and routes again with that net's wires destroyed.
 - The router's checker takes about 29 GB on the full tile at 15 threads.
 - ``fakeram7_256x32.lib`` carries leakage (about 129 uW per macro at FF).
-  The macros are left out of every leakage figure.
+  The macros are left out of all leakage figures.
