@@ -669,7 +669,7 @@ tile's floorplan was revised. The full tile's was the frozen start
 margin of 45 ps, and the reduced tile's was ``dbcac920...``. The machine had
 15 cores and 47 GB. They come from the run records "Compute tile, reclaim at
 full size" and "Reduced compute tile: start, reclaim and judge" and from the
-README's status table.
+repository overview, section Status.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +820,9 @@ below can reach you in either way.
 Known limits
 ------------
 
-Most of these come from the README's known issues. Anything marked not
-built yet in this guide is also a limit of the present code.
+Most of these come from the repository overview, section Known issues.
+Anything marked not built yet in this guide is also a limit of the present
+code.
 
 - With no noise allowance the full tile's footprint round has not yet passed
   acceptance. The router moves nets that nobody edited, and near-critical
