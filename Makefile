@@ -16,7 +16,7 @@ FULL_SETTINGS := footprint_phase 1
 GRT_FIX       := PRE_GLOBAL_ROUTE_TCL=$(abspath flow/grt_report_power.tcl)
 
 .PHONY: test unit start-reduced reclaim-reduced replay-reduced \
-        start-compute_tile sweep-recover_power reclaim-compute_tile replay-compute_tile
+        start-compute_tile sweep-recover_power reclaim-compute_tile replay-compute_tile release
 
 # The bench runs beside the reduced stock flow, and the unit tests, the tool,
 # the start's judge and the planted faults beside each other after it.
@@ -62,6 +62,15 @@ replay-compute_tile: reclaim-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/replay/compute_tile) RECLAIM_SETTINGS="$(FULL_SETTINGS)" \
 	CHANGES=$(abspath build/reclaim/compute_tile/changes.tcl) NO_EDITS=1 \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+
+# The release from an empty build folder: the start, the tool with its
+# defaults, the judge of both, the no-edit replay, and the bars with the
+# replay's drop of slow-corner WNS and TNS as the rerun noise.
+release:
+	$(MAKE) judge-run-start judge-run-result replay-compute_tile
+	mkdir -p build/release
+	set -o pipefail; tclsh flow/judge.tcl bars compute_tile start result \
+	    $$(tclsh flow/judge.tcl noise build/replay/compute_tile/replay.tsv) | tee build/release/bars.txt
 
 -include tests/unit/unit.mk
 -include $(BLOCK_DIR)/bench.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 # usage: judge.tcl run VARIANT [-config FILE] [-D NAME=VALUE ...] | collect VARIANT
 #        judge.tcl bars BLOCK START RESULT [-noise_ps N] [-tns_noise_ps N] [-leakage gate|report]
+#        judge.tcl noise REPLAY_TSV
 
 package require json
 package require json::write
@@ -243,6 +244,27 @@ proc role_of {corner} {
         if {[regexp -nocase "(^|\[^a-z\])($pattern)(\[^a-z\]|$)" $corner]} { return $role }
     }
     fail "corner $corner has no role"
+}
+
+# Rerun noise from a no-edit replay: the largest drop of setup WNS and TNS
+# over the slow scenes, printed as options for bars. A gain counts as zero.
+proc noise {path} {
+    set lines [split [string trim [read_text $path]] \n]
+    if {[lindex $lines 0] ne [join {scene setup_wns_start setup_wns_replay setup_tns_start setup_tns_replay worst_endpoint_loss} \t]} {
+        fail "$path is not a replay table"
+    }
+    set wns 0.0
+    set tns 0.0
+    set slow 0
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line \t] scene wns_start wns_replay tns_start tns_replay
+        if {[role_of [lindex [split $scene _] end]] ne "slow"} { continue }
+        incr slow
+        set wns [expr {max($wns, [number $wns_start "$scene WNS"] - [number $wns_replay "$scene WNS"])}]
+        set tns [expr {max($tns, [number $tns_start "$scene TNS"] - [number $tns_replay "$scene TNS"])}]
+    }
+    if {!$slow} { fail "$path has no slow scene" }
+    puts [format "-noise_ps %.4f -tns_noise_ps %.4f" $wns $tns]
 }
 
 proc collect {variant} {
@@ -655,8 +677,12 @@ if {[catch {
             exit [bars $block $start $result [number [dict get $options -noise_ps] -noise_ps] [number [dict get $options -tns_noise_ps] -tns_noise_ps] \
                 [expr {[dict get $options -leakage] eq "gate"}]]
         }
+        noise {
+            if {[llength $argv] != 2} { fail "noise needs REPLAY_TSV" }
+            noise [lindex $argv 1]
+        }
         default {
-            fail "usage: judge.tcl run VARIANT \[-config FILE\] \[-D NAME=VALUE ...\] | collect VARIANT | bars BLOCK START RESULT \[-noise_ps N\] \[-tns_noise_ps N\]"
+            fail "usage: judge.tcl run VARIANT \[-config FILE\] \[-D NAME=VALUE ...\] | collect VARIANT | bars BLOCK START RESULT \[-noise_ps N\] \[-tns_noise_ps N\] | noise REPLAY_TSV"
         }
     }
 } message]} {
