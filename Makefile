@@ -6,8 +6,8 @@ export TMPDIR ?= /tmp
 BLOCK_DIR     := tests/cases/compute_tile
 REDUCED_START := build/stock/compute_tile_reduced/results/asap7/compute_tile_reduced/base
 FULL_START    := build/stock/compute_tile/results/asap7/compute_tile/base
-RECOVER_POWER_SWEEP := 0 50 100
-START_RECOVER_POWER := 0
+RECOVER_POWER_SWEEP := 5 10 25
+START_RECOVER_POWER := 10
 FULL_TIME_BUDGET := 90
 # No noise allowance: the allowance of 3.425 ps, measured as the worst
 # endpoint loss of a no-edit reroute, let the round cost the div WNS 1.1 ps
@@ -25,7 +25,7 @@ test:
 
 # reduced compute tile, run in CI
 start-reduced:
-	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced
+	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced $(GRT_FIX)
 
 reclaim-reduced: start-reduced
 	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/reclaim/compute_tile_reduced) \

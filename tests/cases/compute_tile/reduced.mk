@@ -5,7 +5,9 @@ export BLOCK_TOP = compute_tile
 export DESIGN_NICKNAME ?= compute_tile_reduced
 export VERILOG_TOP_PARAMS = ROWS 2 COLS 2 ROWS_PER_WMEM 2 COLS_PER_AMEM 2
 export CORE_UTILIZATION ?= 35
-export RECOVER_POWER ?= 0
+export RECOVER_POWER ?= 10
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
+
+export SETUP_SLACK_MARGIN = 75
 
 include $(REPO_DIR)/flow/asap7_stock.mk

@@ -1,6 +1,6 @@
 # compute_tile clock periods and port budgets (ps, fF)
-set core_period   700
-set dma_period    670
+set core_period   740
+set dma_period    708
 set setup_margin  20
 set hold_margin   5
 set input_share   0.40
