@@ -153,9 +153,11 @@ proc ::reclaim::replay::reclaim_batch_end {index} {
         foreach edit $batch_edits {
             if {[lindex $edit 0] ne "swap"} { lappend edits $edit }
         }
-        lassign [::reclaim::count_markers $base $work replay${index}_start] start_count start_report
-        lassign [::reclaim::route_round $base $edits $work replay$index $start_report $start_count] final_db markers
-        ::reclaim::note "replay batch $index: rerouted [llength $edits] edits, $markers markers"
+        set start_markers [::reclaim::read_markers $base $work replay${index}_start]
+        set routed [::reclaim::route_round $base $edits $work replay$index $start_markers]
+        set final_db [dict get $routed checkpoint]
+        ::reclaim::note "replay batch $index: rerouted [llength [dict get $routed edits]] of [llength $edits] edits,\
+            [llength [dict get $routed markers]] markers, [llength [dict get $routed new]] new"
     }
     set batch_kind ""
     set batch_edits {}

@@ -3,6 +3,7 @@
 namespace eval ::reclaim {
     variable footprint_edits {}
     variable buffer_reasons [dict create]
+    variable rounds {}
 }
 
 proc ::reclaim::footprint_count {kind} {
@@ -146,17 +147,30 @@ proc ::reclaim::drc_markers {text} {
 
 # The reroute round runs in a child process on a copy of the last accepted
 # checkpoint, so that a router failure leaves that checkpoint as it was.
-proc ::reclaim::reroute_child {base edits work tag {free {}}} {
+# Without a held list the round holds what held_nets gives for its edits.
+proc ::reclaim::reroute_child {base edits work tag {held ""}} {
+    if {$held eq ""} { set held [held_nets [dict keys [freed_nets $edits]]] }
     set out [file join $work $tag.odb]
     set job_file [file join $work $tag.reroute.job]
     set steps [file join $work $tag.reroute.steps]
-    write_job $job_file [dict create db $base edits $edits free_nets $free hold [setting hold_nets] out $out \
-        drc [file join $work $tag.drc.rpt] steps $steps \
+    set result [file join $work $tag.reroute.result]
+    file delete -force $result
+    write_job $job_file [dict create mode route db $base edits $edits held_nets $held out $out \
+        drc [file join $work $tag.drc.rpt] steps $steps result $result access_sites [setting access_sites] \
         protected_nets [dict keys $::reclaim::protected_nets] layer_rc $::reclaim::layer_rc_script \
         liberty [lsort -unique [concat {*}[lmap {name spec} $::reclaim::corners {dict get $spec liberty}]]]]
     run_children reroute.tcl [list $tag $job_file [file join $work $tag.reroute.log]] [setting threads] [setting reroute_timeout]
     note_steps $tag $steps
     return $out
+}
+
+# What the round's child found: held, held_moved, protected_compared,
+# protected_changed, dropped and fillers_back. A child that stopped before
+# its route wrote nothing, and that gives an empty dict.
+proc ::reclaim::reroute_result {work tag} {
+    set path [file join $work $tag.reroute.result]
+    if {![file exists $path]} { return {} }
+    return [string trim [read_file $path]]
 }
 
 proc ::reclaim::note_steps {tag steps} {
@@ -166,31 +180,31 @@ proc ::reclaim::note_steps {tag steps} {
     note "$tag: $times"
 }
 
-# The router's markers on a database, counted in a child of their own. On the
-# full tile the checker alone took 29 GB at 15 threads, so it gets half.
-proc ::reclaim::count_markers {db_path work tag} {
+# The router's markers on a database, read in a child of their own, because
+# in the routing process the checker found fewer than on the written wires.
+# On the full tile the checker alone took 29 GB at 15 threads, so it gets
+# half.
+proc ::reclaim::read_markers {db_path work tag} {
     set report [file join $work $tag.drc.rpt]
-    set job_file [file join $work $tag.count.job]
-    write_job $job_file [dict create db $db_path edits {} free_nets {} hold 0 out "" drc $report \
-        steps [file join $work $tag.count.steps] protected_nets {} layer_rc "" liberty {}]
-    run_children reroute.tcl [list $tag $job_file [file join $work $tag.count.log]] \
+    set job_file [file join $work $tag.markers.job]
+    file delete -force $report
+    write_job $job_file [dict create mode markers db $db_path drc $report steps [file join $work $tag.markers.steps]]
+    run_children reroute.tcl [list $tag $job_file [file join $work $tag.markers.log]] \
         [expr {max(1, int([setting threads]) / 2)}]
-    note_steps $tag [file join $work $tag.count.steps]
-    set channel [open [file rootname $report].count]
-    set count [string trim [read $channel]]
-    close $channel
-    return [list $count $report]
+    note_steps $tag [file join $work $tag.markers.steps]
+    if {![file exists $report]} { error "reclaim: the marker check of $tag left no report" }
+    return [drc_markers [read_file $report]]
 }
 
-proc ::reclaim::new_marker_nets {start_report report} {
+# Markers with no start marker of the same rule, layer and box
+proc ::reclaim::new_markers {start_markers markers} {
     set before [dict create]
-    foreach marker [drc_markers [read_file $start_report]] { dict set before [lrange $marker 0 2] 1 }
-    set nets [dict create]
-    foreach marker [drc_markers [read_file $report]] {
-        if {[dict exists $before [lrange $marker 0 2]]} { continue }
-        foreach name [lindex $marker 3] { dict set nets $name 1 }
+    foreach marker $start_markers { dict set before [lrange $marker 0 2] 1 }
+    set new {}
+    foreach marker $markers {
+        if {![dict exists $before [lrange $marker 0 2]]} { lappend new $marker }
     }
-    return [dict keys $nets]
+    return $new
 }
 
 proc ::reclaim::read_file {path} {
@@ -200,19 +214,108 @@ proc ::reclaim::read_file {path} {
     return $text
 }
 
-# A round and up to two later passes for the nets of markers that the round
-# added, each counted on the written database. Returns {checkpoint count}.
-proc ::reclaim::route_round {base edits work tag start_report start_count} {
-    set checkpoint [reroute_child $base $edits $work $tag]
-    lassign [count_markers $checkpoint $work $tag] count report
-    for {set pass 1} {$count > $start_count && $pass <= 2} {incr pass} {
-        set nets [new_marker_nets $start_report $report]
-        note "$tag: $count markers against $start_count; routing [llength $nets] nets of new markers again"
-        if {![llength $nets]} { break }
-        set checkpoint [reroute_child $checkpoint {} $work ${tag}_pass$pass $nets]
-        lassign [count_markers $checkpoint $work ${tag}_pass$pass] count report
+proc ::reclaim::rule_counts {markers} {
+    set counts [dict create]
+    foreach marker $markers { dict incr counts [lindex $marker 0] }
+    return [join [lmap {rule count} $counts {format "%s %d" $rule $count}] ", "]
+}
+
+# held plus the nets of more that no edit frees
+proc ::reclaim::with_held {held more freed} {
+    set all [dict create]
+    foreach name $held { dict set all $name 1 }
+    set free [dict create]
+    foreach name $freed { dict set free $name 1 }
+    foreach name $more {
+        if {![dict exists $free $name]} { dict set all $name 1 }
     }
-    return [list $checkpoint $count]
+    return [lsort [dict keys $all]]
+}
+
+# A round and up to two later passes for the markers that it added. A new
+# marker between a freed net and a held one, or one that a pass did not
+# clear, drops the edit that freed the net, whose cell goes back to its
+# master in the next pass. The nets of the other new markers are routed
+# again unless they are held. Returns a dict: checkpoint, edits (those still
+# in the round), dropped, markers, new, gone, child (the first route's
+# result), compared, changed.
+proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
+    set freed [freed_nets $edits]
+    set held [with_held [held_nets [dict keys $freed]] $more_held [dict keys $freed]]
+    note "$tag: [llength $edits] edits free [dict size $freed] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)"
+    set checkpoint [reroute_child $base $edits $work $tag $held]
+    set child [reroute_result $work $tag]
+    if {![dict size $child]} { error "reclaim: $tag left no result" }
+    set first $child
+    set compared [dict get $child protected_compared]
+    set changed [dict get $child protected_changed]
+    set dropped [dict get $child dropped]
+    if {[llength $dropped]} {
+        note "$tag: [llength $dropped] edits beside a held net's unreachable pin went back, [dict get $child fillers_back] fillers with them"
+        set edits [lmap edit $edits {expr {$edit in $dropped ? [continue] : $edit}}]
+        foreach edit $dropped {
+            lassign $edit kind name from
+            if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list acceptance "" "" $from] }
+        }
+    }
+    set markers [read_markers $checkpoint $work $tag]
+    set new [new_markers $start_markers $markers]
+    note "$tag: [llength $markers] markers against [llength $start_markers] at the start, [llength $new] new ([rule_counts $new])"
+    set seen [dict create]
+    for {set pass 1} {[llength $new] && $pass <= 2} {incr pass} {
+        set freed [freed_nets $edits]
+        set held_set [dict create]
+        foreach name $held { dict set held_set $name 1 }
+        set drop {}
+        set again [dict create]
+        foreach marker $new {
+            set nets [lindex $marker 3]
+            set touches_held [llength [lmap name $nets {expr {[dict exists $held_set $name] ? $name : [continue]}}]]
+
+            # A marker that a pass has already routed around and that came
+            # back is the edit's own doing, such as a smaller pin beside its
+            # wire, so the edit goes as it would beside a held net.
+            set repeated [dict exists $seen [lrange $marker 0 2]]
+            dict set seen [lrange $marker 0 2] 1
+            foreach name $nets {
+                if {[dict exists $freed $name] && ($touches_held || $repeated)} {
+                    set edit [dict get $freed $name]
+                    if {$edit ni $drop} { lappend drop $edit }
+                } elseif {![dict exists $held_set $name]} {
+                    dict set again $name 1
+                }
+            }
+        }
+        set pass_edits {}
+        foreach edit $drop {
+            lassign $edit kind name from to
+            switch -- $kind {
+                resize { lappend pass_edits [list resize $name $to $from] }
+                promote { lappend pass_edits [list reroute $name] }
+            }
+            if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list marker "" "" $from] }
+        }
+        foreach name [dict keys $again] { lappend pass_edits [list reroute $name] }
+        if {![llength $pass_edits]} { break }
+        set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
+        lappend dropped {*}$drop
+        set pass_freed [dict keys [freed_nets $pass_edits]]
+        set pass_freed [concat [dict keys [freed_nets $edits]] $pass_freed]
+        set held [with_held [held_nets $pass_freed] $more_held $pass_freed]
+        note "$tag: pass $pass drops [llength $drop] edits at held nets or repeated markers and routes [dict size $again] nets of new markers again"
+        set checkpoint [reroute_child $checkpoint $pass_edits $work ${tag}_pass$pass $held]
+        set child [reroute_result $work ${tag}_pass$pass]
+        lappend changed {*}[dict get $child protected_changed]
+        if {[llength [dict get $child dropped]]} {
+            error "reclaim: ${tag}_pass$pass stopped at a held net's pin"
+        }
+        set markers [read_markers $checkpoint $work ${tag}_pass$pass]
+        set new [new_markers $start_markers $markers]
+        note "${tag}_pass$pass: [llength $markers] markers, [llength $new] new ([rule_counts $new])"
+    }
+    set gone [llength [new_markers $markers $start_markers]]
+    return [dict create checkpoint $checkpoint edits $edits dropped $dropped markers $markers new $new gone $gone \
+        child $first compared $compared changed [lsort -unique $changed]]
 }
 
 # Nets of the start's slew violations that the start repair left open and
@@ -278,6 +381,27 @@ proc ::reclaim::rebased_start {start current} {
     return $rebased
 }
 
+# One entry of summary.json's rounds. The child's result gives the held and
+# compared figures, and the round's own dict the markers; a round that
+# failed before either has them as null.
+proc ::reclaim::record_round {tag edits start_count child routed failing kept} {
+    variable rounds
+    set entry [dict create tag $tag edits [llength $edits] held_nets "" protected_nets_compared "" \
+        protected_nets_changed "" markers_start $start_count markers_new "" markers_gone "" \
+        failing_checks $failing kept $kept]
+    if {[dict size $child]} {
+        dict set entry held_nets [dict get $child held]
+        dict set entry protected_nets_compared [dict get $child protected_compared]
+        dict set entry protected_nets_changed [llength [dict get $child protected_changed]]
+    }
+    if {[dict size $routed]} {
+        dict set entry protected_nets_changed [llength [dict get $routed changed]]
+        dict set entry markers_new [llength [dict get $routed new]]
+        dict set entry markers_gone [dict get $routed gone]
+    }
+    lappend rounds $entry
+}
+
 proc ::reclaim::footprint_phase {first_batch work base current} {
     variable footprint_edits
     variable start_accept
@@ -299,18 +423,19 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set tried [llength $edits]
 
     # Any failure of a child leaves the last accepted checkpoint as the result.
-    if {[catch {count_markers $base $work start_drc} counted]} {
-        set start_drc $counted
-        note "footprint batch $batch: no marker count for the checkpoint ($start_drc); keeping the last accepted checkpoint"
+    if {[catch {read_markers $base $work start_drc} start_markers]} {
+        note "footprint batch $batch: no markers for the checkpoint ($start_markers); keeping the last accepted checkpoint"
         set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
         return [list $base $current [list [list $batch footprint $tried 0 $seconds]]]
     }
-    lassign $counted start_drc start_report
+    note "footprint batch $batch: [llength $start_markers] markers on the checkpoint ([rule_counts $start_markers])"
     set dropped 0
+    set cone_held [dict create]
     for {set round 0} {$round < 2} {incr round} {
         set tag footprint${batch}_$round[expr {$dropped ? "_again" : ""}]
-        if {[catch {route_round $base $edits $work $tag $start_report $start_drc} routed]} {
+        if {[catch {route_round $base $edits $work $tag $start_markers [dict keys $cone_held]} routed]} {
             note "$tag: reroute failed ($routed)"
+            record_round $tag $edits [llength $start_markers] [reroute_result $work $tag] {} "" 0
             set kept [edits_clear_of_stops $edits [file join $work $tag.reroute.log]]
             if {!$dropped && [llength $kept] && [llength $kept] < [llength $edits]} {
                 note "$tag: dropping [expr {[llength $edits] - [llength $kept]}] edits on the nets of pins that the router could not reach"
@@ -322,11 +447,13 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
             note "$tag: keeping the last accepted checkpoint"
             break
         }
-        lassign $routed checkpoint drc
+        set checkpoint [dict get $routed checkpoint]
+        set edits [dict get $routed edits]
+        set clean [expr {![llength [dict get $routed new]]}]
         set spefs [extract_checkpoint $checkpoint $work $tag]
         set result [accept_scenes $checkpoint $spefs $work $tag]
         set failures [judge $baseline $result 1]
-        note "$tag: [llength $edits] edits, DRC markers $drc (start $start_drc), [failure_count $failures] failing checks"
+        note "$tag: [llength $edits] edits, [llength [dict get $routed markers]] markers with [llength [dict get $routed new]] new and [dict get $routed gone] gone, [failure_count $failures] failing checks"
         foreach {scene list} $failures {
             foreach failure [lrange $list 0 4] { note "  $scene $failure" }
         }
@@ -341,7 +468,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         if {!$round && $targets > [setting mend_limit]} {
             note "$tag: $targets checks to mend, more than mend_limit; no mending"
         }
-        if {[failure_count $failures] && $drc <= $start_drc && !$round && $targets <= [setting mend_limit]} {
+        if {[failure_count $failures] && $clean && !$round && $targets <= [setting mend_limit]} {
             set edited [lmap edit $edits {lindex $edit 1}]
             set mends [mend_failures $failures $edited $batch]
             note "$tag: [llength $mends] Vt steps to mend [failure_count $failures] failing checks"
@@ -367,7 +494,9 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                 }
             }
         }
-        if {![failure_count $failures] && $drc <= $start_drc} {
+        set kept_round [expr {![failure_count $failures] && $clean}]
+        record_round $tag $edits [llength $start_markers] [dict get $routed child] $routed [failure_count $failures] $kept_round
+        if {$kept_round} {
             lappend footprint_edits {*}$edits
             set lines [edit_lines $edits]
             foreach step $mends { lappend lines [list reclaim_swap {*}$step] }
@@ -379,32 +508,54 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         apply_edits $edits undo
 
         # second round: only revert, dropping the edits in the failing cones
+        set block [ord::get_db_block]
+        set edited [dict create]
+        foreach edit $edits {
+            lassign $edit kind name
+            if {$kind eq "promote"} { set name [net_driver [$block findNet $name]] }
+            dict set edited $name 1
+        }
         set drop [dict create]
+        set added 0
         dict for {scene list} $failures {
             foreach failure $list {
-                foreach name [fanin_instances [lindex $failure 0]] { dict set drop $name $scene }
+                set cone [fanin_instances [lindex $failure 0]]
+                set own 0
+                foreach name $cone {
+                    dict set drop $name $scene
+                    if {[dict exists $edited $name]} { set own 1 }
+                }
+
+                # The router alone moved this endpoint, so the second round,
+                # which starts from the same checkpoint, holds its cone.
+                if {!$own && $clean} {
+                    foreach name $cone {
+                        foreach net [instance_nets [$block findInst $name]] {
+                            if {![dict exists $cone_held $net]} { dict set cone_held $net 1; incr added }
+                        }
+                    }
+                }
             }
         }
+        if {$added} { note "$tag: $added nets of failing cones with no edit are held in the next round" }
+
         # a promoted net goes with its driver
         set kept {}
         foreach edit $edits {
             lassign $edit kind name
             if {$kind eq "promote"} {
-                set driver [net_driver [[ord::get_db_block] findNet $name]]
-                if {[dict exists $drop $driver] || $drc > $start_drc} { continue }
+                set driver [net_driver [$block findNet $name]]
+                if {[dict exists $drop $driver] || !$clean} { continue }
                 lappend kept $edit
-            } elseif {[dict exists $drop $name] || $drc > $start_drc} {
+            } elseif {[dict exists $drop $name] || !$clean} {
                 dict set ::reclaim::rejected $name [list acceptance "" [expr {[dict exists $drop $name] ? [dict get $drop $name] : ""}] [lindex $edit 3]]
             } else {
                 lappend kept $edit
             }
         }
         if {![llength $kept]} { break }
-
-        # With no edit in a failing cone the failures come from nets that the
-        # router moved on its own, and the same round would only repeat them.
-        if {[llength $kept] == [llength $edits]} {
-            note "$tag: no edit lies in a failing cone; keeping the last accepted checkpoint"
+        if {[llength $kept] == [llength $edits] && !$added} {
+            note "$tag: no edit lies in a failing cone and no cone is left to hold; keeping the last accepted checkpoint"
             break
         }
         set edits $kept

@@ -1,14 +1,20 @@
-# holding unedited nets still while the router runs
+# holding nets in place while the router runs, and comparing their wires
 
-# The detailed router rips up and reroutes any net with a plain wire, clock
-# trunks included, and a FIXED wire type only makes it slower. A special net
-# is a fixed obstacle to it, so every net that the round may not move becomes
-# one for the route: its wire is detached and kept, and its shapes stand in
-# as special boxes. Its guides go too, because the router refuses guides of a
-# net that it cannot route (DRT-0218).
-proc ::reclaim::hold_net {net} {
+proc ::reclaim::find_net {net} {
+    if {[regexp {^_[0-9a-f]+_p_odb__dbNet$} $net]} { return $net }
+    set found [[ord::get_db_block] findNet $net]
+    if {$found eq "NULL"} { error "reclaim: no net $net" }
+    return $found
+}
+
+# Every shape of a net's wire, sorted, so that two encodings of the same
+# geometry compare equal: {layer xMin yMin xMax yMax} for a segment or patch
+# and {via NAME x y} for a via.
+proc ::reclaim::wire_signature {net} {
+    set net [find_net $net]
     set wire [$net getWire]
-    set swire [odb::dbSWire_create $net ROUTED]
+    if {$wire eq "NULL"} { return {} }
+    set shapes {}
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set starts 1
@@ -26,7 +32,7 @@ proc ::reclaim::hold_net {net} {
                 if {!$starts} {
                     set shape [$wire getShape [$decoder getJunctionId]]
                     set box [$shape getBox]
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                    lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
                 set starts 0
             } \
@@ -34,70 +40,194 @@ proc ::reclaim::hold_net {net} {
                 set shape [$wire getShape [$decoder getJunctionId]]
                 lassign [$shape getViaXY] x y
                 set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend shapes [list via [$via getName] $x $y]
                 set starts 0
             } \
             $odb::dbWireDecoder_RECT {
-                # getRect takes output arguments that Tcl cannot pass, so the
-                # patch's offsets are read from the wire's own data words
-                set index [$decoder getJunctionId]
-                lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
-                odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $left}] [expr {$y + $bottom}] \
-                    [expr {$x + $right}] [expr {$y + $top}] NONE
+                lassign [rect_offsets $wire [$decoder getJunctionId]] left bottom right top
+                lappend shapes [list [[$decoder getLayer] getName] [expr {$x + $left}] [expr {$y + $bottom}] \
+                    [expr {$x + $right}] [expr {$y + $top}]]
             }
     }
-    set guides {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    return [lsort $shapes]
+}
+
+# getRect takes output arguments that Tcl cannot pass, so a patch's offsets
+# are read from the wire's own data words.
+proc ::reclaim::rect_offsets {wire index} {
+    return [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+}
+
+proc ::reclaim::wire_signatures {names} {
+    set signatures [dict create]
+    foreach name $names { dict set signatures $name [wire_signature $name] }
+    return $signatures
+}
+
+# Names whose wire differs from its signature
+proc ::reclaim::changed_wires {signatures} {
+    set changed {}
+    dict for {name signature} $signatures {
+        if {[wire_signature $name] ne $signature} { lappend changed $name }
     }
-    $net clearGuides
+    return $changed
+}
+
+proc ::reclaim::check_protected_wires {signatures} {
+    set changed [changed_wires $signatures]
+    if {[llength $changed]} { error "reclaim: the round moved protected net [lindex $changed 0]" }
+    return [dict size $signatures]
+}
+
+# Copies a wire op by op into an empty one. With first_type the first path
+# takes that wire type, and every other path keeps its own. Junctions are
+# mapped through the ids that the encoder hands out, so a branch starts where
+# it did.
+proc ::reclaim::encode_wire {source target {first_type ""}} {
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    $decoder begin $source
+    $encoder begin $target
+    set junctions [dict create]
+    set pending {}
+    set paths 0
+    while 1 {
+        set opcode [$decoder next]
+
+        # A path start is written once its rule, if any, has been read.
+        if {[llength $pending] && $opcode != $odb::dbWireDecoder_RULE} {
+            start_path $encoder $pending ""
+            set pending {}
+        }
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} { break }
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH - $odb::dbWireDecoder_JUNCTION - $odb::dbWireDecoder_SHORT - $odb::dbWireDecoder_VWIRE {
+                set type [$decoder getWireType]
+                if {!$paths && $first_type ne ""} { set type $first_type }
+                incr paths
+                set junction ""
+                if {$opcode != $odb::dbWireDecoder_PATH} {
+                    set old [$decoder getJunctionValue]
+                    if {![dict exists $junctions $old]} { error "reclaim: wire of [[$source getNet] getName] branches from unknown junction $old" }
+                    set junction [dict get $junctions $old]
+                }
+                set pending [list $opcode [$decoder getLayer] $type $junction]
+            } \
+            $odb::dbWireDecoder_RULE {
+                start_path $encoder $pending [$decoder getRule]
+                set pending {}
+            } \
+            $odb::dbWireDecoder_POINT - $odb::dbWireDecoder_POINT_EXT {
+                # The overloads that take a point property do not reach Tcl
+                # (three integers land on the extension), so a property
+                # stops the copy instead of being lost.
+                if {[$decoder getProperty]} { error "reclaim: cannot copy the wire of [[$source getNet] getName]: point property [$decoder getProperty]" }
+                if {$opcode == $odb::dbWireDecoder_POINT} {
+                    set id [$encoder addPoint {*}[$decoder getPoint]]
+                } else {
+                    set id [$encoder addPoint {*}[$decoder getPoint_ext]]
+                }
+                dict set junctions [$decoder getJunctionId] $id
+            } \
+            $odb::dbWireDecoder_VIA {
+                dict set junctions [$decoder getJunctionId] [$encoder addVia [$decoder getVia]]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                $encoder addRect {*}[rect_offsets $source [$decoder getJunctionId]]
+            } \
+            $odb::dbWireDecoder_ITERM {
+                $encoder addITerm [$decoder getITerm]
+            } \
+            $odb::dbWireDecoder_BTERM {
+                $encoder addBTerm [$decoder getBTerm]
+            } \
+            default {
+                error "reclaim: cannot copy the wire of [[$source getNet] getName]: opcode $opcode"
+            }
+    }
+    $encoder end
+    if {!$paths} { error "reclaim: wire of [[$target getNet] getName] has no path" }
+}
+
+proc ::reclaim::start_path {encoder pending rule} {
+    lassign $pending opcode layer type junction
+    set tail [expr {$rule eq "" || $rule eq "NULL" ? {} : [list $rule]}]
+    switch -- $opcode \
+        $odb::dbWireDecoder_PATH { $encoder newPath $layer $type {*}$tail } \
+        $odb::dbWireDecoder_JUNCTION { $encoder newPath $junction $type {*}$tail } \
+        $odb::dbWireDecoder_SHORT { $encoder newPathShort $junction $layer $type {*}$tail } \
+        $odb::dbWireDecoder_VWIRE { $encoder newPathVirtualWire $junction $layer $type {*}$tail }
+}
+
+# The detailed router never rips up a net whose first path is FIXED, so a
+# held net's wire is detached and a copy with a FIXED first path takes its
+# place for the route. Returns {net wire copy}.
+proc ::reclaim::hold_wire {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
     $wire detach
-    $net setSpecial
-    return [list $net $swire $wire $guides]
+    set copy [odb::dbWire_create $net]
+    encode_wire $wire $copy FIXED
+    return [list $net $wire $copy]
 }
 
-proc ::reclaim::release_net {held} {
-    lassign $held net swire wire guides
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} { error "reclaim: the router wrote a wire on held net [$net getName]" }
-    $wire attach $net
-    foreach entry $guides {
-        lassign $entry layer via_layer x0 y0 x1 y1 congested jumper connected
-        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $guide setIsJumper $jumper
-        $guide setIsConnectedToTerm $connected
-    }
-}
-
-# Every routed signal or clock net outside free is held. Returns the held
-# list for release_nets.
-proc ::reclaim::hold_nets {block free} {
+proc ::reclaim::hold_wires {names} {
     set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        if {[dict exists $free [$net getName]]} { continue }
-        lappend held [hold_net $net]
+    foreach name $names {
+        set entry [hold_wire [find_net $name]]
+        if {[llength $entry]} { lappend held $entry }
     }
     return $held
 }
 
-proc ::reclaim::release_nets {held} {
-    foreach entry $held { release_net $entry }
+# Each held net gets its own wire back, whatever the router left on it.
+proc ::reclaim::release_wires {held} {
+    foreach entry $held {
+        lassign $entry net wire copy
+        set now [$net getWire]
+        if {$now ne "NULL"} { odb::dbWire_destroy $now }
+        $wire attach $net
+    }
 }
 
-# A held net whose pin the router could not reach is released, so that its
-# wire can go and it can be routed again. Returns the rest.
-proc ::reclaim::release_named {held name} {
-    set rest {}
-    foreach entry $held {
-        if {[[lindex $entry 0] getName] eq $name} {
-            release_net $entry
-        } else {
-            lappend rest $entry
+# The edits whose instance comes within sites placement sites of a pin, in x
+# and in y, measured between the pin's box and the instance's box.
+proc ::reclaim::edits_near_pin {edits inst_name term_name sites} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "reclaim: no instance $inst_name" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL"} { error "reclaim: no pin $inst_name/$term_name" }
+    set pin [$iterm getBBox]
+    set reach [expr {$sites * [site_width]}]
+    set near {}
+    foreach edit $edits {
+        set other [$block findInst [lindex $edit 1]]
+        if {[lindex $edit 0] ne "resize" || $other eq "NULL"} { continue }
+        if {[boxes_within [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] [inst_box $other] $reach]} {
+            lappend near $edit
         }
     }
-    return $rest
+    return $near
+}
+
+proc ::reclaim::site_width {} {
+    foreach row [[ord::get_db_block] getRows] {
+        return [[$row getSite] getWidth]
+    }
+    error "reclaim: the block has no rows"
+}
+
+proc ::reclaim::inst_box {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc ::reclaim::boxes_within {first second reach} {
+    lassign $first x0 y0 x1 y1
+    lassign $second a b c d
+    return [expr {$a <= $x1 + $reach && $x0 <= $c + $reach && $b <= $y1 + $reach && $y0 <= $d + $reach}]
 }

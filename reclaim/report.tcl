@@ -122,6 +122,16 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
             end [expr {$after eq "" ? "null" : [json_number $after]}] \
             reason [json::write string $reason]]
     }
+    set round_list {}
+    foreach entry $::reclaim::rounds {
+        set fields [list tag [json::write string [dict get $entry tag]]]
+        foreach key {edits held_nets protected_nets_compared protected_nets_changed markers_start markers_new markers_gone failing_checks} {
+            set value [dict get $entry $key]
+            lappend fields $key [expr {$value eq "" ? "null" : $value}]
+        }
+        lappend fields kept [expr {[dict get $entry kept] ? "true" : "false"}]
+        lappend round_list [json::write object {*}$fields]
+    }
     set text [json::write object \
         fingerprint [json::write string $fingerprint] \
         settings [json::write object {*}$setting_fields] \
@@ -134,6 +144,7 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
             physical_after [json_number [dict get $after_fast leakage_physical_uw]]] \
         area_um2 [json::write object before [json_number $area_before] after [json_number $area_after]] \
         edits [json::write object {*}$edit_fields] \
+        rounds [json::write array {*}$round_list] \
         batches [json::write array {*}$batch_list] \
         seconds [json::write object {*}$seconds_fields] \
         start_violations [json::write array {*}$open_list] \

@@ -1,7 +1,5 @@
-# Reroute round on a copy of the last accepted checkpoint, a later pass for
-# the nets of new markers, or a marker count. RECLAIM_JOB sets job: db,
-# edits, free_nets, out, drc, steps, protected_nets, liberty, layer_rc. An
-# edit is {resize INST FROM TO}, {promote NET LOW HIGH} or {reroute NET}.
+# Reroute round or marker pass on a copy of a checkpoint, or the markers of a
+# checkpoint
 
 source $::env(RECLAIM_JOB)
 source [file join [file dirname [file normalize [info script]]] footprint.tcl]
@@ -38,8 +36,13 @@ proc signal_nets_of {inst} {
 }
 
 proc box_of {inst} {
-    set box [$inst getBBox]
-    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    return [::reclaim::inst_box $inst]
+}
+
+proc overlaps {first second} {
+    lassign $first x0 y0 x1 y1
+    lassign $second a b c d
+    return [expr {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1}]
 }
 
 proc refuse_protected {net} {
@@ -98,7 +101,7 @@ proc promote_guides {net low high} {
     puts "reclaim: promoted $name onto $low and $high: [llength $promoted] guides in place of [llength $guides]"
 }
 
-# A missing report would read as a clean block, so it stops the round.
+# A missing report would read as a clean block, so it stops the child.
 proc check_markers {drc_file} {
     file delete -force $drc_file
     drt::check_drc -output_file $drc_file
@@ -110,90 +113,123 @@ proc check_markers {drc_file} {
 # be told from a stalled one. Its messages are also captured, because the
 # error it raises carries only the message number.
 proc route {drc_file} {
-    global job
-    set options [expr {[dict get $job hold] ? "-no_pin_access" : ""}]
     utl::teeStringBegin
-    set code [catch {detailed_route -output_drc $drc_file -verbose 1 {*}$options} message]
+    set code [catch {detailed_route -output_drc $drc_file -verbose 1} message]
     set text [utl::teeStringEnd]
     return [list $code $message $text]
+}
+
+# Routes with the held nets on FIXED copies of their wires. Returns {code
+# message text moved}, where moved lists the held nets whose copies the
+# router changed; every held net has its own wire back afterwards.
+proc route_held {drc_file names} {
+    set signatures [::reclaim::wire_signatures $names]
+    set held [::reclaim::hold_wires $names]
+    puts "reclaim: holding [llength $held] nets with a FIXED first path"
+    lassign [route $drc_file] code message text
+    set moved [::reclaim::changed_wires $signatures]
+    ::reclaim::release_wires $held
+    return [list $code $message $text $moved]
+}
+
+proc write_result {result} {
+    global job
+    set channel [open [dict get $job result] w]
+    puts $channel $result
+    close $channel
 }
 
 read_db [dict get $job db]
 set block [ord::get_db_block]
 set db [ord::get_db]
-set protected [dict create]
-foreach name [dict get $job protected_nets] { dict set protected $name 1 }
-set edits [dict get $job edits]
 set drc_file [dict get $job drc]
 step_done read
 
-if {[llength $edits]} {
-    foreach path [dict get $job liberty] { read_liberty $path }
-    if {[dict get $job layer_rc] ne ""} { source [dict get $job layer_rc] }
-    step_done liberty
+if {[dict get $job mode] eq "markers"} {
+    set markers [check_markers $drc_file]
+    step_done check_drc
+    close $step_channel
+    puts "reclaim: [llength $markers] markers"
+    exit 0
+}
 
-    global_route -start_incremental
-    step_done global_route_start
+set protected [dict create]
+foreach name [dict get $job protected_nets] { dict set protected $name 1 }
+set protected_signatures [::reclaim::wire_signatures [dict keys $protected]]
+set held_names [dict get $job held_nets]
+set edits [dict get $job edits]
+set result [dict create held 0 held_moved {} protected_compared [dict size $protected_signatures] \
+    protected_changed {} dropped {} fillers_back 0]
+foreach path [dict get $job liberty] { read_liberty $path }
+if {[dict get $job layer_rc] ne ""} { source [dict get $job layer_rc] }
+step_done liberty
 
-    # edits
-    set dirty [dict create]
-    set edited {}
-    set promoted {}
-    foreach edit $edits {
-        lassign $edit kind name from to
-        switch -- $kind {
-            resize {
-                set inst [$block findInst $name]
-                if {$inst eq "NULL"} { error "reclaim: no instance $name" }
-                if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
-                $inst swapMaster [$db findMaster $to]
-                lappend edited $inst
-                foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
-            }
-            promote {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} { error "reclaim: no net $name" }
-                check_promotion $net $from $to
-                lappend promoted [list $net $from $to]
-                dict set dirty $name $net
-            }
-            reroute {
-                set net [$block findNet $name]
-                if {$net eq "NULL"} { error "reclaim: no net $name" }
-                dict set dirty $name $net
-            }
-            default { error "reclaim: reroute round has no edit $kind" }
+global_route -start_incremental
+step_done global_route_start
+
+# edits
+set dirty [dict create]
+set edited {}
+set promoted {}
+foreach edit $edits {
+    lassign $edit kind name from to
+    switch -- $kind {
+        resize {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "reclaim: no instance $name" }
+            if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
+            lappend edited [list $edit $inst {*}[$inst getOrigin] [$inst getOrient]]
+            $inst swapMaster [$db findMaster $to]
+            foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
+        }
+        promote {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "reclaim: no net $name" }
+            check_promotion $net $from $to
+            lappend promoted [list $net $from $to]
+            dict set dirty $name $net
+        }
+        reroute {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "reclaim: no net $name" }
+            dict set dirty $name $net
+        }
+        default { error "reclaim: reroute round has no edit $kind" }
+    }
+}
+step_done edits
+
+# Only fillers under an edited cell go. A downsize keeps its origin and
+# overlaps none, so the fillers stay and only the gap it leaves is filled.
+set edited_boxes [lmap entry $edited {box_of [lindex $entry 1]}]
+set filler_masters {}
+set removed_fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} { continue }
+    lappend filler_masters [$master getName]
+    set box [box_of $inst]
+    foreach edited_box $edited_boxes {
+        if {[overlaps $box $edited_box]} {
+            lappend removed_fillers [list [$inst getName] $master {*}[$inst getOrigin] [$inst getOrient] \
+                [$inst getPlacementStatus] $box]
+            odb::dbInst_destroy $inst
+            break
         }
     }
-    step_done edits
+}
+set filler_masters [lsort -unique $filler_masters]
+puts "reclaim: removed [llength $removed_fillers] fillers under edited cells"
 
-    # Only fillers under an edited cell go. A downsize keeps its origin and
-    # overlaps none, so the fillers stay and only the gap it leaves is filled.
-    set edited_boxes [lmap inst $edited {box_of $inst}]
-    set filler_masters {}
-    set removed 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] ne "CORE_SPACER"} { continue }
-        lappend filler_masters [$master getName]
-        lassign [box_of $inst] x0 y0 x1 y1
-        foreach box $edited_boxes {
-            lassign $box a b c d
-            if {$x0 < $c && $a < $x1 && $y0 < $d && $b < $y1} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
-            }
-        }
-    }
-    puts "reclaim: removed $removed fillers under edited cells"
-
-    # legalisation of the edited cells alone
+# Legalises the given instances with every other one locked, then fills the
+# gaps with plain fillers (taps and decaps never move).
+proc legalise {movable} {
+    global block filler_masters
+    set names [dict create]
+    foreach inst $movable { dict set names [$inst getName] 1 }
     set locked {}
-    set edited_names [dict create]
-    foreach inst $edited { dict set edited_names [$inst getName] 1 }
     foreach inst [$block getInsts] {
-        if {[dict exists $edited_names [$inst getName]]} { continue }
+        if {[dict exists $names [$inst getName]]} { continue }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -201,100 +237,137 @@ if {[llength $edits]} {
     }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    set filler_masters [lsort -unique $filler_masters]
     if {[llength $filler_masters]} { filler_placement $filler_masters }
-    step_done placement
-
-    # wires of every net whose pins changed or moved
-    set destroyed 0
-    dict for {name net} $dirty { incr destroyed [destroy_wire $net] }
-    puts "reclaim: destroyed the wires of $destroyed nets"
-    global_route -end_incremental
-    foreach entry $promoted { promote_guides {*}$entry }
-    step_done global_route_end
-} else {
-    # A later pass routes the nets of new markers again. Protected ones keep
-    # their wires, which the router may still move.
-    set dirty [dict create]
-    foreach name [dict get $job free_nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "reclaim: no net $name" }
-        dict set dirty $name $net
-        if {![dict exists $protected $name]} { destroy_wire $net }
-    }
 }
 
-if {[dict size $dirty] && [dict get $job hold]} {
+legalise [lmap entry $edited {lindex $entry 1}]
+step_done placement
 
-    # The router keeps the access points that it computes now, so that it
-    # can reach the pins of resized cells while the other nets are held. The
-    # stock flow computed them before fill, and a decap beside a pin can
-    # leave it with no access point (DRT-1231), so the fillers are lifted
-    # for the computation and put back exactly where they were.
-    set fillers {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { continue }
-        lappend fillers [list [$inst getName] [$inst getMaster] {*}[$inst getOrigin] [$inst getOrient] [$inst getPlacementStatus]]
-        odb::dbInst_destroy $inst
-    }
-    pin_access
-    foreach filler $fillers {
-        lassign $filler name master x y orient status
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setOrigin $x $y
-        $inst setPlacementStatus $status
-    }
-    global_connect
-    step_done pin_access
+# wires of every net whose pins changed or moved
+set destroyed 0
+dict for {name net} $dirty { incr destroyed [destroy_wire $net] }
+puts "reclaim: destroyed the wires of $destroyed nets"
+global_route -end_incremental
+foreach entry $promoted { promote_guides {*}$entry }
+step_done global_route_end
+
+set held_set [dict create]
+foreach name $held_names {
+    if {![dict exists $dirty $name]} { dict set held_set $name 1 }
 }
+dict set result held [dict size $held_set]
+puts "reclaim: routing [dict size $dirty] nets, holding [dict size $held_set] ([dict size $protected] protected)"
+lassign [route_held $drc_file [dict keys $held_set]] code message text moved
+step_done detailed_route
+if {$code} {
+    set pins [::reclaim::pin_access_stops $text]
+    if {![llength $pins]} {
+        write_result $result
+        error "reclaim: detailed route failed: $message"
+    }
 
-if {[dict size $dirty]} {
-    # Every net that the round does not free is held while the router runs.
-    set held {}
-    if {[dict get $job hold]} { set held [::reclaim::hold_nets $block $dirty] }
-    puts "reclaim: routing [dict size $dirty] nets among [llength $held] held ones"
-    lassign [route $drc_file] code message text
-    if {$code} {
-        # After a pin-access stop (DRT-1231) the wires of the nets on the
-        # named pins go too and the router runs once more.
-        set pins [::reclaim::pin_access_stops $text]
-        if {![llength $pins]} { error "reclaim: detailed route failed: $message" }
-        step_done detailed_route_stopped
-        set again 0
-        foreach pin $pins {
-            lassign $pin inst_name term_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { error "reclaim: the router named an unknown pin $inst_name/$term_name" }
-            set iterm [$inst findITerm $term_name]
-            if {$iterm eq "NULL"} { error "reclaim: the router named an unknown pin $inst_name/$term_name" }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} { continue }
-            set held [::reclaim::release_named $held [$net getName]]
+    # After a pin-access stop (DRT-1231) a pin on a net that the round may
+    # move has its net's wire destroyed. A pin on a held net keeps its net
+    # held, and the edited cells and removed fillers near it go back as they
+    # were, because they are what took its access.
+    global_route -start_incremental
+    set again 0
+    set restored {}
+    foreach pin $pins {
+        lassign $pin inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "reclaim: the router named an unknown pin $inst_name/$term_name" }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL"} { error "reclaim: the router named an unknown pin $inst_name/$term_name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        if {![dict exists $held_set [$net getName]]} {
             puts "reclaim: detailed route stopped at $inst_name/$term_name; destroying the wires of [$net getName]"
             incr again [destroy_wire $net]
+            continue
         }
-        if {!$again} { error "reclaim: detailed route stopped at pins whose nets have no wires left" }
-        lassign [route $drc_file] code message text
-        if {$code} { error "reclaim: detailed route stopped again: $message" }
+        set sites [dict get $job access_sites]
+        set near [::reclaim::edits_near_pin [lmap entry $edited {lindex $entry 0}] $inst_name $term_name $sites]
+        puts "reclaim: detailed route stopped at $inst_name/$term_name of held net [$net getName]; dropping [llength $near] edits within $sites sites"
+        foreach entry $edited {
+            lassign $entry edit other x y orient
+            if {$edit ni $near || $edit in [dict get $result dropped]} { continue }
+            $other swapMaster [$db findMaster [lindex $edit 2]]
+            $other setOrient $orient
+            $other setOrigin $x $y
+            lappend restored $other
+            dict lappend result dropped $edit
+            foreach other_net [signal_nets_of $other] { incr again [destroy_wire $other_net] }
+        }
+
+        # Fillers that the gap fill put where a restored cell now sits go,
+        # and the removed fillers near the pin come back where nothing sits.
+        set restored_boxes [lmap other $restored {box_of $other}]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE_SPACER"} { continue }
+            foreach box $restored_boxes {
+                if {[overlaps [box_of $other] $box]} { odb::dbInst_destroy $other; break }
+            }
+        }
+        set reach [expr {$sites * [::reclaim::site_width]}]
+        set pin_box [$iterm getBBox]
+        set pin_box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        set kept_fillers {}
+        foreach filler $removed_fillers {
+            lassign $filler name master x y orient status box
+            if {![::reclaim::boxes_within $pin_box $box $reach] || [$block findInst $name] ne "NULL"} {
+                lappend kept_fillers $filler
+                continue
+            }
+            set clear 1
+            foreach other [$block getInsts] {
+                if {[overlaps [box_of $other] $box]} { set clear 0; break }
+            }
+            if {!$clear} {
+                lappend kept_fillers $filler
+                continue
+            }
+            set other [odb::dbInst_create $block $master $name]
+            $other setOrient $orient
+            $other setOrigin $x $y
+            $other setPlacementStatus $status
+            dict incr result fillers_back
+        }
+        set removed_fillers $kept_fillers
+        incr again [llength $restored]
     }
-    ::reclaim::release_nets $held
-    step_done detailed_route
+    if {!$again} {
+        write_result $result
+        error "reclaim: detailed route stopped at pins with nothing left to free"
+    }
+    if {[llength $restored]} { legalise $restored }
     global_connect
-    write_db [dict get $job out]
-    step_done write
-    close $step_channel
-    exit 0
+    global_route -end_incremental
+    step_done pin_access_retry
+    lassign [route_held $drc_file [dict keys $held_set]] code message text moved_again
+    lappend moved {*}$moved_again
+    step_done detailed_route_again
+    if {$code} {
+        write_result $result
+        error "reclaim: detailed route stopped again: $message"
+    }
 }
 
-# Markers are counted in a process of their own that read the database from
-# disk: in the routing process the checker found fewer than on the written
-# wires.
-set markers [check_markers $drc_file]
-set count [llength $markers]
-set channel [open [file rootname $drc_file].count w]
-puts $channel $count
-close $channel
-step_done check_drc
+# A held net that the router changed anyway gets its own wire back like the
+# others and is named here. A protected one fails the round, and so does a
+# protected wire that differs after the release.
+set moved [lsort -unique $moved]
+dict set result held_moved $moved
+if {[llength $moved]} { puts "reclaim: the router changed [llength $moved] held wires: [lrange $moved 0 9]" }
+set moved_protected [lmap name $moved {expr {[dict exists $protected $name] ? $name : [continue]}}]
+dict set result protected_changed [lsort -unique [concat $moved_protected [::reclaim::changed_wires $protected_signatures]]]
+write_result $result
+if {[llength $moved_protected]} { error "reclaim: the round moved protected net [lindex $moved_protected 0]" }
+::reclaim::check_protected_wires $protected_signatures
+puts "reclaim: [dict size $protected_signatures] protected wires compared equal"
+step_done compare
+
+global_connect
+write_db [dict get $job out]
+step_done write
 close $step_channel
-puts "reclaim: reroute done, $count markers"

@@ -221,6 +221,13 @@ proc ::reclaim::replay_body {db_path changes out work no_edits} {
     find_protected
     step_end
 
+    # The start's acceptance gives the near-critical nets that each round
+    # holds, and the replay's timing is compared with it.
+    step_begin start_acceptance
+    set start [accept_scenes $db_path [given_spefs] $work start]
+    set ::reclaim::start_accept $start
+    step_end
+
     step_begin replay
     set ::reclaim::replay_work $work
     set ::reclaim::replay::expected ""
@@ -242,7 +249,6 @@ proc ::reclaim::replay_body {db_path changes out work no_edits} {
     write_job $job_file [dict create db $final_db \
         verilog [file join $out result.v] def [file join $out result.def]]
     run_children outputs.tcl [list outputs $job_file [file join $work outputs.log]] 1
-    set start [accept_scenes $db_path [given_spefs] $work start]
     set spefs [extract_checkpoint [file join $out result.odb] $work result]
     set result [accept_scenes [file join $out result.odb] $spefs $work result]
     set channel [open [file join $out replay.tsv] w]

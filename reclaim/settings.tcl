@@ -12,7 +12,9 @@ namespace eval ::reclaim {
         footprint_phase      0 \
         footprint_batch_size 300 \
         mend_limit           40 \
-        hold_nets            0 \
+        hold_nets            1 \
+        critical_margin      5.0 \
+        access_sites         10 \
         threads              15 \
         spef_total_tolerance 0.02 \
         spef_net_tolerance   0.10 \

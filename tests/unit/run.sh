@@ -42,15 +42,6 @@ tests=(
     "tclsh reroute.tcl"
 )
 
-# Run only by make unit-hold. The setting hold_nets is off by default, and
-# the route case of hold.tcl fails (listed in the README's known issues).
-outside_ci=(
-    "openroad hold.tcl"
-)
-if [ "${UNIT_OUTSIDE_CI:-0}" = 1 ]; then
-    tests=("${outside_ci[@]}")
-fi
-
 rm -rf "$UNIT_WORK"
 mkdir -p "$UNIT_WORK/results"
 
@@ -102,7 +93,7 @@ unlisted=()
 for path in "$here"/*.tcl; do
     name=$(basename "$path")
     listed=0
-    for entry in "${tests[@]}" "${outside_ci[@]}"; do
+    for entry in "${tests[@]}"; do
         [ "${entry#* }" = "$name" ] && listed=1
     done
     [ $listed = 1 ] || unlisted+=("$name")
@@ -172,13 +163,6 @@ for entry in "${tests[@]}"; do
         report "FAIL $label: no test case ran"
     fi
 done
-
-if [ "${UNIT_OUTSIDE_CI:-0}" != 1 ]; then
-    for entry in "${outside_ci[@]}"; do
-        file=${entry#* }
-        echo "NOT RUN ${file%.tcl}: outside CI, run by make unit-hold"
-    done
-fi
 
 if [ "$SKIP_DB" = 1 ]; then
     echo "$passed passed, $failed failed, $skipped skipped"

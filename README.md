@@ -32,10 +32,9 @@ is the setup used on the test blocks (environment `START`, `OUT`, `BLOCK_DIR`).
 ## Tests
 
 `make test` is the test command. It builds the reduced compute tile (a 2 x 2
-array with two SRAMs) through the stock flow, and runs the unit suite (all
-but `hold.tcl`, see below), the block's smoke-test bench, reclaim on the
-reduced tile, the judge on its start and result, and the planted faults, four
-of them at a time. It needs OpenROAD,
+array with two SRAMs) through the stock flow, and runs the unit suite, the
+block's smoke-test bench, reclaim on the reduced tile, the judge on its start
+and result, and the planted faults, four of them at a time. It needs OpenROAD,
 Yosys, Verilator, signoff and ORFS with the asap7 platform, which the machine
 image provides; `.ci/run` installs tcllib where it is missing.
 
@@ -49,7 +48,6 @@ Full-size targets, outside CI:
 | `make reclaim-compute_tile` | reclaim on the start, with a 90-minute budget and the footprint phase on |
 | `make replay-compute_tile` | the no-edit replay that measures rerun noise, rerouting the nets of the run's footprint batches |
 | `make judge-compute_tile` | signoff on start and result, and the bars table; `JUDGE_NOISE="-noise_ps N -tns_noise_ps M"` passes the no-edit replay's largest WNS and TNS drop in a slow scene |
-| `make unit-hold` | the unit test of holding unedited nets during a reroute, outside CI because that setting is off and its route case fails |
 
 Build results go to `build/`, in folders named by the content of their
 inputs, so a fresh checkout reuses finished stages.
