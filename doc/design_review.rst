@@ -222,9 +222,11 @@ Third round
        run 3), which are mended or reverted. The noise allowance applies to
        rerouted batches only. Taken as the worst endpoint loss of a no-edit
        reroute it let the round cost 1.11 ps of div WNS (run 4), so the
-       full-size target uses none.
-     - ``tests/unit/hold.tcl`` (its route case fails and runs outside CI);
-       the full tile's runs 3 and 4 in ``runs/compute_tile/reclaim.md``
+       full-size target uses none. The special-net hold has since been
+       replaced by holding the protected and near-critical nets on FIXED
+       copies of their wires (specification, Held nets).
+     - the full tile's runs 3 and 4 in ``runs/compute_tile/reclaim.md``;
+       the held round of the reduced tile's reroute record
    * - 2
      - A start hold, slew or capacitance violation that the Vt phase repaired
        keeps its start figure as floor, so a round or its mending can bring

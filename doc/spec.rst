@@ -448,9 +448,11 @@ mending steps, and both go into the batch's change list.
 Otherwise the steps are undone in the main session and a second round, which
 makes no new edit and no mending, routes from the same checkpoint. It drops
 the edits in the failing endpoints' fan-in cones. A failing endpoint whose
-cone holds no edit was moved by the router alone. Its cone's nets that the
-round moved get their pre-round wires back and are held in the second round,
-instead of edits being reverted for it.
+cone holds no edit was moved by the router alone. The second round starts
+from the same checkpoint and holds every net of that cone that no edit
+frees, so the cone keeps its pre-round wires, instead of edits being reverted
+for it. Holding the whole cone is simpler than finding the nets that moved,
+and holding a net that did not move costs nothing.
 
 Held nets
 ^^^^^^^^^
@@ -495,7 +497,7 @@ Reroute round
 #. read the router's markers on the written checkpoint in a fresh process and
    compare them with the start's by rule, layer and box; route the nets of
    new markers again, at most twice, dropping the edit that freed a net
-   whose new marker touches a held net
+   whose new marker touches a held net or came back after a pass
 
 The router rips up and reroutes any net with a plain wire near a marker in
 its later passes, so a plain round on the reduced tile moved about 20 clock
@@ -505,8 +507,14 @@ the router reads the design once at ``pin_access``, before the nets are made
 special, and wrote a wire on every held net.
 
 A marker is new when no marker of the start has the same rule, layer and
-box. A round that adds one marker and removes another therefore fails. The
-router's own checker does not check corner spacing to some fixed shapes, and
+box. A round that adds one marker and removes another therefore fails. A
+new marker on a freed net alone is first routed around. If the same marker
+is there after the pass, it comes from the edit itself (on the reduced tile
+a smaller pin beside its own wire gave an end-of-line and a spacing marker
+that two reroutes of the net left in place), so the next pass drops the
+edit that freed the net.
+
+The router's own checker does not check corner spacing to some fixed shapes, and
 a count in the routing process read fewer markers than one on the written
 database, so the markers are read on the written checkpoint in a fresh
 process.
@@ -514,10 +522,12 @@ process.
 When ``detailed_route`` stops on a pin-access error (DRT-1231), the error
 that reaches Tcl carries only the message number, so the pins are read from
 the router's own output. A pin on a freed net has its net's wire destroyed.
-A pin on a held net never frees that net: the edited instances and fillers
-within ``access_sites`` sites of the pin are dropped (an edited instance gets
-its master back, a removed filler comes back) and legalised again. The router
-then runs once more. If it stops again, the child fails and the last
+A pin on a held net never frees that net. The edited instances and removed
+fillers within ``access_sites`` sites of the pin are dropped and legalised
+again, and the router then runs once more. An edited instance gets its master
+and its origin back, and the gap fillers placed over it go. A removed filler
+comes back where no instance sits. Distances are measured between the pin's
+box and the instance's box, in site widths, in x and in y. If it stops again, the child fails and the last
 accepted checkpoint stays the result. The main session applies a batch's
 edits only once the round has routed, so a router failure leaves it nothing
 to revert. A round's child that runs longer than ``reroute_timeout`` is

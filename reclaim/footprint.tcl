@@ -232,37 +232,53 @@ proc ::reclaim::with_held {held more freed} {
     return [lsort [dict keys $all]]
 }
 
-# A round and up to two later passes for the markers that it added. A new
-# marker between a freed net and a held one, or one that a pass did not
-# clear, drops the edit that freed the net, whose cell goes back to its
-# master in the next pass. The nets of the other new markers are routed
-# again unless they are held. Returns a dict: checkpoint, edits (those still
+# A round and up to two later passes for the markers that it added. The
+# nets of a new marker are routed again from the round's checkpoint unless
+# they are held. A new marker between a freed net and a held one, or one
+# that a pass did not clear, drops the edit that freed the net, and the pass
+# then routes the round again from its base without that edit, so the
+# net's own wire comes back. Returns a dict: checkpoint, edits (those still
 # in the round), dropped, markers, new, gone, child (the first route's
 # result), compared, changed.
 proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
-    set freed [freed_nets $edits]
-    set held [with_held [held_nets [dict keys $freed]] $more_held [dict keys $freed]]
-    note "$tag: [llength $edits] edits free [dict size $freed] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)"
-    set checkpoint [reroute_child $base $edits $work $tag $held]
-    set child [reroute_result $work $tag]
-    if {![dict size $child]} { error "reclaim: $tag left no result" }
-    set first $child
-    set compared [dict get $child protected_compared]
-    set changed [dict get $child protected_changed]
-    set dropped [dict get $child dropped]
-    if {[llength $dropped]} {
-        note "$tag: [llength $dropped] edits beside a held net's unreachable pin went back, [dict get $child fillers_back] fillers with them"
-        set edits [lmap edit $edits {expr {$edit in $dropped ? [continue] : $edit}}]
-        foreach edit $dropped {
-            lassign $edit kind name from
-            if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list acceptance "" "" $from] }
-        }
-    }
-    set markers [read_markers $checkpoint $work $tag]
-    set new [new_markers $start_markers $markers]
-    note "$tag: [llength $markers] markers against [llength $start_markers] at the start, [llength $new] new ([rule_counts $new])"
+    set dropped {}
+    set changed {}
     set seen [dict create]
-    for {set pass 1} {[llength $new] && $pass <= 2} {incr pass} {
+    set from $base
+    set pass_edits $edits
+    for {set pass 0} {$pass <= 2} {incr pass} {
+        set pass_tag [expr {$pass ? "${tag}_pass$pass" : $tag}]
+        set freed [dict keys [freed_nets $edits]]
+        if {$from eq $base} {
+            set held [with_held [held_nets $freed] $more_held $freed]
+        } else {
+            set held [with_held [held_nets [concat $freed [dict keys [freed_nets $pass_edits]]]] $more_held $freed]
+        }
+        note "$pass_tag: [llength $pass_edits] edits free [dict size [freed_nets $pass_edits]] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)"
+        set checkpoint [reroute_child $from $pass_edits $work $pass_tag $held]
+        set child [reroute_result $work $pass_tag]
+        if {![dict size $child]} { error "reclaim: $pass_tag left no result" }
+        if {!$pass} {
+            set first $child
+            set compared [dict get $child protected_compared]
+        }
+        lappend changed {*}[dict get $child protected_changed]
+        set stopped [dict get $child dropped]
+        if {[llength $stopped]} {
+            note "$pass_tag: [llength $stopped] edits beside a held net's unreachable pin went back, [dict get $child fillers_back] fillers with them"
+            set edits [lmap edit $edits {expr {$edit in $stopped ? [continue] : $edit}}]
+            lappend dropped {*}$stopped
+            foreach edit $stopped {
+                lassign $edit kind name from_master
+                if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list acceptance "" "" $from_master] }
+            }
+        }
+        set markers [read_markers $checkpoint $work $pass_tag]
+        set new [new_markers $start_markers $markers]
+        note "$pass_tag: [llength $markers] markers against [llength $start_markers] at the start, [llength $new] new ([rule_counts $new])"
+        if {![llength $new] || $pass == 2} { break }
+
+        # the next pass
         set freed [freed_nets $edits]
         set held_set [dict create]
         foreach name $held { dict set held_set $name 1 }
@@ -273,10 +289,11 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
             set touches_held [llength [lmap name $nets {expr {[dict exists $held_set $name] ? $name : [continue]}}]]
 
             # A marker that a pass has already routed around and that came
-            # back is the edit's own doing, such as a smaller pin beside its
-            # wire, so the edit goes as it would beside a held net.
-            set repeated [dict exists $seen [lrange $marker 0 2]]
-            dict set seen [lrange $marker 0 2] 1
+            # back stays with the net however it is routed, so the edit goes
+            # as it would beside a held net.
+            set key [lrange $marker 0 2]
+            set repeated [dict exists $seen $key]
+            dict set seen $key 1
             foreach name $nets {
                 if {[dict exists $freed $name] && ($touches_held || $repeated)} {
                     set edit [dict get $freed $name]
@@ -286,32 +303,24 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
                 }
             }
         }
-        set pass_edits {}
-        foreach edit $drop {
-            lassign $edit kind name from to
-            switch -- $kind {
-                resize { lappend pass_edits [list resize $name $to $from] }
-                promote { lappend pass_edits [list reroute $name] }
+        if {[llength $drop]} {
+            foreach edit $drop {
+                lassign $edit kind name from_master
+                if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list marker "" "" $from_master] }
             }
-            if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list marker "" "" $from] }
+            set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
+            lappend dropped {*}$drop
+            note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at held nets or repeated markers and routes the round again without them"
+            if {![llength $edits]} { break }
+            set from $base
+            set pass_edits $edits
+        } elseif {[dict size $again]} {
+            note "$tag: pass [expr {$pass + 1}] routes [dict size $again] nets of new markers again"
+            set from $checkpoint
+            set pass_edits [lmap name [dict keys $again] {list reroute $name}]
+        } else {
+            break
         }
-        foreach name [dict keys $again] { lappend pass_edits [list reroute $name] }
-        if {![llength $pass_edits]} { break }
-        set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
-        lappend dropped {*}$drop
-        set pass_freed [dict keys [freed_nets $pass_edits]]
-        set pass_freed [concat [dict keys [freed_nets $edits]] $pass_freed]
-        set held [with_held [held_nets $pass_freed] $more_held $pass_freed]
-        note "$tag: pass $pass drops [llength $drop] edits at held nets or repeated markers and routes [dict size $again] nets of new markers again"
-        set checkpoint [reroute_child $checkpoint $pass_edits $work ${tag}_pass$pass $held]
-        set child [reroute_result $work ${tag}_pass$pass]
-        lappend changed {*}[dict get $child protected_changed]
-        if {[llength [dict get $child dropped]]} {
-            error "reclaim: ${tag}_pass$pass stopped at a held net's pin"
-        }
-        set markers [read_markers $checkpoint $work ${tag}_pass$pass]
-        set new [new_markers $start_markers $markers]
-        note "${tag}_pass$pass: [llength $markers] markers, [llength $new] new ([rule_counts $new])"
     }
     set gone [llength [new_markers $markers $start_markers]]
     return [dict create checkpoint $checkpoint edits $edits dropped $dropped markers $markers new $new gone $gone \

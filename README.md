@@ -130,22 +130,24 @@ full-size target is back at run 3's settings.
   among them. On the full start one promoted net moved 22 clock nets and 5
   other nets and cost 0.19 ps of func WNS (`runs/compute_tile/reclaim.md`),
   which a noise allowance of zero rejects.
-- Holding every unedited net as a special net during the route
-  (`hold_nets`) does not work. The router reads the design once, at
-  `pin_access`, while those nets are still plain, and then writes a wire on
-  every one of them. `tests/unit/hold.tcl` keeps that route case, which
-  fails, and runs outside CI (`make unit-hold`). Holding before `pin_access`
-  crashes the router.
+- A round holds only the protected and near-critical nets (324 nets on the
+  reduced tile), each on a copy of its wire whose first path is FIXED, which
+  the detailed router never rips up. Every other net may still move, and on
+  the reduced tile the router moved 5 unedited nets besides those that the
+  edits freed, none of them on a clock.
 - Pin `_11322_/B` of the reduced tile (an XOR2x1 under a DECAPx10) has no
-  access point whenever access points are computed afresh, so every round
-  there stops once with DRT-1231 and routes again with that net's wires
-  destroyed.
+  access point whenever access points are computed afresh. Plain rounds
+  stopped there once with DRT-1231 and routed again with that net's wires
+  destroyed. None of the nine held routes on the reduced tile stopped there,
+  probably because its net was never ripped up.
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
-  the marker count runs in a child with half the threads and only one
+  the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
-- Acceptance compares the router's marker count with the start's, so a round
-  that adds one marker and removes another passes. The judge's routing and
-  DRC checks compare against the start.
+- The router's own checker finds none of the Lef58EolKeepOut and spacing
+  markers that a reroute can leave at a load pin, but the checker on the
+  written database does. Such a marker stays however often the net is
+  routed, so the round drops the edit that freed the net and routes again
+  without it, which costs the reduced tile about 7 minutes a time.
 - Mending reads the worst slack over the four scenes in the main session,
   whose wires are the start's. Acceptance on the round's own extraction
   decides, so a wrong prediction costs leakage or fails the mend. A kept

@@ -39,8 +39,9 @@ In the tool's own round the freed nets met markers against held nets that
 the router cannot move, and the passes did not converge. The same pin,
 `_11322_/B` (an XOR2x1 under a DECAPx10), had no access point in every run
 that computed access points afresh, with or without the fillers lifted, and
-only the stock flow's stored access points reached it. Holding is therefore a
-setting (`hold_nets`), off by default, and the round uses the plain router.
+only the stock flow's stored access points reached it. Holding was therefore
+made a setting (`hold_nets`), off by default, and the round used the plain
+router until the FIXED hold below replaced the special-net hold.
 
 The unit test `tests/unit/hold.tcl` then showed why the in-tool round did not
 converge. Its route case computes access points with `pin_access`, holds every
@@ -58,8 +59,8 @@ held net _00001_
 ```
 
 Holding before `pin_access` is not an answer either, because of the crash in
-`dbITerm::setAccessPoint` above. The case stays in the suite as a failing
-case, run by `make unit-hold` outside CI, until the hold works.
+`dbITerm::setAccessPoint` above. The case stayed in the suite as a failing
+case outside CI until the special-net hold was dropped, and went with it.
 
 ## Plain round with footprint_phase 1
 
@@ -70,3 +71,117 @@ finished (345 s and 420 s), and the count in a fresh process read 86 markers
 against 92 at the start. Acceptance found no failing check, so the round was
 kept. The whole footprint step took 950 s. The run's output was on a machine
 that was replaced before its leakage figures were copied here.
+
+## Held round with FIXED first paths
+
+The special-net hold is gone. A round now holds the protected nets and the
+near-critical nets, and nothing else. Each held net's wire is detached and a
+copy takes its place for the route, encoded op by op with `dbWireEncoder`
+and with its first path FIXED, which the router reads as a net it must not
+rip up. `detailed_route` runs with its own pin access and no
+`-no_pin_access`. After the route every held net gets its own wire object
+back, and every protected net's shapes are compared with a signature taken
+before the round. Before trusting the copy we re-encoded all 9,451 routed
+nets of the reduced start with their own wire types. Every copy matched its
+original in every opcode and data word, and every FIXED copy read back FIXED
+with the same shapes.
+
+All runs below are on the reduced start with `threads 4 footprint_phase 1`,
+beside a full-size stock flow (load average about 16), so the times are
+long. Screening passed the same 40 downsizes in each run. The held set was
+324 nets, 268 protected and 71 near-critical (15 of them protected too).
+
+```
+reclaim: 71 near-critical nets (67 on setup paths, 4 on hold paths only) within 5.0 ps
+reclaim: footprint20_0: 40 edits free 86 nets; holding 324 nets (268 protected)
+reclaim: footprint20_0: read 0 s, liberty 12 s, global_route_start 0 s, edits 0 s, placement 1 s, global_route_end 0 s, detailed_route 357 s, compare 0 s, write 0 s
+reclaim: footprint20_0: 90 markers against 92 at the start, 8 new (Lef58EolKeepOut 6, Metal Spacing 2)
+```
+
+The router's log said `reclaim: 268 protected wires compared equal` after
+every route, and no held wire changed. It did not stop at `_11322_/B` in any
+of the nine routes. That pin's net (`_04338_`) is neither held nor freed, so
+it was probably never ripped up this time.
+
+The 8 new markers sat at two load pins (`_11241_/D` on `_00061_` and
+`place887/A` on `_07006_`), on nets freed by downsizing `place974` and
+`_14130_`. The router's own checker reported 0 violations, but the checker on
+the written database found them. In the first run both marker passes routed
+those two nets again and got the same 8 markers back. The round had 90
+markers against the start's 92 and no failing check, so the old count rule
+would have kept it, but the rule by location failed it. A repeated marker now
+drops the edit that freed its net. The second run put the two cells back to
+their masters in a pass from the round's checkpoint, which still routed the
+two nets afresh and left the same markers. The third run routes the round
+again from its base without those edits, so the two nets keep their start
+wires, and the round was kept.
+
+| Checker rule | Start | Round | Pass 1 | Pass 2 (run 3) |
+|---|---|---|---|---|
+| Lef58EolKeepOut | 62 | 62 | 62 | 56 |
+| Metal Spacing | 19 | 19 | 19 | 17 |
+| Corner Spacing | 7 | 6 | 6 | 6 |
+| Min Width | 2 | 2 | 2 | 2 |
+| Lef58SpacingEndOfLine | 2 | 1 | 1 | 1 |
+| Total | 92 | 90 | 90 | 82 |
+| New against the start | | 8 | 8 | 0 |
+
+We compared the shapes of every net on the Vt checkpoint and on the kept
+round. The round moved 78 nets, 73 of the 80 that its 38 edits freed and 5
+unedited nets that were not held (`net930`, `net892`, `net804` and two FIFO
+store nets). No clock net and no held net moved.
+
+| Figure | Plain round (record above) | Held round, run 3 |
+|---|---|---|
+| Held nets | none | 324 |
+| Clock nets moved without an edit | about 20 | 0 |
+| DRT-1231 stops | 1 (`_11322_/B`) | 0 |
+| Route time, 4 threads | 345 s and 420 s | 357 s, then 321 s and 397 s in the passes |
+| Markers on the written checkpoint (start 92) | 86, by count | 82, none new |
+| Failing checks at acceptance | 0 | 0 |
+| Downsizes kept | 40 | 38 |
+| Footprint step | 950 s | 1,469 s |
+
+The kept round took the fast-corner logic leakage from 10.5946 uW (Vt
+result) to 10.5910 uW and the standard-cell area from 1,223.04 to
+1,222.14 um2. Every scene stayed within its floors. The run's summary lists
+the round as `{"tag": "footprint20_0", "edits": 38, "held_nets": 324,
+"protected_nets_compared": 268, "protected_nets_changed": 0,
+"markers_start": 92, "markers_new": 0, "markers_gone": 10,
+"failing_checks": 0, "kept": true}`.
+
+To see the comparison fail, we ran the round's child once by hand on its
+own job with two of the edits and a scratch layer-RC file that wrapped
+`detailed_route`. The wrapper destroyed the FIXED copy of the protected clock
+net `clknet_leaf_10_clk_regs` before calling the router, so that the router
+routed it afresh. The child stopped with exit status 1 and wrote no
+checkpoint:
+
+```
+scratch: destroying the held copy of clknet_leaf_10_clk_regs before the route
+reclaim: reroute step detailed_route took 321.7 s
+reclaim: the router changed 1 held wires: clknet_leaf_10_clk_regs
+Error: reroute.tcl, 365 reclaim: the round moved protected net clknet_leaf_10_clk_regs
+```
+
+No route stopped on DRT-1231 by itself, so we forced one the same way. The
+wrapper's first call raised DRT-1231 at `_10745_/A2`, a pin of the held net
+`g_weight\[0\].u_pick.word\[30\]`, on a job with the one edit within 10
+sites of it (`place985`, BUFx3 to BUFx2). The child put `place985` back to
+BUFx3 at its own origin, routed again with the same 324 nets held, and
+wrote a checkpoint that `check_placement` passes:
+
+```
+[ERROR DRT-1231] Pin _10745_/A2 does not have access point
+reclaim: detailed route stopped at _10745_/A2 of held net g_weight\[0\].u_pick.word\[30\]; dropping 1 edits within 10 sites
+reclaim: reroute step pin_access_retry took 0.9 s
+reclaim: reroute step detailed_route_again took 323.7 s
+reclaim: 268 protected wires compared equal
+```
+
+That job removed no filler, so putting fillers back was not exercised. No
+round failed acceptance, so holding the cones of failing endpoints with no
+edit in a second round has not run either. The replay
+with the new round, `hold_nets 0` and the full tile were not run. Every
+route walks the whole block, so a pass for two nets costs as much as the
+round itself.
