@@ -138,7 +138,7 @@ full-size target is back at run 3's settings.
 - Pin `_11322_/B` of the reduced tile (an XOR2x1 under a DECAPx10) has no
   access point whenever access points are computed afresh. Plain rounds
   stopped there once with DRT-1231 and routed again with that net's wires
-  destroyed. None of the nine held routes on the reduced tile stopped there,
+  destroyed. None of the ten held routes on the reduced tile stopped there,
   probably because its net was never ripped up.
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one

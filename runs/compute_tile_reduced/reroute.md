@@ -100,7 +100,7 @@ reclaim: footprint20_0: 90 markers against 92 at the start, 8 new (Lef58EolKeepO
 
 The router's log said `reclaim: 268 protected wires compared equal` after
 every route, and no held wire changed. It did not stop at `_11322_/B` in any
-of the nine routes. That pin's net (`_04338_`) is neither held nor freed, so
+of the ten routes of the three runs and the replay below. That pin's net (`_04338_`) is neither held nor freed, so
 it was probably never ripped up this time.
 
 The 8 new markers sat at two load pins (`_11241_/D` on `_00061_` and
@@ -116,7 +116,7 @@ two nets afresh and left the same markers. The third run routes the round
 again from its base without those edits, so the two nets keep their start
 wires, and the round was kept.
 
-| Checker rule | Start | Round | Pass 1 | Pass 2 (run 3) |
+| Checker rule (run 3) | Start | Round | Pass 1 | Pass 2 |
 |---|---|---|---|---|
 | Lef58EolKeepOut | 62 | 62 | 62 | 56 |
 | Metal Spacing | 19 | 19 | 19 | 17 |
@@ -131,7 +131,7 @@ round. The round moved 78 nets, 73 of the 80 that its 38 edits freed and 5
 unedited nets that were not held (`net930`, `net892`, `net804` and two FIFO
 store nets). No clock net and no held net moved.
 
-| Figure | Plain round (record above) | Held round, run 3 |
+| Figure | Plain rounds (records above) | Held round, run 3 |
 |---|---|---|
 | Held nets | none | 324 |
 | Clock nets moved without an edit | about 20 | 0 |
@@ -149,6 +149,10 @@ the round as `{"tag": "footprint20_0", "edits": 38, "held_nets": 324,
 "protected_nets_compared": 268, "protected_nets_changed": 0,
 "markers_start": 92, "markers_new": 0, "markers_gone": 10,
 "failing_checks": 0, "kept": true}`.
+
+A replay of run 3's change list routed the same 38 edits with the same 324
+nets held, read 82 markers and none new, and gave the run's own WNS in every
+scene (21.916 ps in func_slow, 57.729 ps in div_slow).
 
 To see the comparison fail, we ran the round's child once by hand on its
 own job with two of the edits and a scratch layer-RC file that wrapped
@@ -181,7 +185,6 @@ reclaim: 268 protected wires compared equal
 
 That job removed no filler, so putting fillers back was not exercised. No
 round failed acceptance, so holding the cones of failing endpoints with no
-edit in a second round has not run either. The replay
-with the new round, `hold_nets 0` and the full tile were not run. Every
-route walks the whole block, so a pass for two nets costs as much as the
-round itself.
+edit in a second round has not run either. The no-edit replay, `hold_nets
+0` and the full tile were not run. Every route walks the whole block, so a
+pass for two nets costs as much as the round itself.
