@@ -509,26 +509,28 @@ special, and wrote a wire on every held net.
 A marker is new when no marker of the start has the same rule, layer and
 box. A round that adds one marker and removes another therefore fails. A
 new marker on a freed net alone is first routed around. If the same marker
-is there after the pass, it comes from the edit itself (on the reduced tile
-a smaller pin beside its own wire gave an end-of-line and a spacing marker
-that two reroutes of the net left in place), so the next pass drops the
-edit that freed the net.
+is there after the pass, the net takes it however it is routed (on the
+reduced tile two freed nets got the same end-of-line and spacing markers at
+a load pin in every route), so the next pass drops the edit that freed the
+net. A pass that drops edits routes the round again from its base without
+them, so that their nets keep their own wires.
 
-The router's own checker does not check corner spacing to some fixed shapes, and
-a count in the routing process read fewer markers than one on the written
-database, so the markers are read on the written checkpoint in a fresh
-process.
+The router's own checker does not check corner spacing to some fixed
+shapes, and a count in the routing process read fewer markers than one on
+the written database, so the markers are read on the written checkpoint in
+a fresh process.
 
 When ``detailed_route`` stops on a pin-access error (DRT-1231), the error
 that reaches Tcl carries only the message number, so the pins are read from
 the router's own output. A pin on a freed net has its net's wire destroyed.
 A pin on a held net never frees that net. The edited instances and removed
 fillers within ``access_sites`` sites of the pin are dropped and legalised
-again, and the router then runs once more. An edited instance gets its master
-and its origin back, and the gap fillers placed over it go. A removed filler
-comes back where no instance sits. Distances are measured between the pin's
-box and the instance's box, in site widths, in x and in y. If it stops again, the child fails and the last
-accepted checkpoint stays the result. The main session applies a batch's
+again, and the router then runs once more. An edited instance gets its
+master and its origin back, and the gap fillers placed over it go. A removed
+filler comes back where no instance sits. Distances are measured between the
+pin's box and the instance's box, in site widths, in x and in y. If the
+router stops again, the child fails and the last accepted checkpoint stays
+the result. The main session applies a batch's
 edits only once the round has routed, so a router failure leaves it nothing
 to revert. A round's child that runs longer than ``reroute_timeout`` is
 stopped, and so is any other child longer than ``child_timeout``. Acceptance
