@@ -178,7 +178,8 @@ the slew and capacitance violations present at the start.
 Acceptance also requires ``check_placement`` to be clean, the standard-cell
 area to be no larger than at the start, and, after a reroute round, no router
 marker that the start does not have (see Reroute round) and every protected
-net's wire unchanged.
+net's wire unchanged. Each scene's acceptance measures the area, and a larger
+one is the failure ``area``, which no mending can cover.
 
 Cells and families
 ------------------
@@ -275,11 +276,19 @@ family. Each step up is ranked by leakage saved per picosecond of slow-corner
 delay added, where the delay added is the instance's present worst arc delay
 scaled by the two flavours' delay ratio measured on the same arc. Swaps are
 applied in batches of ``vt_batch_size``. After each batch the endpoints are
-screened against their floors. For every endpoint under its floor the swaps on
-its worst path, and the swaps on cells that load a net of that path, are undone
-one at a time, cheapest saving first, until it passes. When acceptance fails,
-only the swaps in the failing endpoints' fan-in cones and on the loads of those
-cones' nets are undone, and acceptance runs again. After
+screened against their floors. For every endpoint under its floor, the swaps
+on its worst path, on cells that load a net of that path and on the registers
+of its launch and capture clock leaves are undone one at a time, largest
+estimated loss at that endpoint first, until it passes. A path cell's loss is
+its arc delay on the path times the share of that delay that its step added,
+from the two masters' delay ratio, which is measured once per master pair on
+the first cell that needs it. A register on the leaves, the endpoint's own
+included, counts as ``leaf_shift`` and a load as nothing, and among equal
+figures the cheapest saving goes first. For a hold miss a path cell's figure
+counts the other way, because a slower path cell helps hold. When acceptance
+fails, only the swaps in the failing endpoints' fan-in cones, on the loads of
+those cones' nets and on the clock leaves of their registers are undone, and
+acceptance runs again. After
 ``accept_retries`` failures the whole batch is undone. An instance that is
 already one step up can take a second step in a later pass. Undoing that step
 returns it to its first step, never to its start master, because the first

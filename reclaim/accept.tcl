@@ -149,11 +149,14 @@ proc ::reclaim::read_acceptance {work_dir tag} {
     return $results
 }
 
-# Judges a result against the start; returns {scene failures}.
+# Judges a result against the start; returns {scene failures}. Every scene
+# measured the area on its own, so an area failure shows in each.
 proc ::reclaim::judge {start result rerouted} {
     set failures [dict create]
     dict for {scene start_scene} $start {
         set list [scene_failures $scene $start_scene [dict get $result $scene] [dict get $start_scene endpoints] $rerouted]
+        set area [area_failure [dict get $start_scene summary] [dict get $result $scene summary]]
+        if {[llength $area]} { lappend list $area }
         if {[llength $list]} { dict set failures $scene $list }
     }
     return $failures

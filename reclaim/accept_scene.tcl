@@ -99,6 +99,17 @@ if {$unmatched} {
 dict set summary leakage_logic_uw [expr {$leakage_logic * 1e6}]
 dict set summary leakage_physical_uw [expr {$leakage_physical * 1e6}]
 
+# standard-cell area, counted as in the summary
+set block [ord::get_db_block]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / ($scale * $scale)}]
+}
+dict set summary area_um2 $area
+
 set channel [open [dict get $job out].summary w]
 puts $channel $summary
 close $channel

@@ -5,11 +5,9 @@
 # real loss through (0.004 ps at 0.005).
 set ::reclaim::slack_epsilon 1e-6
 
-# The noise allowance is for nets that a reroute moved. A Vt swap of a
-# register also moves its clock leaf by about 0.1 ps, through the clock-pin
-# load, so with register swaps on every batch takes the allowance. No floor
-# is ever below zero where the start was at or above it, so the allowance can
-# never open a new violation.
+# The noise allowance is for nets that a reroute moved. No floor is ever
+# below zero where the start was at or above it, so the allowance can never
+# open a new violation.
 proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     set base [expr {max($scene_wns, 0.0)}]
     if {$touched} {
@@ -17,7 +15,7 @@ proc ::reclaim::setup_floor {start_slack scene_wns touched rerouted} {
     } else {
         set floor [expr {min($start_slack, $base)}]
     }
-    if {$rerouted || [setting swap_registers]} {
+    if {$rerouted} {
         set floor [expr {$floor - [setting noise_allowance]}]
     }
     return [expr {max($floor, min($start_slack, 0.0))}]
@@ -84,4 +82,17 @@ proc ::reclaim::scene_failures {scene start result touched_pins rerouted} {
         }
     }
     return $failures
+}
+
+# Standard-cell area of a result against the start, as a failure entry
+# {area area RESULT_UM2 START_UM2}, or empty. A summary without the figure
+# fails too, because the check cannot run on it.
+proc ::reclaim::area_failure {start_summary result_summary} {
+    if {![dict exists $start_summary area_um2] || ![dict exists $result_summary area_um2]} {
+        return [list area area missing [expr {[dict exists $start_summary area_um2] ? [dict get $start_summary area_um2] : "missing"}]]
+    }
+    set start [dict get $start_summary area_um2]
+    set area [dict get $result_summary area_um2]
+    if {$area > $start + 1e-6} { return [list area area $area $start] }
+    return {}
 }

@@ -211,6 +211,10 @@ proc ::reclaim::repair_step {name to batch {baseline {}}} {
     if {$verdict eq ""} {
         set verdict [new_screen_failure $baseline [screen_all]]
     }
+    if {$verdict eq ""} {
+        set leaf [leaf_refusal $name [main_slacks] $baseline]
+        if {[llength $leaf]} { set verdict [lindex $leaf 2] }
+    }
     if {$verdict ne ""} {
         repair_swap $name $previous $batch
         note "  $name to $to breaks $verdict, undone"

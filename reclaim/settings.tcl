@@ -5,7 +5,8 @@ namespace eval ::reclaim {
         setup_guard          1.0 \
         hold_guard           3.0 \
         noise_allowance      0.0 \
-        swap_registers       0 \
+        swap_registers       1 \
+        leaf_shift           0.1 \
         vt_batch_size        400 \
         vt_min_slack         2.0 \
         accept_retries       3 \

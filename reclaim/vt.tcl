@@ -88,7 +88,17 @@ proc ::reclaim::screen_all {} {
 
 # Instances on the worst path to an endpoint, and those that load a net of
 # the path, since a lighter or heavier load moves a neighbour's timing too.
+# With loads, the registers on the clock leaves of the path's launch and
+# capture registers come too, because a swap among them moves the leaf's
+# arrival.
 proc ::reclaim::path_instances {pin_name check {with_loads 1}} {
+    return [dict keys [path_roles $pin_name $check $with_loads]]
+}
+
+# {instance {role from_pin to_pin}}, with the role path, load or clock and,
+# for a cell with an arc on the path, the arc's pin names. OpenSTA lists a
+# path's pins from the endpoint back to the clock source.
+proc ::reclaim::path_roles {pin_name check {with_loads 1}} {
     set delay [expr {$check eq "hold" ? "min" : "max"}]
     set found [dict create]
     set to [endpoint_object $pin_name]
@@ -96,29 +106,37 @@ proc ::reclaim::path_instances {pin_name check {with_loads 1}} {
     if {[catch {find_timing_paths -to $to -path_delay $delay -group_path_count 1 -endpoint_path_count 1} ends]} {
         return {}
     }
-    set block [ord::get_db_block]
     foreach end $ends {
         set pins [[$end path] pins]
-        foreach register [list [lindex $pins 0] [lindex $pins end]] {
-            foreach name [clock_leaf_loads $register] { dict set found $name clock }
-        }
+        set previous ""
         foreach pin $pins {
             set inst [$pin instance]
-            if {$inst eq "NULL" || $inst eq ""} { continue }
+            if {$inst eq "NULL" || $inst eq ""} { set previous ""; continue }
             set db_inst [sta::sta_to_db_inst $inst]
-            if {$db_inst eq "NULL" || $db_inst eq ""} { continue }
-            dict set found [$db_inst getName] path
+            if {$db_inst eq "NULL" || $db_inst eq ""} { set previous ""; continue }
+            set name [$db_inst getName]
+            if {$previous ne "" && [lindex $previous 0] eq $name} {
+                dict set found $name [list path [get_full_name $pin] [lindex $previous 1]]
+            } elseif {![dict exists $found $name] || [lindex [dict get $found $name] 0] ne "path"} {
+                dict set found $name [list path]
+            }
+            set previous [list $name [get_full_name $pin]]
             if {!$with_loads} { continue }
+            if {[is_register_master [[$db_inst getMaster] getName]]} {
+                foreach leaf [clock_leaf_loads $pin] {
+                    if {![dict exists $found $leaf] || [dict get $found $leaf] eq "load"} { dict set found $leaf [list clock] }
+                }
+            }
             foreach iterm [$db_inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
                 foreach load [[$iterm getNet] getITerms] {
                     set load_name [[$load getInst] getName]
-                    if {![dict exists $found $load_name]} { dict set found $load_name load }
+                    if {![dict exists $found $load_name]} { dict set found $load_name [list load] }
                 }
             }
         }
     }
-    return [dict keys $found]
+    return $found
 }
 
 # Registers that share a clock leaf net with the register of a pin: a swap
@@ -129,13 +147,139 @@ proc ::reclaim::clock_leaf_loads {pin} {
     set db_inst [sta::sta_to_db_inst $inst]
     if {$db_inst eq "NULL" || $db_inst eq ""} { return {} }
     set found {}
+    foreach net [clock_leaf_nets $db_inst] {
+        foreach load [$net getITerms] { lappend found [[$load getInst] getName] }
+    }
+    return $found
+}
+
+proc ::reclaim::clock_leaf_nets {db_inst} {
+    set nets {}
     foreach iterm [$db_inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
         set sta_pin [sta::find_pin [$iterm getName]]
         if {$sta_pin eq "" || $sta_pin eq "NULL" || ![sta::is_clock $sta_pin]} { continue }
-        foreach load [[$iterm getNet] getITerms] { lappend found [[$load getInst] getName] }
+        lappend nets [$iterm getNet]
     }
-    return $found
+    return $nets
+}
+
+# Endpoints launched or captured by the registers on a register's clock
+# leaf. They are kept per leaf net, since the Vt phase changes no net.
+proc ::reclaim::leaf_endpoints {register_name} {
+    variable leaf_cache
+    if {![info exists leaf_cache]} { set leaf_cache [dict create] }
+    set inst [[ord::get_db_block] findInst $register_name]
+    if {$inst eq "NULL"} { error "reclaim: no instance $register_name" }
+    set endpoints [dict create]
+    foreach net [clock_leaf_nets $inst] {
+        set key [$net getName]
+        if {![dict exists $leaf_cache $key]} { dict set leaf_cache $key [net_leaf_endpoints $net] }
+        foreach pin [dict get $leaf_cache $key] { dict set endpoints $pin 1 }
+    }
+    return [dict keys $endpoints]
+}
+
+proc ::reclaim::net_leaf_endpoints {net} {
+    set captured [dict create]
+    set outputs {}
+    foreach load [$net getITerms] {
+        set register [$load getInst]
+        if {![is_register_master [[$register getMaster] getName]]} { continue }
+        foreach iterm [$register getITerms] {
+            if {[$iterm getNet] eq "NULL"} { continue }
+            set pin [sta::find_pin [$iterm getName]]
+            if {$pin eq "" || $pin eq "NULL"} { continue }
+            if {[$iterm isOutputSignal]} {
+                lappend outputs $pin
+            } elseif {[$iterm isInputSignal] && ![sta::is_clock $pin]} {
+                dict set captured [get_full_name $pin] 1
+            }
+        }
+    }
+    variable endpoint_names
+    if {![info exists endpoint_names]} {
+        set endpoint_names [dict create]
+        foreach pin [sta::endpoints] { dict set endpoint_names [get_full_name $pin] 1 }
+    }
+    set found [dict create]
+    dict for {name -} $captured {
+        if {[dict exists $endpoint_names $name]} { dict set found $name 1 }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+            dict set found [get_full_name $pin] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# An endpoint's smallest predicted margin over its floors, {margin scene
+# check}, or empty when no scene times it.
+proc ::reclaim::endpoint_margin {pin_name now} {
+    variable start_main
+    variable start_accept
+    if {![dict exists $start_main $pin_name]} { return {} }
+    lassign [dict get $start_main $pin_name] main_setup main_hold
+    lassign $now setup hold
+    set worst {}
+    dict for {scene data} $start_accept {
+        set points [dict get $data endpoints]
+        if {![dict exists $points $pin_name]} { continue }
+        lassign [dict get $points $pin_name] start_setup start_hold
+        set wns [scene_wns_for_floor $scene [dict get $data summary]]
+        set margins {}
+        if {$start_setup ne "inf" && $main_setup ne "inf"} {
+            set predicted [expr {$setup eq "inf" ? -1e9 : $start_setup + ($setup - $main_setup)}]
+            lappend margins setup [expr {$predicted - [setup_floor $start_setup $wns 1 0]}]
+        }
+        if {$start_hold ne "inf" && $main_hold ne "inf"} {
+            set predicted [expr {$hold eq "inf" ? -1e9 : $start_hold + ($hold - $main_hold)}]
+            lappend margins hold [expr {$predicted - [hold_floor $start_hold 1]}]
+        }
+        foreach {check margin} $margins {
+            if {![llength $worst] || $margin < [lindex $worst 0]} { set worst [list $margin $scene $check] }
+        }
+    }
+    return $worst
+}
+
+# The worst margin on a register's leaf when it is under leaf_shift, or
+# empty. Endpoints in skip, already failing before the edit, are left out.
+proc ::reclaim::leaf_refusal {name now {skip {}}} {
+    if {![is_register_master [[[[ord::get_db_block] findInst $name] getMaster] getName]]} { return {} }
+    set worst {}
+    foreach pin [leaf_endpoints $name] {
+        if {[dict exists $skip $pin] || ![dict exists $now $pin]} { continue }
+        set margin [endpoint_margin $pin [dict get $now $pin]]
+        if {[llength $margin] && (![llength $worst] || [lindex $margin 0] < [lindex $worst 0])} { set worst $margin }
+    }
+    if {[llength $worst] && [lindex $worst 0] < [setting leaf_shift]} { return $worst }
+    return {}
+}
+
+# A register swap moves its leaf's arrival by up to leaf_shift, which the
+# main session cannot be trusted to see, so the batch's register swaps with
+# an endpoint that close to its floor are undone before screening.
+proc ::reclaim::refuse_leaf_swaps {batch} {
+    variable swaps
+    variable undone_screening
+    set registers {}
+    dict for {name entry} $swaps {
+        if {[dict get $entry batch] eq $batch && [is_register_master [dict get $entry to]]} { lappend registers $name }
+    }
+    if {![llength $registers]} { return 0 }
+    set now [main_slacks]
+    set refused 0
+    foreach name $registers {
+        set worst [leaf_refusal $name $now]
+        if {![llength $worst]} { continue }
+        undo_swap $name leaf [format %.3f [lindex $worst 0]] [lindex $worst 1]
+        incr undone_screening
+        incr refused
+    }
+    if {$refused} { note "batch $batch: $refused of [llength $registers] register swaps refused by the leaf rule" }
+    return $refused
 }
 
 proc ::reclaim::undo_swap {inst_name reason {figure ""} {scene ""}} {
@@ -162,28 +306,81 @@ proc ::reclaim::undo_all_swaps {reason} {
     }
 }
 
-proc ::reclaim::cheapest_first {names} {
+# The slack that each of the batch's swaps is estimated to cost the endpoint,
+# largest first, so that the swap behind a miss goes before cheaper ones. A
+# path cell costs its arc delay on the path times the share that its step
+# added, a register on the leaves leaf_shift and a load nothing. For hold a
+# slower path cell helps, so its figure counts the other way.
+proc ::reclaim::largest_change_first {roles check batch} {
     variable swaps
     set ranked {}
-    foreach name $names {
-        if {[dict exists $swaps $name]} {
-            lappend ranked [list $name [dict get $swaps $name saving]]
+    dict for {name role} $roles {
+        if {![dict exists $swaps $name]} { continue }
+        set entry [dict get $swaps $name]
+        if {$batch ne "" && [dict get $entry batch] ne $batch} { continue }
+        set cost 0.0
+        if {[llength $role] == 3} {
+            lassign $role - from_pin to_pin
+            set back [expr {[dict exists $entry earlier] ? [dict get $entry earlier to] : [dict get $entry from]}]
+            set added [expr {[arc_delay $from_pin $to_pin $check] * (1.0 - 1.0 / [step_ratio $name $back [dict get $entry to]])}]
+            set cost [expr {$check eq "hold" ? -$added : $added}]
+        } elseif {[lindex $role 0] ne "load"} {
+            set cost [setting leaf_shift]
         }
+        lappend ranked [list $name $cost [dict get $entry saving]]
     }
-    return [lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}]
+    set ranked [lsort -real -index 2 $ranked]
+    return [lmap entry [lsort -real -decreasing -index 1 $ranked] {lindex $entry 0}]
 }
 
-# Undo the swaps on the failing path one at a time, cheapest first, until the
-# endpoint passes or nothing on its path is left to undo.
+proc ::reclaim::arc_delay {from_pin to_pin check} {
+    set delay 0.0
+    set kind [expr {$check eq "hold" ? "min" : "max"}]
+    foreach edge [join [get_timing_edges -from [sta::find_pin $from_pin] -to [sta::find_pin $to_pin]]] {
+        foreach edge_kind {rise fall} {
+            set value [get_property $edge delay_${kind}_$edge_kind]
+            if {[string is double -strict $value] && abs($value) < 1e20} { set delay [expr {max($delay, $value)}] }
+        }
+    }
+    return $delay
+}
+
+# The worst arc delay of the instance at master to over that at master from,
+# measured once per master pair on the first instance that needs it.
+proc ::reclaim::step_ratio {name from to} {
+    variable step_ratios
+    if {![info exists step_ratios]} { set step_ratios [dict create] }
+    set key [list $from $to]
+    if {[dict exists $step_ratios $key]} { return [dict get $step_ratios $key] }
+    set current [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    swap_master $name $from
+    set before [instance_delay $name]
+    swap_master $name $to
+    set after [instance_delay $name]
+    if {$current ne $to} { swap_master $name $current }
+    set ratio [expr {$before > 0.0 && $after > 0.0 ? $after / $before : 1.0}]
+    dict set step_ratios $key $ratio
+    return $ratio
+}
+
+proc ::reclaim::instance_delay {name} {
+    set delay 0.0
+    foreach edge [join [get_timing_edges -of_objects [sta::find_instance $name]]] {
+        if {[get_property [get_property $edge to_pin] direction] ne "output"} { continue }
+        foreach kind {max_rise max_fall} {
+            set value [get_property $edge delay_$kind]
+            if {[string is double -strict $value] && abs($value) < 1e20} { set delay [expr {max($delay, $value)}] }
+        }
+    }
+    return $delay
+}
+
+# Undo the swaps around the failing path one at a time, largest estimated
+# cost first, until the endpoint passes or nothing is left to undo.
 proc ::reclaim::mend_endpoint {pin_name failures batch} {
     variable undone_screening
-    variable swaps
     lassign [lindex $failures 0] scene check predicted floor
-    set names {}
-    foreach name [cheapest_first [path_instances $pin_name $check]] {
-        if {$batch eq "" || [dict get $swaps $name batch] eq $batch} { lappend names $name }
-    }
-    foreach name $names {
+    foreach name [largest_change_first [path_roles $pin_name $check] $check $batch] {
         undo_swap $name $check [format %.2f $predicted] $scene
         incr undone_screening
         set failures [screen_endpoint $pin_name [pin_slacks $pin_name]]
@@ -312,6 +509,7 @@ proc ::reclaim::vt_batch {batch candidates} {
 
     # electrical checks first, since a slew miss also moves delays
     undo_electrical $before [electrical_slacks] $batch
+    refuse_leaf_swaps $batch
 
     # path first, then the fan-in cones, then the whole batch, so that a
     # batch costs at most four screenings
@@ -420,8 +618,9 @@ proc ::reclaim::vt_phase {first_batch} {
     return $batch
 }
 
-# Undo the swaps in the fan-in cones of failing endpoints, and on the loads of
-# those cones' nets.
+# Undo the swaps in the fan-in cones of failing endpoints, on the loads of
+# those cones' nets, and on the clock leaves of the cones' registers and of
+# the endpoint's own.
 proc ::reclaim::undo_for_failures {failures} {
     variable swaps
     variable undone_acceptance
@@ -429,6 +628,7 @@ proc ::reclaim::undo_for_failures {failures} {
     dict for {scene list} $failures {
         foreach failure $list {
             lassign $failure pin check slack floor
+            if {$check eq "area"} { continue }
             set cone [fanin_instances $pin]
             foreach name $cone {
                 if {[undo_swap $name acceptance [format %.2f $slack] $scene]} {
@@ -459,9 +659,20 @@ proc ::reclaim::fanin_instances {pin_name} {
         set db_inst [sta::sta_to_db_inst $inst]
         if {$db_inst eq "NULL" || $db_inst eq ""} { continue }
         dict set found [$db_inst getName] 1
+        if {[is_register_master [[$db_inst getMaster] getName]]} {
+            foreach net [clock_leaf_nets $db_inst] {
+                foreach load [$net getITerms] { dict set found [[$load getInst] getName] 1 }
+            }
+        }
         foreach iterm [$db_inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
             foreach load [[$iterm getNet] getITerms] { dict set found [[$load getInst] getName] 1 }
+        }
+    }
+    set own [pin_instance $pin_name]
+    if {$own ne ""} {
+        foreach net [clock_leaf_nets [$block findInst $own]] {
+            foreach load [$net getITerms] { dict set found [[$load getInst] getName] 1 }
         }
     }
     return [dict keys $found]

@@ -80,15 +80,15 @@ set allowance_cases {
     }
 }
 
+# Register swaps are held off by the clock-leaf rule, so the allowance still
+# comes off rerouted floors only.
 ::unit::test setup_allowance_with_register_swaps {
     set saved [::reclaim::setting swap_registers]
     reclaim_set swap_registers 1
     set floors {}
     foreach {start_slack wns touched without with} $::allowance_cases {
-        foreach rerouted {0 1} {
-            lappend floors $start_slack $wns $touched $rerouted $with \
-                [::reclaim::setup_floor $start_slack $wns $touched $rerouted]
-        }
+        lappend floors $start_slack $wns $touched 0 $without [::reclaim::setup_floor $start_slack $wns $touched 0]
+        lappend floors $start_slack $wns $touched 1 $with [::reclaim::setup_floor $start_slack $wns $touched 1]
     }
     reclaim_set swap_registers $saved
     foreach {start_slack wns touched rerouted expected floor} $floors {

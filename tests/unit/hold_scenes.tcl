@@ -37,7 +37,7 @@ proc start_scenes {wns} {
         dict set start $scene [dict create endpoints $endpoints summary [dict create \
             setup_wns_ps $critical_setup setup_tns_ps [expr {min($critical_setup, 0.0)}] \
             hold_wns_ps $wire_hold hold_tns_ps 0.0 \
-            slew_violations 0 capacitance_violations 0 slew {} capacitance {}]]
+            slew_violations 0 capacitance_violations 0 slew {} capacitance {} area_um2 1000.0]]
     }
     return $start
 }

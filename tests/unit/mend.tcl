@@ -11,6 +11,10 @@ fast_corner
 reclaim_mode func -sdc [file join $block_dir sdc func.sdc]
 layer_rc
 
+# The cases are built on registers that keep their Vt, so that a step on a
+# register reads as a fault.
+reclaim_set swap_registers 0
+
 proc master_of {name} {
     return [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }

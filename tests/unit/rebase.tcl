@@ -12,7 +12,7 @@ reclaim_mode func -sdc func.sdc
 # noise allowance.
 proc scene {wns endpoints {slew {}} {capacitance {}}} {
     return [dict create endpoints $endpoints \
-        summary [dict create setup_wns_ps $wns slew $slew capacitance $capacitance]]
+        summary [dict create setup_wns_ps $wns area_um2 1000.0 slew $slew capacitance $capacitance]]
 }
 
 # {scene pin check} of every failure, sorted
@@ -181,17 +181,17 @@ proc same_scene {expected actual what} {
 ::unit::test electrical_compared_with_vt_result {
     foreach kind {slew capacitance} other {capacitance slew} {
         set start [dict create func_slow [dict create endpoints {a/D {50 20}} \
-            summary [dict create setup_wns_ps 10 $other {} \
+            summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} \
                 $kind {{u_1/Y 320 330 -10} {u_2/Y 320 340 -20}}]]]
         set current [dict create func_slow [dict create endpoints {a/D {50 20}} \
-            summary [dict create setup_wns_ps 10 $other {} $kind {{u_2/Y 320 325 -5}}]]]
+            summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind {{u_2/Y 320 325 -5}}]]]
         set baseline [::reclaim::rebased_start $start $current]
         same_violations {{u_2/Y 320 325 -5}} [dict get $baseline func_slow summary $kind] \
             "$kind violations of the re-based start"
 
         foreach list {{{u_1/Y 320 321 -1} {u_2/Y 320 325 -5}} {{u_2/Y 320 326 -6}}} pin {u_1/Y u_2/Y} {
             set result [dict create func_slow [dict create endpoints {a/D {50 20}} \
-                summary [dict create setup_wns_ps 10 $other {} $kind $list]]]
+                summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind $list]]]
             ::unit::equal {} [failing_checks [::reclaim::judge $start $result 1]] \
                 "failing checks of $kind $list against the start"
             ::unit::equal [list [list func_slow $pin $kind]] [failing_checks [::reclaim::judge $baseline $result 1]] \
@@ -199,7 +199,7 @@ proc same_scene {expected actual what} {
         }
         foreach list {{{u_2/Y 320 325 -5}} {{u_2/Y 320 324.5 -4.5}} {}} {
             set result [dict create func_slow [dict create endpoints {a/D {50 20}} \
-                summary [dict create setup_wns_ps 10 $other {} $kind $list]]]
+                summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind $list]]]
             ::unit::equal {} [failing_checks [::reclaim::judge $baseline $result 1]] \
                 "failing checks of $kind '$list' against the re-based start"
         }

@@ -5,7 +5,7 @@ source $::unit::loader
 
 ::unit::test defaults {
     set expected {
-        setup_guard 1 hold_guard 3 noise_allowance 0 vt_batch_size 400
+        setup_guard 1 hold_guard 3 noise_allowance 0 swap_registers 1 leaf_shift 0.1 vt_batch_size 400
         vt_min_slack 2 footprint_batch_size 300 derate 0.05 child_timeout 3600
         accept_retries 3 footprint_phase 0 mend_limit 40 threads 15
         spef_total_tolerance 0.02 spef_net_tolerance 0.10

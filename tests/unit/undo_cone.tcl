@@ -439,9 +439,9 @@ proc loaded {} {
 
 # screening
 
-# The outside swap has the smallest saving of the batch and the loads the next
-# smallest. The cheapest-first order then reaches every one of them before the
-# last swap on the path is undone.
+# The search reaches the path cells, the sibling load and the clock-leaf
+# neighbour, and undoes them largest estimated loss first until the endpoint
+# passes. The outside swap stays.
 ::unit::test screening_undoes_path_and_its_loads {
     loaded
     set batch 1
@@ -456,16 +456,76 @@ proc loaded {} {
         lassign [dict get $screening $key] name from to
         lappend candidates [list $name $from $to $saving]
     }
+    set endpoint [dict get $screening endpoint]
+    foreach candidate $candidates {
+        lassign $candidate name from to saving
+        plant_swap [list $name $from $to] $saving $batch
+    }
+    set failures [::reclaim::screen_endpoint $endpoint [::reclaim::pin_slacks $endpoint]]
+    set roles [::reclaim::path_roles $endpoint setup]
+    set order [::reclaim::largest_change_first $roles setup $batch]
+    restore_all
     ::reclaim::vt_batch $batch $candidates
 
-    set problems [check_undone [dict get $screening path] "path cell"]
-    lappend problems {*}[check_undone [list [dict get $screening sibling]] "sibling load"]
-    lappend problems {*}[check_undone [list [dict get $screening neighbour]] "clock-leaf neighbour"]
+    set problems {}
+    if {![llength $failures]} { lappend problems "the batch did not fail the endpoint" }
+    foreach key {sibling neighbour} {
+        set name [lindex [dict get $screening $key] 0]
+        if {$name ni $order} { lappend problems "$key $name is not in the search" }
+    }
+    foreach entry [dict get $screening path] {
+        if {[lindex $entry 0] ni $order} { lappend problems "path cell [lindex $entry 0] is not in the search" }
+    }
+    if {[lindex [dict get $screening outside] 0] in $order} { lappend problems "the outside cell is in the search" }
+
+    # What the endpoint's search undid is the head of the ranking. A register
+    # that the leaf rule refused first is no part of it.
+    set ranked {}
+    set undone {}
+    foreach name $order {
+        if {[undo_reason $name] eq "leaf"} { continue }
+        lappend ranked $name
+        if {![dict exists $::reclaim::swaps $name]} { lappend undone $name }
+    }
+    if {$undone ne [lrange $ranked 0 [expr {[llength $undone] - 1}]]} {
+        lappend problems "undone $undone is not the head of the ranking $ranked"
+    }
+    if {![llength $undone]} { lappend problems "nothing was undone" }
+    if {[llength [::reclaim::screen_endpoint $endpoint [::reclaim::pin_slacks $endpoint]]]} {
+        lappend problems "the endpoint still fails"
+    }
     lappend problems {*}[check_kept [list [dict get $screening outside]] "outside cell"]
     restore_all
     if {[llength $problems]} {
-        ::unit::fail "endpoint [dict get $screening endpoint]: [join $problems {; }]"
+        ::unit::fail "endpoint $endpoint: [join $problems {; }]"
     }
+}
+
+# A path cell's estimated loss is its arc delay times the share that its
+# step added, so a path cell goes before a load, and for hold after it.
+::unit::test ranking_puts_path_cells_first {
+    loaded
+    set batch 4
+    set endpoint [dict get $screening endpoint]
+    foreach entry [dict get $screening path] { plant_swap $entry 10.0 $batch }
+    plant_swap [dict get $screening sibling] 0.1 $batch
+    set roles [::reclaim::path_roles $endpoint setup]
+    set setup_order [::reclaim::largest_change_first $roles setup $batch]
+    set hold_order [::reclaim::largest_change_first $roles hold $batch]
+    restore_all
+    set sibling [lindex [dict get $screening sibling] 0]
+    set problems {}
+    foreach entry [dict get $screening path] {
+        set name [lindex $entry 0]
+        if {[llength [dict get $roles $name]] != 3} { continue }
+        if {[lsearch $setup_order $name] > [lsearch $setup_order $sibling]} {
+            lappend problems "setup: path cell $name after the sibling load in $setup_order"
+        }
+        if {[lsearch $hold_order $name] < [lsearch $hold_order $sibling]} {
+            lappend problems "hold: path cell $name before the sibling load in $hold_order"
+        }
+    }
+    if {[llength $problems]} { ::unit::fail [join $problems "; "] }
 }
 
 # Undoing stops once the endpoint passes, so the dearer sibling swaps stay.
@@ -505,7 +565,7 @@ proc loaded {} {
     plant_swap [dict get $acceptance outside] 1.0 $batch
 
     # failures as judge returns them for a setup loss at the endpoint
-    set summary [dict create setup_wns_ps 10.0 slew {} capacitance {}]
+    set summary [dict create setup_wns_ps 10.0 area_um2 1000.0 slew {} capacitance {}]
     set start [dict create func_slow [dict create endpoints [dict create $endpoint {40.0 20.0}] summary $summary]]
     set result [dict create func_slow [dict create endpoints [dict create $endpoint {2.0 20.0}] summary $summary]]
     set failures [::reclaim::judge $start $result 0]

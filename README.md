@@ -150,25 +150,22 @@ full-size target is back at run 3's settings.
   DRC checks compare against the start.
 - Mending reads the worst slack over the four scenes in the main session,
   whose wires are the start's. Acceptance on the round's own extraction
-  decides, so a wrong prediction costs leakage or fails the mend. A kept
-  round's mending steps can cost more leakage than its downsizes save, and
-  nothing checks that yet. Slew and capacitance mending takes one step on
-  the driver even when that does not cover the shortfall.
-- A downsize that a failed round drops overwrites the cell's reason in
-  `reasons.tsv` with `acceptance`, although the cell's Vt was decided by the
-  Vt phase (27 cells in run 3).
+  decides, so a wrong prediction costs leakage or fails the mend. Slew and
+  capacitance mending takes one step on the driver even when that does not
+  cover the shortfall.
 - Buffer and hold-cell removal are not built, so every buffer is listed as
   `not_considered`. Layer promotion is built for the nets of start slew
   violations that the start repair could not mend.
-- Registers keep their Vt by default, because a register's Vt swap moves its
-  clock leaf by about 0.1 ps and with it the port budgets.
+- A register swap is refused when an endpoint on its clock leaf is within
+  `leaf_shift` (0.1 ps) of its floor. The figure is the clock-pin difference
+  of DFFHQx4 and was not measured on the tile's own leaves.
 - The main session's fast-corner slews differ from acceptance (116 ps
   against 133 ps on one reduced-tile pin), so the start repair can pass a
   step that acceptance then finds short. `reasons.tsv` follows the repair's
   own outcome, not the final acceptance.
-- Screening undoes a failing endpoint's swaps cheapest first, so swaps on
-  sibling loads that did not cause the miss can be undone before the one
-  that did, and part of the saving is given up.
+- Screening undoes a failing endpoint's swaps by their estimated loss at
+  that endpoint. A load's loss is taken as zero, so a load swap that did
+  cause a miss is undone only after every path cell.
 - The flow runner's content key holds the absolute path of the global-route
   hook, so a checkout in another folder rebuilds the power-recovery branches.
 - CI is at its aim of 20 minutes only on a lightly loaded machine: a fresh
