@@ -408,7 +408,33 @@ round's upsizes add, and it is refused otherwise. When the revert round takes
 back freed area, the upsizes that gained least slack go with it. Every try
 is written to ``summary.json`` under the violation's ``tries``, and a
 violation is listed as unfixable only after every edit in its row has been
-tried.
+tried. A try's figure is the violation's predicted slack after the edit, and
+its outcome is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Outcome
+     - Meaning
+   * - ``kept``
+     - the edit passed screening and is in the round that was kept
+   * - ``no_gain``
+     - it passed screening but did not move the violation's figure
+   * - ``area``
+     - the round's downsizes and removals do not free the area it adds; the
+       figure is the shortfall in um2
+   * - ``setup``, ``hold``, ``slew``, ``capacitance``
+     - screening found that check broken elsewhere, with the slack where known
+   * - ``shared``
+     - another violation's repair already edited that cell or net
+   * - ``protected``
+     - the net cannot be promoted because it is protected or has no wire
+   * - ``acceptance``
+     - the round's acceptance, or its revert, dropped the edit
+   * - ``unchecked``
+     - the main session cannot predict the violation's figure, so no edit
+       was tried for it
 
 Judging a round
 ^^^^^^^^^^^^^^^

@@ -5,11 +5,15 @@ namespace eval ::reclaim {
     variable buffer_reasons [dict create]
 }
 
+# Kept footprint edits of a kind, with a resize counted as a downsize or an
+# upsize.
 proc ::reclaim::footprint_count {kind} {
     variable footprint_edits
     set count 0
     foreach edit $footprint_edits {
-        if {[lindex $edit 0] eq $kind} { incr count }
+        set edit_kind [lindex $edit 0]
+        if {$edit_kind eq "resize"} { set edit_kind [resize_kind $edit] }
+        if {$edit_kind eq $kind} { incr count }
     }
     return $count
 }
@@ -95,9 +99,12 @@ proc ::reclaim::screen_downsizes {batch reserved} {
     }
     if {![llength $chosen]} { return {} }
 
-    # the screening machinery of the Vt phase serves, with the downsizes
-    # standing in as swaps of this batch
+    # The screening machinery of the Vt phase serves, with the downsizes
+    # standing in as swaps of this batch. A downsize refused here leaves the
+    # instance's own Vt reason in place, because that row explains why the
+    # cell stays at a low Vt.
     set kept_swaps $swaps
+    set kept_rejected $::reclaim::rejected
     set swaps [dict create]
     set kept [vt_batch $batch $chosen]
     set resized {}
@@ -106,6 +113,7 @@ proc ::reclaim::screen_downsizes {batch reserved} {
     }
     foreach name [dict keys $swaps] { swap_master $name [dict get $swaps $name from] }
     set swaps $kept_swaps
+    set ::reclaim::rejected $kept_rejected
     note "footprint batch $batch: $kept of [llength $chosen] downsizes pass screening"
     return $resized
 }
@@ -215,22 +223,6 @@ proc ::reclaim::route_round {base edits work tag start_report start_count} {
     return [list $checkpoint $count]
 }
 
-# Nets of the start's slew violations that the start repair left open and
-# that no protection covers. Their drivers have no faster flavour, and a
-# larger driver would grow the area, so the wire is what can still change.
-proc ::reclaim::promotion_candidates {} {
-    variable repair_outcomes
-    set nets {}
-    dict for {key outcome} $repair_outcomes {
-        lassign $key kind pin
-        if {$kind ne "slew" || [dict get $outcome reason] in {mended clock protected}} { continue }
-        set net [pin_net $pin]
-        if {$net eq "" || [net_is_protected [$net getName]] || [$net getWire] eq "NULL"} { continue }
-        if {[$net getName] ni $nets} { lappend nets [$net getName] }
-    }
-    return $nets
-}
-
 proc ::reclaim::apply_edits {edits direction} {
     foreach edit $edits {
         lassign $edit kind name from to
@@ -284,17 +276,9 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set baseline [rebased_start $start_accept $current]
     set batch $first_batch
     set started [clock milliseconds]
-    set edits {}
-    set promoted {}
-    if {[llength [set nets [promotion_candidates]]]} {
-        lassign [promotion_layers] low high
-        foreach net $nets {
-            lappend edits [list promote $net $low $high]
-            lappend promoted $net
-        }
-        note "footprint batch $batch: promoting [join $nets {, }] to $low and $high"
-    }
-    lappend edits {*}[screen_downsizes $batch $promoted]
+    set targets [repair_targets $current]
+    set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
+    lappend edits {*}[repair_violations $batch $edits $targets]
     if {![llength $edits]} { return [list $base $current {}] }
     set tried [llength $edits]
 
@@ -302,6 +286,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     if {[catch {count_markers $base $work start_drc} counted]} {
         set start_drc $counted
         note "footprint batch $batch: no marker count for the checkpoint ($start_drc); keeping the last accepted checkpoint"
+        settle_repair_tries {}
         set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
         return [list $base $current [list [list $batch footprint $tried 0 $seconds]]]
     }
@@ -314,7 +299,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
             set kept [edits_clear_of_stops $edits [file join $work $tag.reroute.log]]
             if {!$dropped && [llength $kept] && [llength $kept] < [llength $edits]} {
                 note "$tag: dropping [expr {[llength $edits] - [llength $kept]}] edits on the nets of pins that the router could not reach"
-                set edits $kept
+                set edits [balance_area $kept]
                 set dropped 1
                 incr round -1
                 continue
@@ -359,15 +344,26 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                     foreach {scene list} $mended_failures {
                         foreach failure [lrange $list 0 4] { note "  $scene $failure" }
                     }
+                    # A mend that costs more leakage than the round saves
+                    # goes to the revert like a failed one.
                     if {![failure_count $mended_failures]} {
-                        set checkpoint $mended
-                        set result $mended_result
-                        set failures {}
+                        if {[catch {mending_pays $edits $mends} pays]} {
+                            note "${tag}_mend: $pays"
+                            set pays 0
+                        }
+                        if {$pays} {
+                            set checkpoint $mended
+                            set result $mended_result
+                            set failures {}
+                        } else {
+                            note "${tag}_mend: the steps add more leakage than the round's edits save; mend failed"
+                        }
                     }
                 }
             }
         }
         if {![failure_count $failures] && $drc <= $start_drc} {
+            settle_repair_tries $edits
             lappend footprint_edits {*}$edits
             set lines [edit_lines $edits]
             foreach step $mends { lappend lines [list reclaim_swap {*}$step] }
@@ -393,12 +389,11 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                 set driver [net_driver [[ord::get_db_block] findNet $name]]
                 if {[dict exists $drop $driver] || $drc > $start_drc} { continue }
                 lappend kept $edit
-            } elseif {[dict exists $drop $name] || $drc > $start_drc} {
-                dict set ::reclaim::rejected $name [list acceptance "" [expr {[dict exists $drop $name] ? [dict get $drop $name] : ""}] [lindex $edit 3]]
-            } else {
+            } elseif {![dict exists $drop $name] && $drc <= $start_drc} {
                 lappend kept $edit
             }
         }
+        set kept [balance_area $kept]
         if {![llength $kept]} { break }
 
         # With no edit in a failing cone the failures come from nets that the
@@ -409,6 +404,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         }
         set edits $kept
     }
+    settle_repair_tries {}
     set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
     return [list $base $current [list [list $batch footprint $tried 0 $seconds]]]
 }
@@ -440,7 +436,6 @@ proc ::reclaim::edits_clear_of_stops {edits log} {
             }
             if {$touched} { continue }
         } elseif {[dict exists $blocked $name]} {
-            dict set ::reclaim::rejected $name [list acceptance "" "" [lindex $edit 3]]
             continue
         }
         lappend kept $edit
@@ -457,7 +452,7 @@ proc ::reclaim::mend_targets {failures} {
     dict for {scene list} $failures {
         foreach failure $list {
             lassign $failure pin check slack floor
-            if {$check eq "missing"} { continue }
+            if {$check in {missing area}} { continue }
             set need [expr {$floor - $slack}]
             set key [list $pin $check]
             if {![dict exists $targets $key] || $need > [lindex [dict get $targets $key] 0]} {

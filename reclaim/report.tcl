@@ -85,6 +85,27 @@ proc ::reclaim::area_um2 {} {
     return $area
 }
 
+# Fast-corner Liberty leakage saved by the kept edits of each kind, in uW,
+# with the keys of the summary's edits.
+proc ::reclaim::kind_savings {} {
+    variable swaps
+    set saved [dict create vt_swaps 0.0 register_swaps 0.0 downsizes 0.0 buffer_removals 0.0 promotions 0.0 upsizes 0.0]
+    dict for {name entry} $swaps {
+        set key [expr {[is_register_master [dict get $entry to]] ? "register_swaps" : "vt_swaps"}]
+        dict set saved $key [expr {[dict get $saved $key] + [edit_saving [list swap $name [dict get $entry from] [dict get $entry to]]] * 1e-6}]
+    }
+    foreach edit $::reclaim::footprint_edits {
+        switch [lindex $edit 0] {
+            resize { set key [expr {[resize_kind $edit] eq "upsize" ? "upsizes" : "downsizes"}] }
+            remove_buffer { set key buffer_removals }
+            promote { set key promotions }
+            default { error "reclaim: no summary key for edit [lindex $edit 0]" }
+        }
+        dict set saved $key [expr {[dict get $saved $key] + [edit_saving $edit] * 1e-6}]
+    }
+    return $saved
+}
+
 proc ::reclaim::write_summary {path fingerprint start result area_before area_after edits batches result_kind} {
     variable settings
     variable step_seconds
@@ -114,13 +135,26 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
     lappend seconds_fields total [format %.1f $total]
     set edit_fields {}
     dict for {key value} $edits { lappend edit_fields $key $value }
+    set saved [kind_savings]
+    set saved_fields {}
+    dict for {key value} $edits {
+        if {[dict exists $saved $key]} { lappend saved_fields $key [format %.6f [dict get $saved $key]] }
+    }
     set open_list {}
     foreach entry [open_start_violations $start $result] {
         lassign $entry scene kind pin before after reason
+        set tries {}
+        if {[dict exists $::reclaim::repair_tries [list $kind $pin]]} {
+            foreach try [dict get $::reclaim::repair_tries [list $kind $pin]] {
+                lassign $try edit object figure outcome
+                lappend tries [json::write object edit [json::write string $edit] object [json::write string $object] \
+                    figure [expr {$figure eq "" ? "null" : [json_number $figure]}] outcome [json::write string $outcome]]
+            }
+        }
         lappend open_list [json::write object scene [json::write string $scene] kind [json::write string $kind] \
             pin [json::write string $pin] start [json_number $before] \
             end [expr {$after eq "" ? "null" : [json_number $after]}] \
-            reason [json::write string $reason]]
+            reason [json::write string $reason] tries [json::write array {*}$tries]]
     }
     set text [json::write object \
         fingerprint [json::write string $fingerprint] \
@@ -134,6 +168,7 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
             physical_after [json_number [dict get $after_fast leakage_physical_uw]]] \
         area_um2 [json::write object before [json_number $area_before] after [json_number $area_after]] \
         edits [json::write object {*}$edit_fields] \
+        leakage_saved_uw [json::write object {*}$saved_fields] \
         batches [json::write array {*}$batch_list] \
         seconds [json::write object {*}$seconds_fields] \
         start_violations [json::write array {*}$open_list] \

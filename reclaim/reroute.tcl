@@ -139,6 +139,7 @@ if {[llength $edits]} {
     set dirty [dict create]
     set edited {}
     set promoted {}
+    set widened [dict create]
     foreach edit $edits {
         lassign $edit kind name from to
         switch -- $kind {
@@ -146,6 +147,8 @@ if {[llength $edits]} {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL"} { error "reclaim: no instance $name" }
                 if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
+                set growth [expr {[[$db findMaster $to] getWidth] - [[$inst getMaster] getWidth]}]
+                if {$growth > 0} { dict set widened $name $growth }
                 $inst swapMaster [$db findMaster $to]
                 lappend edited $inst
                 foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
@@ -169,7 +172,14 @@ if {[llength $edits]} {
 
     # Only fillers under an edited cell go. A downsize keeps its origin and
     # overlaps none, so the fillers stay and only the gap it leaves is filled.
-    set edited_boxes [lmap inst $edited {box_of $inst}]
+    # An upsized cell overlaps its locked neighbours, so the fillers within
+    # its growth on either side go too, to give the legaliser room in the row.
+    set edited_boxes {}
+    foreach inst $edited {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set growth [expr {[dict exists $widened [$inst getName]] ? [dict get $widened [$inst getName]] : 0}]
+        lappend edited_boxes [list [expr {$x0 - $growth}] $y0 [expr {$x1 + $growth}] $y1]
+    }
     set filler_masters {}
     set removed 0
     foreach inst [$block getInsts] {

@@ -188,11 +188,17 @@ proc ::reclaim::run_body {db_path out work} {
     run_children outputs.tcl [list outputs $job_file [file join $work outputs.log]] 1
     write_changes [file join $out changes.tcl] $fingerprint
     write_reasons [file join $out reasons.tsv]
+    set registers 0
+    dict for {name entry} $swaps {
+        if {[is_register_master [dict get $entry to]]} { incr registers }
+    }
     set edits [dict create \
-        vt_swaps [dict size $swaps] \
-        downsizes [footprint_count resize] \
+        vt_swaps [expr {[dict size $swaps] - $registers}] \
+        register_swaps $registers \
+        downsizes [footprint_count downsize] \
         buffer_removals [footprint_count remove_buffer] \
         promotions [footprint_count promote] \
+        upsizes [footprint_count upsize] \
         undone_screening $::reclaim::undone_screening \
         undone_acceptance $::reclaim::undone_acceptance]
     step_end

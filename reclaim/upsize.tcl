@@ -1,0 +1,412 @@
+# repair edits of the reroute round for start violations the Vt phase left
+
+namespace eval ::reclaim {
+    variable area_ledger [dict create freed 0.0 added 0.0]
+    variable repair_tries [dict create]
+    variable repair_round {}
+}
+
+proc ::reclaim::master_area_um2 {name} {
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {[master_area $name] / ($scale * $scale)}]
+}
+
+# Area that an edit adds, in um2; negative when it frees area.
+proc ::reclaim::edit_area {edit} {
+    switch [lindex $edit 0] {
+        resize {
+            lassign $edit - name from to
+            return [expr {[master_area_um2 $to] - [master_area_um2 $from]}]
+        }
+        remove_buffer { return [expr {-[master_area_um2 [lindex $edit 2]]}] }
+        default { return 0.0 }
+    }
+}
+
+proc ::reclaim::resize_kind {edit} {
+    return [expr {[edit_area $edit] > 0 ? "upsize" : "downsize"}]
+}
+
+# Larger sizes of the same family at the same flavour position, smallest
+# first.
+proc ::reclaim::larger_sizes {master} {
+    variable master_family
+    variable master_flavour
+    variable family_sizes
+    variable family_flavours
+    if {![dict exists $master_family $master]} { return {} }
+    set size [dict get $master_family $master]
+    set family [lindex [split $size .] 0]
+    set position [dict get $master_flavour $master]
+    set area [master_area $master]
+    set found {}
+    foreach other [dict get $family_sizes $family] {
+        if {$other eq $size} { continue }
+        set flavours [dict get $family_flavours $other]
+        if {[llength $flavours] != [llength [dict get $family_flavours $size]]} { continue }
+        set candidate [lindex $flavours $position]
+        if {![usable_master $candidate]} { continue }
+        set candidate_area [master_area $candidate]
+        if {$candidate_area > $area} { lappend found [list $candidate $candidate_area] }
+    }
+    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
+}
+
+proc ::reclaim::next_larger {name} {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    set larger [larger_sizes $master]
+    if {![llength $larger]} { return {} }
+    return [list resize $name $master [lindex $larger 0]]
+}
+
+# Upsizes that the repair table allows for a violation at a pin, as
+# {resize INST FROM TO}: the next size of the net's driver for slew and
+# capacitance, and of each load on the early path's last net for hold, the
+# endpoint's own register last.
+proc ::reclaim::upsize_candidates {pin_name kind} {
+    set net [pin_net $pin_name]
+    if {$net eq "" || [net_is_protected [$net getName]]} { return {} }
+    if {$kind ne "hold"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [protection $driver] ne ""} { return {} }
+        set edit [next_larger $driver]
+        return [expr {[llength $edit] ? [list $edit] : {}}]
+    }
+    set own [pin_instance $pin_name]
+    set names {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set name [[$iterm getInst] getName]
+        if {$name ne $own && $name ni $names} { lappend names $name }
+    }
+    if {$own ne ""} { lappend names $own }
+    set edits {}
+    foreach name $names {
+        if {[protection $name] ne ""} { continue }
+        set edit [next_larger $name]
+        if {[llength $edit]} { lappend edits $edit }
+    }
+    return $edits
+}
+
+# Screens one resize in the main session like a downsize, and leaves it
+# applied when it passes. Returns {outcome figure}: kept, area (the figure
+# is the area the ledger lacks, in um2), or the check that it breaks with
+# its slack where known. A larger master draws on the round's area ledger,
+# and a smaller one, such as a hold repair's downsize, adds to it.
+proc ::reclaim::screen_upsize {inst_name to_master batch} {
+    variable area_ledger
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "reclaim: no instance $inst_name" }
+    set from [[$inst getMaster] getName]
+    set growth [expr {[master_area_um2 $to_master] - [master_area_um2 $from]}]
+    set short [expr {[dict get $area_ledger added] + $growth - [dict get $area_ledger freed]}]
+    if {$growth > 0 && $short > 1e-9} { return [list area [format %.4f $short]] }
+
+    set baseline [screen_all]
+    set before [electrical_slacks]
+    swap_master $inst_name $to_master
+    set verdict ""
+    set figure ""
+    set damage [electrical_damage $before [electrical_slacks]]
+    if {[llength $damage]} { lassign $damage verdict - figure }
+    if {$verdict eq ""} {
+        set failing [screen_all]
+        set verdict [new_screen_failure $baseline $failing]
+        if {$verdict ne ""} { set figure [worst_failure $failing $verdict] }
+    }
+    if {$verdict eq ""} {
+        set leaf [leaf_refusal $inst_name [main_slacks] $baseline]
+        if {[llength $leaf]} { lassign $leaf figure - verdict }
+    }
+    if {$verdict ne ""} {
+        swap_master $inst_name $from
+        return [list $verdict [expr {$figure eq "" ? "" : [format %.2f $figure]}]]
+    }
+    if {$growth > 0} {
+        dict set area_ledger added [expr {[dict get $area_ledger added] + $growth}]
+    } else {
+        dict set area_ledger freed [expr {[dict get $area_ledger freed] - $growth}]
+    }
+    return [list kept ""]
+}
+
+proc ::reclaim::worst_failure {failing check} {
+    set worst ""
+    dict for {pin failures} $failing {
+        foreach failure $failures {
+            lassign $failure scene kind predicted
+            if {$kind eq $check && ($worst eq "" || $predicted < $worst)} { set worst $predicted }
+        }
+    }
+    return $worst
+}
+
+# Start violations that the Vt acceptance still shows, {kind pin} ->
+# {start scene}, with the worst start slack over the scenes.
+proc ::reclaim::repair_targets {current} {
+    variable start_accept
+    set targets [dict create]
+    foreach entry [open_start_violations $start_accept $current] {
+        lassign $entry scene kind pin start
+        set key [list $kind $pin]
+        if {![dict exists $targets $key] || $start < [lindex [dict get $targets $key] 0]} {
+            dict set targets $key [list $start $scene]
+        }
+    }
+    return $targets
+}
+
+# Nets that the round's routine downsizes leave alone, so that no two edits
+# share a net: every net of a cell that a repair may edit.
+proc ::reclaim::repair_reserved_nets {targets} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    set nets [dict create]
+    dict for {key target} $targets {
+        lassign $key kind pin
+        set net [pin_net $pin]
+        if {$net ne ""} { dict set nets [$net getName] 1 }
+        foreach edit [upsize_candidates $pin $kind] { dict set names [lindex $edit 1] 1 }
+        if {$kind eq "hold"} {
+            foreach name [early_path_cells $pin] { dict set names $name 1 }
+        }
+    }
+    foreach name [dict keys $names] {
+        foreach net [instance_nets [$block findInst $name]] { dict set nets $net 1 }
+    }
+    return [dict keys $nets]
+}
+
+# The figure of a target as acceptance would read it: hold from the start's
+# worst slack plus the main session's change, slew and capacitance through
+# the per-scene prediction of the start repair.
+proc ::reclaim::repair_figure {key start} {
+    variable start_main
+    lassign $key kind pin
+    if {$kind ne "hold"} { return [worst_predicted [predicted_electrical [list $key]] $key] }
+    set main [lindex [dict get $start_main $pin] 1]
+    set now [lindex [pin_slacks $pin] 1]
+    if {"inf" in [list $main $now]} { error "reclaim: hold at $pin has no slack in the main session" }
+    return [expr {$start + $now - $main}]
+}
+
+proc ::reclaim::record_try {key edit object figure outcome} {
+    variable repair_tries
+    dict lappend repair_tries $key [list $edit $object $figure $outcome]
+    return [expr {[llength [dict get $repair_tries $key]] - 1}]
+}
+
+# One screened resize for a target. A resize that passes but does not move
+# the target's figure is undone.
+proc ::reclaim::try_resize {key start edit label batch} {
+    variable repair_round
+    variable area_ledger
+    lassign $edit - name from to
+    set before [repair_figure $key $start]
+    set ledger $area_ledger
+    lassign [screen_upsize $name $to $batch] outcome figure
+    if {$outcome eq "kept"} {
+        set figure [repair_figure $key $start]
+        if {$figure <= $before + 0.001} {
+            swap_master $name $from
+            set area_ledger $ledger
+            set outcome no_gain
+        }
+        set figure [format %.2f $figure]
+    }
+    set index [record_try $key $label $name $figure $outcome]
+    if {$outcome eq "kept"} {
+        lappend repair_round [dict create edit $edit key $key index $index gain [expr {$figure - $before}]]
+    }
+    note "  repair $label of $name to $to for [lindex $key 0] at [lindex $key 1]: $outcome $figure"
+    return [expr {$outcome eq "kept"}]
+}
+
+# The repair edits of a round for every target, tried in the order of the
+# repair table with the routine edits applied, and recorded under the
+# target's tries. Every edit of a row is tried unless the target is
+# predicted clear before. The main session is left as it was.
+proc ::reclaim::repair_violations {batch routine targets} {
+    variable area_ledger [dict create freed 0.0 added 0.0]
+    variable repair_tries [dict create]
+    variable repair_round {}
+    foreach edit $routine {
+        set area [edit_area $edit]
+        if {$area < 0} { dict set area_ledger freed [expr {[dict get $area_ledger freed] - $area}] }
+    }
+    if {![dict size $targets]} { return {} }
+    note [format "footprint batch %d: repairing %d start violations with %.4f um2 freed" \
+        $batch [dict size $targets] [dict get $area_ledger freed]]
+    apply_edits $routine do
+    set routine_names [lmap edit $routine {lindex $edit 1}]
+    set promotions {}
+
+    # A cell or net that an earlier violation's repair edited is not edited
+    # twice, as when several pins of one net fail.
+    set repaired {}
+    dict for {key target} $targets {
+        lassign $key kind pin
+        lassign $target start scene
+        if {[catch {repair_figure $key $start} figure]} {
+            record_try $key check $pin "" unchecked
+            note "  repair of $kind at $pin: $figure"
+            continue
+        }
+        if {$kind eq "hold"} {
+            set aim [setting hold_guard]
+            foreach name [early_path_cells $pin] {
+                if {$figure >= $aim} { break }
+                if {$name in $routine_names || [protection $name] ne ""} { continue }
+                if {$name in $repaired} {
+                    record_try $key downsize $name "" shared
+                    continue
+                }
+                set smaller [smaller_sizes [[[[ord::get_db_block] findInst $name] getMaster] getName]]
+                if {![llength $smaller]} { continue }
+                set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+                if {[try_resize $key $start [list resize $name $master [lindex $smaller 0]] downsize $batch]} {
+                    lappend repaired $name
+                }
+                set figure [repair_figure $key $start]
+            }
+        } else {
+            set aim 0.0
+        }
+        foreach edit [upsize_candidates $pin $kind] {
+            if {$figure >= $aim} { break }
+            if {[lindex $edit 1] in $routine_names} { continue }
+            if {[lindex $edit 1] in $repaired} {
+                record_try $key upsize [lindex $edit 1] "" shared
+                continue
+            }
+            if {[try_resize $key $start $edit upsize $batch]} { lappend repaired [lindex $edit 1] }
+            set figure [repair_figure $key $start]
+        }
+
+        # The router decides what a promotion gains, so it is not screened.
+        if {$kind ne "hold" && $figure < 0} {
+            set net [pin_net $pin]
+            if {$net eq "" || [net_is_protected [$net getName]] || [$net getWire] eq "NULL"} {
+                record_try $key promote [expr {$net eq "" ? "" : [$net getName]}] "" protected
+            } elseif {[$net getName] in $promotions} {
+                record_try $key promote [$net getName] "" shared
+            } else {
+                lassign [promotion_layers] low high
+                set edit [list promote [$net getName] $low $high]
+                set index [record_try $key promote [$net getName] "" kept]
+                lappend repair_round [dict create edit $edit key $key index $index gain 0.0]
+                lappend promotions [$net getName]
+            }
+        }
+    }
+
+    # back to the state before the round, which applies its edits itself
+    set edits [lmap entry $repair_round {dict get $entry edit}]
+    apply_edits [lreverse $edits] undo
+    apply_edits $routine undo
+    return $edits
+}
+
+# Nets that the round's repair edits free from the held set.
+proc ::reclaim::repair_freed_nets {} {
+    variable repair_round
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach entry $repair_round {
+        lassign [dict get $entry edit] kind name
+        if {$kind eq "promote"} {
+            dict set nets $name 1
+        } else {
+            foreach net [instance_nets [$block findInst $name]] { dict set nets $net 1 }
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc ::reclaim::set_try_outcome {entry outcome} {
+    variable repair_tries
+    set key [dict get $entry key]
+    set tries [dict get $repair_tries $key]
+    lset tries [dict get $entry index] 3 $outcome
+    dict set repair_tries $key $tries
+}
+
+# When a revert drops edits that freed area, the upsizes that gained least
+# go until the kept edits free at least what the kept upsizes add.
+proc ::reclaim::balance_area {edits} {
+    variable repair_round
+    set added 0.0
+    set freed 0.0
+    foreach edit $edits {
+        set area [edit_area $edit]
+        if {$area > 0} { set added [expr {$added + $area}] } else { set freed [expr {$freed - $area}] }
+    }
+    if {$added <= $freed + 1e-9} { return $edits }
+    set ranked {}
+    foreach entry $repair_round {
+        if {[dict get $entry edit] in $edits && [edit_area [dict get $entry edit]] > 0} {
+            lappend ranked [list $entry [dict get $entry gain]]
+        }
+    }
+    set dropped {}
+    foreach item [lsort -real -index 1 $ranked] {
+        if {$added <= $freed + 1e-9} { break }
+        set entry [lindex $item 0]
+        set added [expr {$added - [edit_area [dict get $entry edit]]}]
+        lappend dropped [dict get $entry edit]
+        set_try_outcome $entry area
+    }
+    note "revert: [llength $dropped] upsizes dropped to keep the area within what the kept edits free"
+    set kept {}
+    foreach edit $edits {
+        if {$edit ni $dropped} { lappend kept $edit }
+    }
+    return $kept
+}
+
+# Tries whose edit did not stay in the round's kept edits were dropped by
+# acceptance, unless the area balance took them first.
+proc ::reclaim::settle_repair_tries {kept} {
+    variable repair_round
+    variable repair_tries
+    foreach entry $repair_round {
+        set key [dict get $entry key]
+        set outcome [lindex [dict get $repair_tries $key] [dict get $entry index] 3]
+        if {$outcome eq "kept" && [dict get $entry edit] ni $kept} { set_try_outcome $entry acceptance }
+    }
+}
+
+# Fast-corner Liberty leakage of a master, in pW. A master without a figure
+# stops the comparison, because it would read as free.
+proc ::reclaim::liberty_leakage {master} {
+    variable leakage_pw
+    if {![dict exists $leakage_pw $master]} { error "reclaim: no Liberty leakage for $master" }
+    return [dict get $leakage_pw $master]
+}
+
+# Leakage an edit saves, in pW.
+proc ::reclaim::edit_saving {edit} {
+    switch [lindex $edit 0] {
+        resize - swap {
+            lassign $edit - name from to
+            return [expr {[liberty_leakage $from] - [liberty_leakage $to]}]
+        }
+        remove_buffer { return [liberty_leakage [lindex $edit 2]] }
+        promote - reroute { return 0.0 }
+        default { error "reclaim: no leakage rule for edit [lindex $edit 0]" }
+    }
+}
+
+# 1 when the leakage that a round's mending steps {instance before after}
+# add is less than what its edits save, 0 otherwise.
+proc ::reclaim::mending_pays {edits mends} {
+    set saved 0.0
+    foreach edit $edits { set saved [expr {$saved + [edit_saving $edit]}] }
+    set added 0.0
+    foreach step $mends {
+        lassign $step name before after
+        set added [expr {$added + [liberty_leakage $after] - [liberty_leakage $before]}]
+    }
+    return [expr {$added < $saved ? 1 : 0}]
+}
