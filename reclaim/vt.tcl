@@ -460,7 +460,9 @@ proc ::reclaim::vt_candidates {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[protection $name] ne ""} { continue }
-        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ne "batch"} { continue }
+        # A leaf refusal depends on what else the batch swapped, so the
+        # register is tried again in a later, smaller pass.
+        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ni {batch leaf}} { continue }
         if {[dict exists $::reclaim::repair_cells $name]} { continue }
         set master [[$inst getMaster] getName]
         set higher [higher_flavours $master]
