@@ -347,16 +347,18 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                     # A mend that costs more leakage than the round saves
                     # goes to the revert like a failed one.
                     if {![failure_count $mended_failures]} {
-                        if {[catch {mending_pays $edits $mends} pays]} {
-                            note "${tag}_mend: $pays"
-                            set pays 0
+                        if {[catch {mending_balance $edits $mends} balance]} {
+                            note "${tag}_mend: $balance"
+                            set balance {1 0}
                         }
-                        if {$pays} {
+                        lassign $balance added saved
+                        note [format "%s_mend: the steps add %.1f pW of leakage, the edits save %.1f pW" $tag $added $saved]
+                        if {$added < $saved} {
                             set checkpoint $mended
                             set result $mended_result
                             set failures {}
                         } else {
-                            note "${tag}_mend: the steps add more leakage than the round's edits save; mend failed"
+                            note "${tag}_mend: mend failed on leakage"
                         }
                     }
                 }

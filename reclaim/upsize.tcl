@@ -398,9 +398,9 @@ proc ::reclaim::edit_saving {edit} {
     }
 }
 
-# 1 when the leakage that a round's mending steps {instance before after}
-# add is less than what its edits save, 0 otherwise.
-proc ::reclaim::mending_pays {edits mends} {
+# Leakage in pW that a round's mending steps {instance before after} add
+# and that its edits save, as {added saved}.
+proc ::reclaim::mending_balance {edits mends} {
     set saved 0.0
     foreach edit $edits { set saved [expr {$saved + [edit_saving $edit]}] }
     set added 0.0
@@ -408,5 +408,11 @@ proc ::reclaim::mending_pays {edits mends} {
         lassign $step name before after
         set added [expr {$added + [liberty_leakage $after] - [liberty_leakage $before]}]
     }
+    return [list $added $saved]
+}
+
+# 1 when the mending costs less leakage than the edits save
+proc ::reclaim::mending_pays {edits mends} {
+    lassign [mending_balance $edits $mends] added saved
     return [expr {$added < $saved ? 1 : 0}]
 }

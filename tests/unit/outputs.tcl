@@ -170,7 +170,7 @@ proc summary {} {
     set lines [split [string trimright [::unit::read_text [output reasons.tsv]] "\n"] "\n"]
     ::unit::equal [join {instance master kind reason figure unit scene} "\t"] [lindex $lines 0] header
     set structural {clock dont_touch sram_interface port_buffer synchronizer physical register}
-    set measured {setup hold slew capacitance start_violation}
+    set measured {setup hold slew capacitance leaf start_violation}
     set codes [concat $structural $measured acceptance not_considered]
     set result [dict get [result_dump] masters]
     set rows 0
@@ -241,7 +241,7 @@ proc summary {} {
     foreach key {before after} {
         ::unit::true {[string is double -strict [dict get $summary area_um2 $key]]} "area_um2.$key"
     }
-    foreach key {vt_swaps downsizes buffer_removals promotions undone_screening undone_acceptance} {
+    foreach key {vt_swaps register_swaps downsizes buffer_removals promotions upsizes undone_screening undone_acceptance} {
         ::unit::true {[dict exists $summary edits $key] && [string is integer -strict [dict get $summary edits $key]]} "edits.$key"
     }
     foreach batch [dict get $summary batches] {
@@ -263,7 +263,8 @@ proc summary {} {
         ::unit::true {[dict exists $summary settings $key]} "settings has no $key"
     }
     set swaps [llength [lsearch -all -index 0 [change_commands] reclaim_swap]]
-    ::unit::equal $swaps [dict get $summary edits vt_swaps] "vt_swaps against the swaps in changes.tcl"
+    ::unit::equal $swaps [expr {[dict get $summary edits vt_swaps] + [dict get $summary edits register_swaps]}] \
+        "vt_swaps and register_swaps against the swaps in changes.tcl"
     ::unit::equal [expr {$swaps ? "edited" : "start"}] [dict get $summary result] "result"
     ::unit::true {[dict get $summary area_um2 after] <= [dict get $summary area_um2 before]} "area grew"
 }
