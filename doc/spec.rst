@@ -232,7 +232,10 @@ with it every endpoint launched or captured on that leaf. A register swap
 therefore marks every endpoint on its clock leaf as touched. Screening
 refuses the swap when one of those endpoints is within ``leaf_shift`` of its
 floor, and the undo rules search the registers of the failing endpoint's
-launch and capture leaves as well as its path. Synchronisers stay protected.
+launch and capture leaves as well as its path. The refusal is decided once
+the undo rules have passed every endpoint of the batch, since until then the
+batch's other swaps hold margins down, and a refused register is tried again
+in a later pass. Synchronisers stay protected.
 
 Edits
 -----

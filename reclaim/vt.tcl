@@ -260,7 +260,9 @@ proc ::reclaim::leaf_refusal {name now {skip {}}} {
 
 # A register swap moves its leaf's arrival by up to leaf_shift, which the
 # main session cannot be trusted to see, so the batch's register swaps with
-# an endpoint that close to its floor are undone before screening.
+# an endpoint that close to its floor are undone. This runs once the path
+# and cone undo have passed every endpoint, because before that the batch's
+# other swaps take margins below zero that screening then gives back.
 proc ::reclaim::refuse_leaf_swaps {batch} {
     variable swaps
     variable undone_screening
@@ -511,10 +513,9 @@ proc ::reclaim::vt_batch {batch candidates} {
 
     # electrical checks first, since a slew miss also moves delays
     undo_electrical $before [electrical_slacks] $batch
-    refuse_leaf_swaps $batch
 
-    # path first, then the fan-in cones, then the whole batch, so that a
-    # batch costs at most four screenings
+    # path first, then the fan-in cones, then the leaf rule, then the whole
+    # batch, so that a batch costs at most five screenings
     set failing [screen_all]
     if {[dict size $failing]} {
         dict for {pin failures} $failing { mend_endpoint $pin $failures $batch }
@@ -531,6 +532,7 @@ proc ::reclaim::vt_batch {batch candidates} {
         }
         set failing [screen_all]
     }
+    if {![dict size $failing] && [refuse_leaf_swaps $batch]} { set failing [screen_all] }
     if {[dict size $failing]} {
         note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
         foreach name [dict keys $swaps] {

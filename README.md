@@ -154,11 +154,14 @@ full-size target is back at run 3's settings.
   capacitance mending takes one step on the driver even when that does not
   cover the shortfall.
 - Buffer and hold-cell removal are not built, so every buffer is listed as
-  `not_considered`. Layer promotion is built for the nets of start slew
-  violations that the start repair could not mend.
+  `not_considered`. Repair upsizes and layer promotion are built for the
+  start's hold, slew and capacitance violations that the Vt phase left.
 - A register swap is refused when an endpoint on its clock leaf is within
   `leaf_shift` (0.1 ps) of its floor. The figure is the clock-pin difference
   of DFFHQx4 and was not measured on the tile's own leaves.
+- Repair upsizes keep any edit that moves a violation's figure, so a hold
+  miss that no edit can clear still collects upsizes that gain hundredths of
+  a ps and cost leakage (see `runs/compute_tile_reduced/registers_upsizes.md`).
 - The main session's fast-corner slews differ from acceptance (116 ps
   against 133 ps on one reduced-tile pin), so the start repair can pass a
   step that acceptance then finds short. `reasons.tsv` follows the repair's
