@@ -431,8 +431,10 @@ its outcome is one of these:
      - screening found that check broken elsewhere, with the slack where known
    * - ``shared``
      - another violation's repair already edited that cell or net
-   * - ``protected``
-     - the net cannot be promoted because it is protected or has no wire
+   * - ``clock``, ``protected``
+     - no edit is legal, because the Vt phase found the violation on the
+       clock network or on another protected object, or the net to promote
+       is protected or has no wire
    * - ``acceptance``
      - the round's acceptance, or its revert, dropped the edit
    * - ``unchecked``

@@ -248,6 +248,14 @@ proc ::reclaim::repair_violations {batch routine targets} {
     dict for {key target} $targets {
         lassign $key kind pin
         lassign $target start scene
+
+        # The Vt phase found the pin, its net or its cells on the clock
+        # network or otherwise protected, and no other edit may touch them.
+        set reason [dict get $::reclaim::repair_outcomes $key reason]
+        if {$reason in {clock protected}} {
+            record_try $key none $pin "" $reason
+            continue
+        }
         if {[catch {repair_figure $key $start} figure]} {
             record_try $key check $pin "" unchecked
             note "  repair of $kind at $pin: $figure"
@@ -274,23 +282,23 @@ proc ::reclaim::repair_violations {batch routine targets} {
             set aim 0.0
         }
         foreach edit [upsize_candidates $pin $kind] {
-            if {$figure >= $aim} { break }
-            if {[lindex $edit 1] in $routine_names} { continue }
             if {[lindex $edit 1] in $repaired} {
                 record_try $key upsize [lindex $edit 1] "" shared
                 continue
             }
+            if {$figure >= $aim} { break }
+            if {[lindex $edit 1] in $routine_names} { continue }
             if {[try_resize $key $start $edit upsize $batch]} { lappend repaired [lindex $edit 1] }
             set figure [repair_figure $key $start]
         }
 
         # The router decides what a promotion gains, so it is not screened.
-        if {$kind ne "hold" && $figure < 0} {
-            set net [pin_net $pin]
+        set net [expr {$kind eq "hold" ? "" : [pin_net $pin]}]
+        if {$net ne "" && [$net getName] in $promotions} {
+            record_try $key promote [$net getName] "" shared
+        } elseif {$kind ne "hold" && $figure < 0} {
             if {$net eq "" || [net_is_protected [$net getName]] || [$net getWire] eq "NULL"} {
                 record_try $key promote [expr {$net eq "" ? "" : [$net getName]}] "" protected
-            } elseif {[$net getName] in $promotions} {
-                record_try $key promote [$net getName] "" shared
             } else {
                 lassign [promotion_layers] low high
                 set edit [list promote [$net getName] $low $high]
