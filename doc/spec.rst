@@ -429,6 +429,9 @@ its outcome is one of these:
        figure is the shortfall in um2
    * - ``setup``, ``hold``, ``slew``, ``capacitance``
      - screening found that check broken elsewhere, with the slack where known
+   * - ``short``
+     - it passed screening, but the whole row left the violation open with
+       no promotion to decide it, so the row's resizes were given back
    * - ``shared``
      - another violation's repair already edited that cell or net
    * - ``clock``, ``protected``

@@ -261,6 +261,8 @@ proc ::reclaim::repair_violations {batch routine targets} {
             note "  repair of $kind at $pin: $figure"
             continue
         }
+        set ledger $area_ledger
+        set row_start [llength $repair_round]
         if {$kind eq "hold"} {
             set aim [setting hold_guard]
             foreach name [early_path_cells $pin] {
@@ -306,6 +308,22 @@ proc ::reclaim::repair_violations {batch routine targets} {
                 lappend repair_round [dict create edit $edit key $key index $index gain 0.0]
                 lappend promotions [$net getName]
             }
+        }
+
+        # A row that leaves the violation open, with no promotion to decide
+        # it, gives its resizes back, since they would cost area and leakage
+        # for nothing.
+        set row [lrange $repair_round $row_start end]
+        if {$figure < 0 && [llength $row] && "promote" ni [lmap entry $row {lindex [dict get $entry edit] 0}]} {
+            foreach entry [lreverse $row] {
+                lassign [dict get $entry edit] - name from
+                swap_master $name $from
+                set_try_outcome $entry short
+                set repaired [lsearch -all -inline -not -exact $repaired $name]
+            }
+            set repair_round [lrange $repair_round 0 [expr {$row_start - 1}]]
+            set area_ledger $ledger
+            note [format "  repair of %s at %s left it at %.2f; %d resizes given back" $kind $pin $figure [llength $row]]
         }
     }
 

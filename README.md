@@ -159,9 +159,10 @@ full-size target is back at run 3's settings.
 - A register swap is refused when an endpoint on its clock leaf is within
   `leaf_shift` (0.1 ps) of its floor. The figure is the clock-pin difference
   of DFFHQx4 and was not measured on the tile's own leaves.
-- Repair upsizes keep any edit that moves a violation's figure, so a hold
-  miss that no edit can clear still collects upsizes that gain hundredths of
-  a ps and cost leakage (see `runs/compute_tile_reduced/registers_upsizes.md`).
+- A repair row that clears its violation keeps every resize that moved the
+  figure, however little each gained. The give-back of a row that leaves its
+  violation open was checked in the main session only, not through a
+  reroute round (see `runs/compute_tile_reduced/registers_upsizes.md`).
 - The main session's fast-corner slews differ from acceptance (116 ps
   against 133 ps on one reduced-tile pin), so the start repair can pass a
   step that acceptance then finds short. `reasons.tsv` follows the repair's
