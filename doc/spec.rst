@@ -178,7 +178,8 @@ the slew and capacitance violations present at the start.
 Acceptance also requires ``check_placement`` to be clean, the standard-cell
 area to be no larger than at the start, and, after a reroute round, no router
 marker that the start does not have (see Reroute round) and every protected
-net's wire unchanged.
+net's wire unchanged. Each scene's acceptance measures the area, and a larger
+one is the failure ``area``, which no mending can cover.
 
 Cells and families
 ------------------
@@ -231,7 +232,10 @@ with it every endpoint launched or captured on that leaf. A register swap
 therefore marks every endpoint on its clock leaf as touched. Screening
 refuses the swap when one of those endpoints is within ``leaf_shift`` of its
 floor, and the undo rules search the registers of the failing endpoint's
-launch and capture leaves as well as its path. Synchronisers stay protected.
+launch and capture leaves as well as its path. The refusal is decided once
+the undo rules have passed every endpoint of the batch, since until then the
+batch's other swaps hold margins down, and a refused register is tried again
+in a later pass. Synchronisers stay protected.
 
 Edits
 -----
@@ -275,11 +279,19 @@ family. Each step up is ranked by leakage saved per picosecond of slow-corner
 delay added, where the delay added is the instance's present worst arc delay
 scaled by the two flavours' delay ratio measured on the same arc. Swaps are
 applied in batches of ``vt_batch_size``. After each batch the endpoints are
-screened against their floors. For every endpoint under its floor the swaps on
-its worst path, and the swaps on cells that load a net of that path, are undone
-one at a time, cheapest saving first, until it passes. When acceptance fails,
-only the swaps in the failing endpoints' fan-in cones and on the loads of those
-cones' nets are undone, and acceptance runs again. After
+screened against their floors. For every endpoint under its floor, the swaps
+on its worst path, on cells that load a net of that path and on the registers
+of its launch and capture clock leaves are undone one at a time, largest
+estimated loss at that endpoint first, until it passes. A path cell's loss is
+its arc delay on the path times the share of that delay that its step added,
+from the two masters' delay ratio, which is measured once per master pair on
+the first cell that needs it. A register on the leaves, the endpoint's own
+included, counts as ``leaf_shift`` and a load as nothing, and among equal
+figures the cheapest saving goes first. For a hold miss a path cell's figure
+counts the other way, because a slower path cell helps hold. When acceptance
+fails, only the swaps in the failing endpoints' fan-in cones, on the loads of
+those cones' nets and on the clock leaves of their registers are undone, and
+acceptance runs again. After
 ``accept_retries`` failures the whole batch is undone. An instance that is
 already one step up can take a second step in a later pass. Undoing that step
 returns it to its first step, never to its start master, because the first
@@ -399,7 +411,38 @@ round's upsizes add, and it is refused otherwise. When the revert round takes
 back freed area, the upsizes that gained least slack go with it. Every try
 is written to ``summary.json`` under the violation's ``tries``, and a
 violation is listed as unfixable only after every edit in its row has been
-tried.
+tried. A try's figure is the violation's predicted slack after the edit, and
+its outcome is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Outcome
+     - Meaning
+   * - ``kept``
+     - the edit passed screening and is in the round that was kept
+   * - ``no_gain``
+     - it passed screening but did not move the violation's figure
+   * - ``area``
+     - the round's downsizes and removals do not free the area it adds; the
+       figure is the shortfall in um2
+   * - ``setup``, ``hold``, ``slew``, ``capacitance``
+     - screening found that check broken elsewhere, with the slack where known
+   * - ``short``
+     - it passed screening, but the whole row left the violation open with
+       no promotion to decide it, so the row's resizes were given back
+   * - ``shared``
+     - another violation's repair already edited that cell or net
+   * - ``clock``, ``protected``
+     - no edit is legal, because the Vt phase found the violation on the
+       clock network or on another protected object, or the net to promote
+       is protected or has no wire
+   * - ``acceptance``
+     - the round's acceptance, or its revert, dropped the edit
+   * - ``unchecked``
+     - the main session cannot predict the violation's figure, so no edit
+       was tried for it
 
 Judging a round
 ^^^^^^^^^^^^^^^

@@ -171,6 +171,7 @@ step_done global_route_start
 set dirty [dict create]
 set edited {}
 set promoted {}
+set widened [dict create]
 foreach edit $edits {
     lassign $edit kind name from to
     switch -- $kind {
@@ -179,6 +180,8 @@ foreach edit $edits {
             if {$inst eq "NULL"} { error "reclaim: no instance $name" }
             if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
             lappend edited [list $edit $inst {*}[$inst getOrigin] [$inst getOrient]]
+            set growth [expr {[[$db findMaster $to] getWidth] - [[$inst getMaster] getWidth]}]
+            if {$growth > 0} { dict set widened $name $growth }
             $inst swapMaster [$db findMaster $to]
             foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
         }
@@ -201,7 +204,15 @@ step_done edits
 
 # Only fillers under an edited cell go. A downsize keeps its origin and
 # overlaps none, so the fillers stay and only the gap it leaves is filled.
-set edited_boxes [lmap entry $edited {box_of [lindex $entry 1]}]
+# An upsized cell overlaps its locked neighbours, so the fillers within its
+# growth on either side go too, to give the legaliser room in the row.
+set edited_boxes {}
+foreach entry $edited {
+    set inst [lindex $entry 1]
+    lassign [box_of $inst] x0 y0 x1 y1
+    set growth [expr {[dict exists $widened [$inst getName]] ? [dict get $widened [$inst getName]] : 0}]
+    lappend edited_boxes [list [expr {$x0 - $growth}] $y0 [expr {$x1 + $growth}] $y1]
+}
 set filler_masters {}
 set removed_fillers {}
 foreach inst [$block getInsts] {
