@@ -358,17 +358,33 @@ instance and the output net. Its role is read from timing before it is tried:
 it is a hold fix when, in some scene, the early path through it has less
 hold slack than the cell's own early delay, so that the endpoint would fail
 hold without it, and a repeater otherwise. Both kinds are screened alike, and
-the role is written to ``reasons.tsv`` for a buffer that stays.
+the role is written to ``reasons.tsv`` for every buffer that stays.
+
+The main session's absolute hold slacks can be far off acceptance, so the
+path's slack in a scene is the start acceptance's hold slack of the worst
+endpoint in the buffer's fan-out, plus the margin that the main session's
+worst early path through the buffer has over that endpoint. The cell's
+early delay is its Liberty arc delay in that scene with the early derate.
 
 Screening removes the buffer in the main session, gives the merged net a
-wire estimate (its pins' Steiner length on the highest layer RC for setup and
-slew, on the lowest for hold) in every corner, and judges the edit against
-the floors, in all four scenes for hold, because a hold cell is often needed
-only at the fast corner. A removal that fails slew or setup there is tried
-once more with the merged net promoted to the lowest-resistance layer pair,
-estimated with that pair's RC; if it passes, the round promotes the net. A
-removal that fails either way is undone, and the buffer is listed with the
-check, the scene and the slack that the removal left.
+wire estimate in every corner, and judges the edit against the floors, in
+all four scenes for hold, because a hold cell is often needed only at the
+fast corner. The estimate is a pi model on the driver with the half-perimeter
+of the pins' bounding box as the wire length, and an Elmore delay to each
+load over its Manhattan distance from the driver. It takes the highest
+resistance and capacitance per micron among the routing layers in use for
+setup and slew, and the lowest for hold. A removal that fails slew or setup
+there is tried once more with the merged net promoted to the lowest-resistance
+layer pair, estimated with that pair's RC; if it passes, the round promotes
+the net. A removal that fails either way is undone, and the buffer is listed
+with the check, the scene and the slack that the removal left.
+
+Removals are screened one at a time, most leakage first, with the round's
+downsizes and the removals already passed in place. A buffer on a net of
+another edit of the round is screened all the same, so that a failing one is
+listed with its check, and one that passes is listed as ``round_full``. The
+round takes at most ``footprint_batch_size`` removals besides its
+downsizes.
 
 Repair upsizes
 ^^^^^^^^^^^^^^
@@ -650,6 +666,10 @@ Reasons
      - a buffer on a near-critical net, which the round holds in place
    * - ``marker``
      - the removal's merged net met a router marker, and the edit was dropped
+   * - ``round_full``
+     - a removal that the round had no room for: it passed screening on a
+       net of another edit of the round, or the round already held
+       ``footprint_batch_size`` removals
    * - ``register``
      - a register, left at its Vt because ``swap_registers`` is off
    * - ``leaf``
@@ -755,7 +775,7 @@ of every run.
        one sample instance of each master pair
    * - ``footprint_batch_size``
      - 300
-     - downsizes per reroute round
+     - downsizes per reroute round, and removals per round besides them
    * - ``mend_limit``
      - 40
      - failing checks of a round that mending takes on; a round with more

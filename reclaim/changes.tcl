@@ -123,11 +123,25 @@ proc ::reclaim::replay::reclaim_resize {inst from to} {
     incr count
 }
 
+# Without edits the buffer stays, and its two nets are routed again.
 proc ::reclaim::replay::reclaim_remove_buffer {inst master input_net output_net} {
     variable batch_edits
     variable count
+    variable no_edits
     check_fingerprint
-    lappend batch_edits [list remove_buffer $inst $master $input_net $output_net]
+    expected_master $inst $master
+    set nets {}
+    foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+        if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    if {$input_net ni $nets || $output_net ni $nets} {
+        ::reclaim::fail "change list expects buffer $inst between $input_net and $output_net, database has [join $nets {, }]"
+    }
+    if {$no_edits} {
+        lappend batch_edits [list reroute $input_net] [list reroute $output_net]
+    } else {
+        lappend batch_edits [list remove_buffer $inst $master $input_net $output_net]
+    }
     incr count
 }
 

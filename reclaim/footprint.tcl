@@ -201,7 +201,8 @@ proc ::reclaim::read_file {path} {
 }
 
 # A round and up to two later passes for the nets of markers that the round
-# added, each counted on the written database. Returns {checkpoint count}.
+# added, each counted on the written database. Returns {checkpoint count
+# report}.
 proc ::reclaim::route_round {base edits work tag start_report start_count} {
     set checkpoint [reroute_child $base $edits $work $tag]
     lassign [count_markers $checkpoint $work $tag] count report
@@ -212,7 +213,7 @@ proc ::reclaim::route_round {base edits work tag start_report start_count} {
         set checkpoint [reroute_child $checkpoint {} $work ${tag}_pass$pass $nets]
         lassign [count_markers $checkpoint $work ${tag}_pass$pass] count report
     }
-    return [list $checkpoint $count]
+    return [list $checkpoint $count $report]
 }
 
 # Nets of the start's slew violations that the start repair left open and
@@ -232,10 +233,24 @@ proc ::reclaim::promotion_candidates {} {
 }
 
 proc ::reclaim::apply_edits {edits direction} {
-    foreach edit $edits {
+    foreach edit [expr {$direction eq "undo" ? [lreverse $edits] : $edits}] {
         lassign $edit kind name from to
-        if {$kind ne "resize"} { continue }
-        swap_master $name [expr {$direction eq "undo" ? $from : $to}]
+        switch $kind {
+            resize { swap_master $name [expr {$direction eq "undo" ? $from : $to}] }
+            remove_buffer {
+                if {$direction eq "undo"} {
+                    restore_buffer $name
+                } else {
+                    estimate_net [remove_buffer $name]
+                }
+            }
+            promote {
+                # a removal's merged net is estimated on the pair it is promoted to
+                if {$direction eq "do" && [merged_net $name]} {
+                    estimate_net [[ord::get_db_block] findNet $name] [list $from $to]
+                }
+            }
+        }
     }
 }
 
@@ -245,6 +260,7 @@ proc ::reclaim::edit_lines {edits} {
         switch [lindex $edit 0] {
             resize { lappend lines [lreplace $edit 0 0 reclaim_resize] }
             promote { lappend lines [lreplace $edit 0 0 reclaim_promote] }
+            remove_buffer { lappend lines [lreplace $edit 0 0 reclaim_remove_buffer] }
         }
     }
     return $lines
@@ -295,6 +311,9 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         note "footprint batch $batch: promoting [join $nets {, }] to $low and $high"
     }
     lappend edits {*}[screen_downsizes $batch $promoted]
+
+    # buffer and hold-cell removals, screened with the downsizes in place
+    lappend edits {*}[screen_removals $batch $edits]
     if {![llength $edits]} { return [list $base $current {}] }
     set tried [llength $edits]
 
@@ -322,7 +341,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
             note "$tag: keeping the last accepted checkpoint"
             break
         }
-        lassign $routed checkpoint drc
+        lassign $routed checkpoint drc drc_report
         set spefs [extract_checkpoint $checkpoint $work $tag]
         set result [accept_scenes $checkpoint $spefs $work $tag]
         set failures [judge $baseline $result 1]
@@ -369,6 +388,9 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         }
         if {![failure_count $failures] && $drc <= $start_drc} {
             lappend footprint_edits {*}$edits
+            foreach edit $edits {
+                if {[lindex $edit 0] eq "remove_buffer"} { commit_removal [lindex $edit 1] }
+            }
             set lines [edit_lines $edits]
             foreach step $mends { lappend lines [list reclaim_swap {*}$step] }
             record_batch $batch footprint $lines
@@ -385,16 +407,28 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
                 foreach name [fanin_instances [lindex $failure 0]] { dict set drop $name $scene }
             }
         }
-        # a promoted net goes with its driver
+        # A promoted net goes with its driver, or with the removal that
+        # merged it. A removal whose merged net met a new marker is listed
+        # for it.
+        set marker_nets [expr {$drc > $start_drc ? [new_marker_nets $start_report $drc_report] : {}}]
+        set removal_of [dict create]
+        foreach edit $edits {
+            if {[lindex $edit 0] eq "remove_buffer"} { dict set removal_of [lindex $edit 3] [lindex $edit 1] }
+        }
         set kept {}
         foreach edit $edits {
             lassign $edit kind name
+            set scene [expr {[dict exists $drop $name] ? [dict get $drop $name] : ""}]
             if {$kind eq "promote"} {
-                set driver [net_driver [[ord::get_db_block] findNet $name]]
-                if {[dict exists $drop $driver] || $drc > $start_drc} { continue }
+                set owner [expr {[dict exists $removal_of $name] ? [dict get $removal_of $name]
+                    : [net_driver [[ord::get_db_block] findNet $name]]}]
+                if {[dict exists $drop $owner] || $drc > $start_drc} { continue }
                 lappend kept $edit
+            } elseif {$kind eq "remove_buffer" && ([dict exists $drop $name] || $drc > $start_drc)} {
+                set reason [expr {[lindex $edit 3] in $marker_nets ? "marker" : "acceptance"}]
+                dict set ::reclaim::buffer_reasons $name [list $reason "" "" $scene]
             } elseif {[dict exists $drop $name] || $drc > $start_drc} {
-                dict set ::reclaim::rejected $name [list acceptance "" [expr {[dict exists $drop $name] ? [dict get $drop $name] : ""}] [lindex $edit 3]]
+                dict set ::reclaim::rejected $name [list acceptance "" $scene [lindex $edit 3]]
             } else {
                 lappend kept $edit
             }
@@ -440,7 +474,11 @@ proc ::reclaim::edits_clear_of_stops {edits log} {
             }
             if {$touched} { continue }
         } elseif {[dict exists $blocked $name]} {
-            dict set ::reclaim::rejected $name [list acceptance "" "" [lindex $edit 3]]
+            if {$kind eq "remove_buffer"} {
+                dict set ::reclaim::buffer_reasons $name [list acceptance "" "" ""]
+            } else {
+                dict set ::reclaim::rejected $name [list acceptance "" "" [lindex $edit 3]]
+            }
             continue
         }
         lappend kept $edit

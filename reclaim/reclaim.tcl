@@ -6,6 +6,6 @@ namespace eval ::reclaim {
     variable version 0.1
 }
 
-foreach part {settings log config cells session inputs protect floors accept vt repair footprint promote changes report run} {
+foreach part {settings log config cells session inputs protect floors accept vt repair footprint buffers promote changes report run} {
     source [file join [file dirname [file normalize [info script]]] $part.tcl]
 }

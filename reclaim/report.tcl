@@ -4,9 +4,11 @@ package require json::write
 
 proc ::reclaim::write_reasons {path} {
     variable rejected
+    variable buffer_roles
+    variable buffers_not_considered 0
     set block [ord::get_db_block]
     set channel [open $path w]
-    puts $channel [join {instance master kind reason figure unit scene} "\t"]
+    puts $channel [join {instance master kind reason figure unit scene role} "\t"]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -15,7 +17,13 @@ proc ::reclaim::write_reasons {path} {
         if {[is_buffer_master $master]} { lappend kinds buffer }
         foreach kind $kinds {
             lassign [instance_reason $name $master $kind] reason figure unit scene
-            puts $channel [join [list $name $master $kind $reason $figure $unit $scene] "\t"]
+            set role ""
+            if {$kind eq "buffer"} {
+                if {![dict exists $buffer_roles $name]} { dict set buffer_roles $name [lindex [buffer_role $name] 0] }
+                set role [dict get $buffer_roles $name]
+                if {$reason eq "not_considered"} { incr buffers_not_considered }
+            }
+            puts $channel [join [list $name $master $kind $reason $figure $unit $scene $role] "\t"]
         }
     }
     close $channel
@@ -33,10 +41,11 @@ proc ::reclaim::instance_reason {name master kind} {
     }
     if {$kind eq "buffer"} {
         variable buffer_reasons
-        if {[info exists buffer_reasons] && [dict exists $buffer_reasons $name]} {
-            return [dict get $buffer_reasons $name]
-        }
-        return [list not_considered "" "" ""]
+        if {[dict exists $buffer_reasons $name]} { return [dict get $buffer_reasons $name] }
+        variable buffer_untried
+        variable removals_screened
+        if {!$removals_screened || [dict exists $buffer_untried $name]} { return [list not_considered "" "" ""] }
+        error "reclaim: buffer $name has no reason"
     }
     variable repair_cells
     if {[dict exists $repair_cells $name]} { return [dict get $repair_cells $name] }
@@ -55,6 +64,23 @@ proc ::reclaim::instance_reason {name master kind} {
         }
     }
     return [list not_considered "" "" ""]
+}
+
+# Fast-corner Liberty leakage saved by each kept edit kind, in uW.
+proc ::reclaim::leakage_saved {} {
+    variable swaps
+    variable footprint_edits
+    set vt 0.0
+    dict for {name entry} $swaps {
+        set vt [expr {$vt + [master_leakage [dict get $entry from]] - [master_leakage [dict get $entry to]]}]
+    }
+    set downsizes 0.0
+    foreach edit $footprint_edits {
+        lassign $edit kind name from to
+        if {$kind eq "resize"} { set downsizes [expr {$downsizes + [master_leakage $from] - [master_leakage $to]}] }
+    }
+    return [dict create vt_swaps [expr {$vt * 1e-6}] downsizes [expr {$downsizes * 1e-6}] \
+        buffer_removals [removal_saving repeater] hold_removals [removal_saving hold_fix] promotions 0.0]
 }
 
 proc ::reclaim::json_number {value} {
@@ -114,6 +140,8 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
     lappend seconds_fields total [format %.1f $total]
     set edit_fields {}
     dict for {key value} $edits { lappend edit_fields $key $value }
+    set saved_fields {}
+    dict for {key value} [leakage_saved] { lappend saved_fields $key [format %.6f $value] }
     set open_list {}
     foreach entry [open_start_violations $start $result] {
         lassign $entry scene kind pin before after reason
@@ -134,6 +162,8 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
             physical_after [json_number [dict get $after_fast leakage_physical_uw]]] \
         area_um2 [json::write object before [json_number $area_before] after [json_number $area_after]] \
         edits [json::write object {*}$edit_fields] \
+        leakage_saved_uw [json::write object {*}$saved_fields] \
+        buffers_not_considered $::reclaim::buffers_not_considered \
         batches [json::write array {*}$batch_list] \
         seconds [json::write object {*}$seconds_fields] \
         start_violations [json::write array {*}$open_list] \

@@ -1,12 +1,14 @@
 # Reroute round on a copy of the last accepted checkpoint, a later pass for
 # the nets of new markers, or a marker count. RECLAIM_JOB sets job: db,
 # edits, free_nets, out, drc, steps, protected_nets, liberty, layer_rc. An
-# edit is {resize INST FROM TO}, {promote NET LOW HIGH} or {reroute NET}.
+# edit is {resize INST FROM TO}, {remove_buffer INST MASTER IN_NET OUT_NET},
+# {promote NET LOW HIGH} or {reroute NET}.
 
 source $::env(RECLAIM_JOB)
 source [file join [file dirname [file normalize [info script]]] footprint.tcl]
 source [file join [file dirname [file normalize [info script]]] promote.tcl]
 source [file join [file dirname [file normalize [info script]]] hold.tcl]
+source [file join [file dirname [file normalize [info script]]] buffers.tcl]
 
 set step_channel [open [dict get $job steps] w]
 fconfigure $step_channel -buffering line
@@ -149,6 +151,11 @@ if {[llength $edits]} {
                 $inst swapMaster [$db findMaster $to]
                 lappend edited $inst
                 foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
+            }
+            remove_buffer {
+                # the merged net is routed afresh and filler fills the gap
+                set net [::reclaim::child_remove_buffer $block $name $from $to [lindex $edit 4]]
+                dict set dirty $to $net
             }
             promote {
                 set net [$block findNet $name]

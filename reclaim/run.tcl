@@ -191,7 +191,8 @@ proc ::reclaim::run_body {db_path out work} {
     set edits [dict create \
         vt_swaps [dict size $swaps] \
         downsizes [footprint_count resize] \
-        buffer_removals [footprint_count remove_buffer] \
+        buffer_removals [removal_count repeater] \
+        hold_removals [removal_count hold_fix] \
         promotions [footprint_count promote] \
         undone_screening $::reclaim::undone_screening \
         undone_acceptance $::reclaim::undone_acceptance]

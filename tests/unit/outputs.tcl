@@ -168,18 +168,19 @@ proc summary {} {
 ::unit::test reasons_header_and_columns {
     finished
     set lines [split [string trimright [::unit::read_text [output reasons.tsv]] "\n"] "\n"]
-    ::unit::equal [join {instance master kind reason figure unit scene} "\t"] [lindex $lines 0] header
-    set structural {clock dont_touch sram_interface port_buffer synchronizer physical register}
+    ::unit::equal [join {instance master kind reason figure unit scene role} "\t"] [lindex $lines 0] header
+    set structural {clock dont_touch sram_interface port_buffer synchronizer physical register held_net round_full}
     set measured {setup hold slew capacitance start_violation}
-    set codes [concat $structural $measured acceptance not_considered]
+    set codes [concat $structural $measured acceptance marker not_considered]
     set result [dict get [result_dump] masters]
     set rows 0
     foreach line [lrange $lines 1 end] {
         set fields [split $line "\t"]
-        if {[llength $fields] != 7} { ::unit::fail "row of [llength $fields] columns: $line" }
-        lassign $fields instance master kind reason figure unit scene
+        if {[llength $fields] != 8} { ::unit::fail "row of [llength $fields] columns: $line" }
+        lassign $fields instance master kind reason figure unit scene role
         incr rows
         ::unit::true {$kind in {low_vt buffer}} "kind '$kind' in: $line"
+        ::unit::true {$kind eq "buffer" ? $role in {repeater hold_fix} : $role eq ""} "role '$role' in: $line"
         ::unit::true {$reason in $codes} "reason '$reason' in: $line"
         ::unit::true {$unit in {ps fF {}}} "unit '$unit' in: $line"
         ::unit::true {$scene eq "" || $scene in $::scenes} "scene '$scene' in: $line"
