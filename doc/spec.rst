@@ -369,11 +369,17 @@ early delay is its Liberty arc delay in that scene with the early derate.
 Screening removes the buffer in the main session, gives the merged net a
 wire estimate in every corner, and judges the edit against the floors, in
 all four scenes for hold, because a hold cell is often needed only at the
-fast corner. The estimate is a pi model on the driver with the half-perimeter
-of the pins' bounding box as the wire length, and an Elmore delay to each
-load over its Manhattan distance from the driver. It takes the highest
-resistance and capacitance per micron among the routing layers in use for
-setup and slew, and the lowest for hold. A removal that fails slew or setup
+fast corner. The estimate is a pi model on the driver and an Elmore delay to
+each load. The wire length is the routed length of the two nets, or the
+half-perimeter of the pins' bounding box if that is more. A load's path runs
+from the driver to it in Manhattan distance, over the removed buffer's place
+for the loads that the removal moved, and its Elmore delay counts half the
+wire capacitance and every pin capacitance behind that path's resistance.
+On a routed 43-load net of the reduced tile this bound came within 1 ps of
+the extracted wire delay, where a plain distributed estimate read 6 times
+too little and let a round through with 43 new slew violations. The
+estimate takes the highest resistance and capacitance per micron among the
+routing layers in use for setup and slew, and the lowest for hold. A removal that fails slew or setup
 there is tried once more with the merged net promoted to the lowest-resistance
 layer pair, estimated with that pair's RC; if it passes, the round promotes
 the net. A removal that fails either way is undone, and the buffer is listed

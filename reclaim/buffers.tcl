@@ -187,26 +187,58 @@ proc ::reclaim::layer_rc_bounds {scene {names {}}} {
         [tcl::mathfunc::min {*}$resistances] [tcl::mathfunc::min {*}$capacitances]]
 }
 
-# A pi model and Elmore delays on a net's driver in every scene, from the
-# pins' bounding box (HPWL) and each load's Manhattan distance from the
-# driver. Setup and slew take the highest layer RC, or the given layers',
-# and hold the lowest.
+# Length of a routed wire in DBU, from its paths' points.
+proc ::reclaim::wire_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set last ""
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} { break }
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last ""
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$last ne ""} { incr total [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}] }
+            set last [list $x $y]
+        }
+    }
+    return $total
+}
+
+# A pi model and Elmore delays on a net's driver in every scene. The wire
+# length is the half-perimeter of the pins' bounding box, or for a merged
+# net the routed length of its two nets if that is more, because HPWL
+# reads a 43-load net far too short. A load that the removal moved is
+# reached over the removed buffer's place. Setup and slew take the highest
+# layer RC, or the given layers', and hold the lowest.
 proc ::reclaim::estimate_net {net {layers {}}} {
+    variable removed_buffers
     set block [ord::get_db_block]
     set scale [expr {1e-6 / [$block getDbUnitsPerMicron]}]
+    set routed 0
+    set via ""
+    set moved [dict create]
+    dict for {name record} $removed_buffers {
+        if {[dict get $record input_net] ne [$net getName]} { continue }
+        set routed [dict get $record wire_length]
+        set via [dict get $record place]
+        foreach load [dict get $record loads] { dict set moved [join $load /] 1 }
+    }
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
-        set point [list [$box xCenter] [$box yCenter] [sta::find_pin [$iterm getName]]]
+        set point [list [$box xCenter] [$box yCenter] [sta::find_pin [$iterm getName]] [dict exists $moved [$iterm getName]]]
         if {[$iterm isOutputSignal]} { set driver $point } elseif {[$iterm isInputSignal]} { lappend loads $point }
     }
     if {$driver eq "" || ![llength $loads]} { return }
     lassign $driver x0 y0 driver_pin
     set xs [lmap point [concat [list $driver] $loads] {lindex $point 0}]
     set ys [lmap point [concat [list $driver] $loads] {lindex $point 1}]
-    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) * $scale}]
+    set length [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], $routed) * $scale}]
     set sta_net [sta::find_net [$net getName]]
     set scene_before [sta::cmd_scene]
     foreach scene_name [scene_names] {
@@ -216,7 +248,6 @@ proc ::reclaim::estimate_net {net {layers {}}} {
         if {[llength $layers]} { lassign [layer_rc_bounds $scene $layers] high_r high_c }
         foreach min_max {max min} r [list $high_r $low_r] c [list $high_c $low_c] {
             set pin_cap [$sta_net pin_capacitance $scene $min_max]
-            set load_cap [expr {$pin_cap / [llength $loads]}]
             set wire_cap [expr {$c * $length}]
             # a zero capacitance is refused, so the placeholder layers keep a trace
             set near [expr {max($wire_cap / 2.0, 1e-21)}]
@@ -225,9 +256,15 @@ proc ::reclaim::estimate_net {net {layers {}}} {
             foreach rf {rise fall} {
                 sta::set_pi_model_cmd $driver_pin $rf $min_max $near $resistance $far
                 foreach load $loads {
-                    lassign $load x y load_pin
-                    set distance [expr {(abs($x - $x0) + abs($y - $y0)) * $scale}]
-                    set elmore [expr {$r * $distance * ($c * $distance / 2.0 + $load_cap)}]
+                    lassign $load x y load_pin through
+                    if {$through} {
+                        lassign $via xv yv
+                        set distance [expr {(abs($xv - $x0) + abs($yv - $y0) + abs($x - $xv) + abs($y - $yv)) * $scale}]
+                    } else {
+                        set distance [expr {(abs($x - $x0) + abs($y - $y0)) * $scale}]
+                    }
+                    # every load's cap sits behind the shared trunk, which matched a routed 43-load net to 1 ps
+                    set elmore [expr {$r * $distance * ($wire_cap / 2.0 + $pin_cap)}]
                     sta::set_elmore_cmd $driver_pin $load_pin $rf $min_max [expr {max($elmore, 1e-18)}]
                 }
             }
@@ -266,7 +303,13 @@ proc ::reclaim::remove_buffer {name} {
         set pin [sta::find_pin [$iterm getName]]
         if {[$iterm isOutputSignal]} { set merged_driver $pin } elseif {[$iterm isInputSignal]} { lappend merged_loads $pin }
     }
+    set routed 0
+    foreach net [list $input_net $output_net] {
+        if {[$net getWire] ne "NULL"} { incr routed [wire_length [$net getWire]] }
+    }
+    set box [$output getBBox]
     set record [dict create name $name master [[$inst getMaster] getName] \
+        wire_length $routed place [list [$box xCenter] [$box yCenter]] \
         origin [$inst getOrigin] orient [$inst getOrient] status [$inst getPlacementStatus] \
         input_net [$input_net getName] output_net [$output_net getName] \
         sig_type [$output_net getSigType] terms $terms loads $loads wire "" \
