@@ -375,15 +375,16 @@ half-perimeter of the pins' bounding box if that is more. A load's path runs
 from the driver to it in Manhattan distance, over the removed buffer's place
 for the loads that the removal moved, and its Elmore delay counts half the
 wire capacitance and every pin capacitance behind that path's resistance.
-On a routed 43-load net of the reduced tile this bound came within 1 ps of
+On a routed 42-load net of the reduced tile this bound came within 1 ps of
 the extracted wire delay, where a plain distributed estimate read 6 times
-too little and let a round through with 43 new slew violations. The
+too little and let through a removal that broke slew on every load. The
 estimate takes the highest resistance and capacitance per micron among the
-routing layers in use for setup and slew, and the lowest for hold. A removal that fails slew or setup
-there is tried once more with the merged net promoted to the lowest-resistance
-layer pair, estimated with that pair's RC; if it passes, the round promotes
-the net. A removal that fails either way is undone, and the buffer is listed
-with the check, the scene and the slack that the removal left.
+routing layers in use for setup and slew, and the lowest for hold. A removal
+that fails slew or setup there is tried once more with the merged net
+promoted to the lowest-resistance layer pair, estimated with that pair's RC;
+if it passes, the round promotes the net. A removal that fails either way is
+undone, and the buffer is listed with the check, the scene and the slack that
+the removal left.
 
 Removals are screened one at a time, most leakage first, with the round's
 downsizes and the removals already passed in place. A buffer on a net of

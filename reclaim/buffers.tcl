@@ -210,7 +210,7 @@ proc ::reclaim::wire_length {wire} {
 # A pi model and Elmore delays on a net's driver in every scene. The wire
 # length is the half-perimeter of the pins' bounding box, or for a merged
 # net the routed length of its two nets if that is more, because HPWL
-# reads a 43-load net far too short. A load that the removal moved is
+# reads a 42-load net far too short. A load that the removal moved is
 # reached over the removed buffer's place. Setup and slew take the highest
 # layer RC, or the given layers', and hold the lowest.
 proc ::reclaim::estimate_net {net {layers {}}} {
@@ -263,7 +263,7 @@ proc ::reclaim::estimate_net {net {layers {}}} {
                     } else {
                         set distance [expr {(abs($x - $x0) + abs($y - $y0)) * $scale}]
                     }
-                    # every load's cap sits behind the shared trunk, which matched a routed 43-load net to 1 ps
+                    # every load's cap sits behind the shared trunk, which matched a routed 42-load net to 1 ps
                     set elmore [expr {$r * $distance * ($wire_cap / 2.0 + $pin_cap)}]
                     sta::set_elmore_cmd $driver_pin $load_pin $rf $min_max [expr {max($elmore, 1e-18)}]
                 }
@@ -273,7 +273,7 @@ proc ::reclaim::estimate_net {net {layers {}}} {
     sta::set_cmd_scene [sta::find_scene $scene_before]
 }
 
-# Removes a buffer from the main session: its output net's loads go to its
+# Removes a buffer from the main session. Its output net's loads go to its
 # input net, and the instance and the output net are deleted. The output
 # net's wire is detached and kept, so that the undo gives back the exact
 # netlist and routing. Returns the merged net.

@@ -2,7 +2,8 @@
 
 reclaim recovers standard-cell leakage on an ASAP7 block after routing and
 extraction. It raises cells to a higher threshold voltage where the slack
-allows it, downsizes cells, and reroutes around each batch of footprint edits.
+allows it, downsizes cells, removes buffers and hold cells that timing no
+longer needs, and reroutes around each batch of footprint edits.
 Every batch is judged at the slow and fast corners in both modes, with a 5%
 derate, and is kept only if no sign-off floor is broken. A run writes the
 edited block, a change list that replays on the same start, and a reason for
@@ -157,9 +158,24 @@ full-size target is back at run 3's settings.
 - A downsize that a failed round drops overwrites the cell's reason in
   `reasons.tsv` with `acceptance`, although the cell's Vt was decided by the
   Vt phase (27 cells in run 3).
-- Buffer and hold-cell removal are not built, so every buffer is listed as
-  `not_considered`. Layer promotion is built for the nets of start slew
-  violations that the start repair could not mend.
+- Removal screening takes about 2 s a buffer on the reduced tile (455
+  candidates in about 15 minutes on a shared machine), because every trial
+  retimes the block and reads every endpoint. The full tile's 4,311 buffers
+  would not fit its time budget, and the budget then leaves the rest as
+  `not_considered`.
+- A buffer's role (repeater or hold fix) is read from the start
+  acceptance's hold slack at the worst endpoint of its fan-out, with the
+  main session's margin for the path through it. It is a label for the
+  reasons and the summary only, and screening judges every removal alike.
+- The merged net's hold estimate uses the lowest layer capacitance, which
+  is the placeholder 1e-10 pF/um that the platform gives M1, so hold is
+  screened as if the wire had no capacitance.
+- A buffer with an unconnected input or output is no removal candidate and
+  has no reason code, so `reasons.tsv` stops the run with an internal error.
+  The flow leaves no such buffer on the compute tile.
+- Layer promotion is built for the nets of start slew violations that the
+  start repair could not mend, and for merged nets whose removal passes
+  only on the promotion layers.
 - Registers keep their Vt by default, because a register's Vt swap moves its
   clock leaf by about 0.1 ps and with it the port budgets.
 - The main session's fast-corner slews differ from acceptance (116 ps
