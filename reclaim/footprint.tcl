@@ -340,10 +340,24 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
 }
 
 proc ::reclaim::apply_edits {edits direction} {
-    foreach edit $edits {
+    foreach edit [expr {$direction eq "undo" ? [lreverse $edits] : $edits}] {
         lassign $edit kind name from to
-        if {$kind ne "resize"} { continue }
-        swap_master $name [expr {$direction eq "undo" ? $from : $to}]
+        switch $kind {
+            resize { swap_master $name [expr {$direction eq "undo" ? $from : $to}] }
+            remove_buffer {
+                if {$direction eq "undo"} {
+                    restore_buffer $name
+                } else {
+                    estimate_net [remove_buffer $name]
+                }
+            }
+            promote {
+                # a removal's merged net is estimated on the pair it is promoted to
+                if {$direction eq "do" && [merged_net $name]} {
+                    estimate_net [[ord::get_db_block] findNet $name] [list $from $to]
+                }
+            }
+        }
     }
 }
 
@@ -353,6 +367,7 @@ proc ::reclaim::edit_lines {edits} {
         switch [lindex $edit 0] {
             resize { lappend lines [lreplace $edit 0 0 reclaim_resize] }
             promote { lappend lines [lreplace $edit 0 0 reclaim_promote] }
+            remove_buffer { lappend lines [lreplace $edit 0 0 reclaim_remove_buffer] }
         }
     }
     return $lines
@@ -416,6 +431,10 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set targets [repair_targets $current]
     set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
     lappend edits {*}[repair_violations $batch $edits $targets]
+
+    # buffer and hold-cell removals, screened with the downsizes and repair
+    # edits in place
+    lappend edits {*}[screen_removals $batch $edits]
     if {![llength $edits]} { return [list $base $current {}] }
     set tried [llength $edits]
 
@@ -509,6 +528,9 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         if {$kept_round} {
             settle_repair_tries $edits
             lappend footprint_edits {*}$edits
+            foreach edit $edits {
+                if {[lindex $edit 0] eq "remove_buffer"} { commit_removal [lindex $edit 1] }
+            }
             set lines [edit_lines $edits]
             foreach step $mends { lappend lines [list reclaim_swap {*}$step] }
             record_batch $batch footprint $lines
@@ -550,14 +572,27 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         }
         if {$added} { note "$tag: $added nets of failing cones with no edit are held in the next round" }
 
-        # a promoted net goes with its driver
+        # A promoted net goes with its driver, or with the removal that
+        # merged it. A removal whose merged net met a new marker is listed
+        # for it.
+        set marker_nets {}
+        foreach marker [dict get $routed new] { lappend marker_nets {*}[lindex $marker 3] }
+        set removal_of [dict create]
+        foreach edit $edits {
+            if {[lindex $edit 0] eq "remove_buffer"} { dict set removal_of [lindex $edit 3] [lindex $edit 1] }
+        }
         set kept {}
         foreach edit $edits {
             lassign $edit kind name
+            set scene [expr {[dict exists $drop $name] ? [dict get $drop $name] : ""}]
             if {$kind eq "promote"} {
-                set driver [net_driver [$block findNet $name]]
-                if {[dict exists $drop $driver] || !$clean} { continue }
+                set owner [expr {[dict exists $removal_of $name] ? [dict get $removal_of $name]
+                    : [net_driver [$block findNet $name]]}]
+                if {[dict exists $drop $owner] || !$clean} { continue }
                 lappend kept $edit
+            } elseif {$kind eq "remove_buffer" && ([dict exists $drop $name] || !$clean)} {
+                set reason [expr {[lindex $edit 3] in $marker_nets ? "marker" : "acceptance"}]
+                dict set ::reclaim::buffer_reasons $name [list $reason "" "" $scene]
             } elseif {![dict exists $drop $name] && $clean} {
                 lappend kept $edit
             }
@@ -602,6 +637,9 @@ proc ::reclaim::edits_clear_of_stops {edits log} {
             }
             if {$touched} { continue }
         } elseif {[dict exists $blocked $name]} {
+            if {$kind eq "remove_buffer"} {
+                dict set ::reclaim::buffer_reasons $name [list acceptance "" "" ""]
+            }
             continue
         }
         lappend kept $edit

@@ -4,9 +4,11 @@ package require json::write
 
 proc ::reclaim::write_reasons {path} {
     variable rejected
+    variable buffer_roles
+    variable buffers_not_considered 0
     set block [ord::get_db_block]
     set channel [open $path w]
-    puts $channel [join {instance master kind reason figure unit scene} "\t"]
+    puts $channel [join {instance master kind reason figure unit scene role} "\t"]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -15,7 +17,13 @@ proc ::reclaim::write_reasons {path} {
         if {[is_buffer_master $master]} { lappend kinds buffer }
         foreach kind $kinds {
             lassign [instance_reason $name $master $kind] reason figure unit scene
-            puts $channel [join [list $name $master $kind $reason $figure $unit $scene] "\t"]
+            set role ""
+            if {$kind eq "buffer"} {
+                if {![dict exists $buffer_roles $name]} { dict set buffer_roles $name [lindex [buffer_role $name] 0] }
+                set role [dict get $buffer_roles $name]
+                if {$reason eq "not_considered"} { incr buffers_not_considered }
+            }
+            puts $channel [join [list $name $master $kind $reason $figure $unit $scene $role] "\t"]
         }
     }
     close $channel
@@ -33,10 +41,11 @@ proc ::reclaim::instance_reason {name master kind} {
     }
     if {$kind eq "buffer"} {
         variable buffer_reasons
-        if {[info exists buffer_reasons] && [dict exists $buffer_reasons $name]} {
-            return [dict get $buffer_reasons $name]
-        }
-        return [list not_considered "" "" ""]
+        if {[dict exists $buffer_reasons $name]} { return [dict get $buffer_reasons $name] }
+        variable buffer_untried
+        variable removals_screened
+        if {!$removals_screened || [dict exists $buffer_untried $name]} { return [list not_considered "" "" ""] }
+        error "reclaim: buffer $name has no reason"
     }
     variable repair_cells
     if {[dict exists $repair_cells $name]} { return [dict get $repair_cells $name] }
@@ -55,6 +64,23 @@ proc ::reclaim::instance_reason {name master kind} {
         }
     }
     return [list not_considered "" "" ""]
+}
+
+# Fast-corner Liberty leakage saved by each kept edit kind, in uW.
+proc ::reclaim::leakage_saved {} {
+    variable swaps
+    variable footprint_edits
+    set vt 0.0
+    dict for {name entry} $swaps {
+        set vt [expr {$vt + [master_leakage [dict get $entry from]] - [master_leakage [dict get $entry to]]}]
+    }
+    set downsizes 0.0
+    foreach edit $footprint_edits {
+        lassign $edit kind name from to
+        if {$kind eq "resize"} { set downsizes [expr {$downsizes + [master_leakage $from] - [master_leakage $to]}] }
+    }
+    return [dict create vt_swaps [expr {$vt * 1e-6}] downsizes [expr {$downsizes * 1e-6}] \
+        buffer_removals [removal_saving repeater] hold_removals [removal_saving hold_fix] promotions 0.0]
 }
 
 proc ::reclaim::json_number {value} {
@@ -89,7 +115,7 @@ proc ::reclaim::area_um2 {} {
 # with the keys of the summary's edits.
 proc ::reclaim::kind_savings {} {
     variable swaps
-    set saved [dict create vt_swaps 0.0 register_swaps 0.0 downsizes 0.0 buffer_removals 0.0 promotions 0.0 upsizes 0.0]
+    set saved [dict create vt_swaps 0.0 register_swaps 0.0 downsizes 0.0 buffer_removals 0.0 hold_removals 0.0 promotions 0.0 upsizes 0.0]
     dict for {name entry} $swaps {
         set key [expr {[is_register_master [dict get $entry to]] ? "register_swaps" : "vt_swaps"}]
         dict set saved $key [expr {[dict get $saved $key] + [edit_saving [list swap $name [dict get $entry from] [dict get $entry to]]] * 1e-6}]
@@ -97,7 +123,9 @@ proc ::reclaim::kind_savings {} {
     foreach edit $::reclaim::footprint_edits {
         switch [lindex $edit 0] {
             resize { set key [expr {[resize_kind $edit] eq "upsize" ? "upsizes" : "downsizes"}] }
-            remove_buffer { set key buffer_removals }
+            remove_buffer {
+                set key [expr {[dict get $::reclaim::buffer_roles [lindex $edit 1]] eq "hold_fix" ? "hold_removals" : "buffer_removals"}]
+            }
             promote { set key promotions }
             default { error "reclaim: no summary key for edit [lindex $edit 0]" }
         }
@@ -180,6 +208,7 @@ proc ::reclaim::write_summary {path fingerprint start result area_before area_af
         edits [json::write object {*}$edit_fields] \
         leakage_saved_uw [json::write object {*}$saved_fields] \
         rounds [json::write array {*}$round_list] \
+        buffers_not_considered $::reclaim::buffers_not_considered \
         batches [json::write array {*}$batch_list] \
         seconds [json::write object {*}$seconds_fields] \
         start_violations [json::write array {*}$open_list] \

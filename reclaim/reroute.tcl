@@ -5,6 +5,7 @@ source $::env(RECLAIM_JOB)
 source [file join [file dirname [file normalize [info script]]] footprint.tcl]
 source [file join [file dirname [file normalize [info script]]] promote.tcl]
 source [file join [file dirname [file normalize [info script]]] hold.tcl]
+source [file join [file dirname [file normalize [info script]]] buffers.tcl]
 
 set step_channel [open [dict get $job steps] w]
 fconfigure $step_channel -buffering line
@@ -191,6 +192,11 @@ foreach edit $edits {
             check_promotion $net $from $to
             lappend promoted [list $net $from $to]
             dict set dirty $name $net
+        }
+        remove_buffer {
+            # the merged net is routed afresh and filler fills the gap
+            set net [::reclaim::child_remove_buffer $block $name $from $to [lindex $edit 4]]
+            dict set dirty $to $net
         }
         reroute {
             set net [$block findNet $name]

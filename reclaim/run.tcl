@@ -196,7 +196,8 @@ proc ::reclaim::run_body {db_path out work} {
         vt_swaps [expr {[dict size $swaps] - $registers}] \
         register_swaps $registers \
         downsizes [footprint_count downsize] \
-        buffer_removals [footprint_count remove_buffer] \
+        buffer_removals [removal_count repeater] \
+        hold_removals [removal_count hold_fix] \
         promotions [footprint_count promote] \
         upsizes [footprint_count upsize] \
         undone_screening $::reclaim::undone_screening \

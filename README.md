@@ -2,7 +2,8 @@
 
 reclaim recovers standard-cell leakage on an ASAP7 block after routing and
 extraction. It raises cells to a higher threshold voltage where the slack
-allows it, downsizes cells, and reroutes around each batch of footprint edits.
+allows it, downsizes cells, removes buffers and hold cells that timing no
+longer needs, and reroutes around each batch of footprint edits.
 Every batch is judged at the slow and fast corners in both modes, with a 5%
 derate, and is kept only if no sign-off floor is broken. A run writes the
 edited block, a change list that replays on the same start, and a reason for
@@ -153,9 +154,8 @@ full-size target is back at run 3's settings.
   decides, so a wrong prediction costs leakage or fails the mend. Slew and
   capacitance mending takes one step on the driver even when that does not
   cover the shortfall.
-- Buffer and hold-cell removal are not built, so every buffer is listed as
-  `not_considered`. Repair upsizes and layer promotion are built for the
-  start's hold, slew and capacitance violations that the Vt phase left.
+- Repair upsizes and layer promotion are built for the start's hold, slew
+  and capacitance violations that the Vt phase left.
 - A register swap is refused when an endpoint on its clock leaf is within
   `leaf_shift` (0.1 ps) of its floor. The figure is the clock-pin difference
   of DFFHQx4 and was not measured on the tile's own leaves.
@@ -163,6 +163,21 @@ full-size target is back at run 3's settings.
   figure, however little each gained. The give-back of a row that leaves its
   violation open was checked in the main session only, not through a
   reroute round (see `runs/compute_tile_reduced/registers_upsizes.md`).
+- Removal screening takes about 2 s a buffer on the reduced tile (455
+  candidates in about 15 minutes on a shared machine), because every trial
+  retimes the block and reads every endpoint. The full tile's 4,311 buffers
+  would not fit its time budget, and the budget then leaves the rest as
+  `not_considered`.
+- A buffer's role (repeater or hold fix) is read from the start
+  acceptance's hold slack at the worst endpoint of its fan-out, with the
+  main session's margin for the path through it. It is a label for the
+  reasons and the summary only, and screening judges every removal alike.
+- The merged net's hold estimate uses the lowest layer capacitance, which
+  is the placeholder 1e-10 pF/um that the platform gives M1, so hold is
+  screened as if the wire had no capacitance.
+- A buffer with an unconnected input or output is no removal candidate and
+  has no reason code, so `reasons.tsv` stops the run with an internal error.
+  The flow leaves no such buffer on the compute tile.
 - The main session's fast-corner slews differ from acceptance (116 ps
   against 133 ps on one reduced-tile pin), so the start repair can pass a
   step that acceptance then finds short. `reasons.tsv` follows the repair's
