@@ -124,10 +124,29 @@ which was func_fast for all 151.
 
 ## Replay
 
-A dry replay of `removal2`'s change list, with a footprint batch of six of
-round 2's removals and their two promotions appended, turned each line into
-the round's `remove_buffer` edit, and with `-no_edits` into a reroute of the
-buffer's two nets. Both passed the master and net checks.
+Because no round was kept, we appended a footprint batch to `removal2`'s
+change list by hand, with six of round 2's removals (four `hold*` buffers,
+and `place954` and `place951` with their promotions to M6 and M7). A dry
+replay turned each line into the round's `remove_buffer` edit, and with
+`-no_edits` into a reroute of the buffer's two nets, and both passed the
+master and net checks. The full replay with edits
+(`build/replay/removal2_sample`) then rerouted the batch in 868 s. Its
+result lacks the six buffers and their output nets, and each merged net is
+routed.
+
+```
+reclaim: replay batch 20: rerouted 8 edits, 87 markers
+```
+
+| Scene | Setup WNS, start (ps) | Setup WNS, replay (ps) |
+|---|---|---|
+| func_slow | 21.80 | 21.86 |
+| div_slow | 57.73 | 58.00 |
+| func_fast | 177.86 | 175.57 |
+| div_fast | 323.29 | 323.63 |
+
+The replay was not judged against floors, and the `-no_edits` replay was
+not routed.
 
 ## Not checked
 
