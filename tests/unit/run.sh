@@ -40,6 +40,8 @@ tests=(
     "tclsh spef.tcl"
     "tclsh changes.tcl"
     "tclsh reroute.tcl"
+    "tclsh markers.tcl"
+    "tclsh area.tcl"
 )
 
 # Run only by make unit-hold. The setting hold_nets is off by default, and
