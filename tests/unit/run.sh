@@ -26,6 +26,7 @@ tests=(
     "tclsh inputs_database.tcl"
     "tclsh inputs_declarations.tcl"
     "openroad protected_nets.tcl"
+    "openroad round.tcl"
     "openroad undo_cone.tcl"
     "openroad protect.tcl"
     "openroad replay_masters.tcl"
