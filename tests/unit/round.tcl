@@ -141,10 +141,10 @@ proc pick_held_case {} {
     return $picked
 }
 
-# The made-up start of the held case, with the spec's margin of 5 ps and
-# hold guard of 3 ps: the critical endpoint sets WNS at 0, the hold endpoint
-# sits 1 ps above its floor (4 ps from zero), the one beyond the margin at
-# 6 ps, and the fast one at the fast corner's WNS of 400 ps.
+# The made-up start of the held case, for a margin of 5 ps and a hold guard
+# of 3 ps. The critical endpoint sets WNS at 0, the hold endpoint sits 1 ps
+# above its floor (4 ps from zero), the one beyond the margin is at 6 ps, and
+# the fast one is at the fast corner's WNS of 400 ps.
 proc held_start {} {
     dict with ::held_case {}
     return [made_up_start [list \

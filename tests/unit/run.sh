@@ -27,6 +27,7 @@ tests=(
     "tclsh inputs_declarations.tcl"
     "openroad protected_nets.tcl"
     "openroad round.tcl"
+    "openroad removal.tcl"
     "openroad undo_cone.tcl"
     "openroad protect.tcl"
     "openroad replay_masters.tcl"

@@ -189,7 +189,7 @@ full-size target is back at run 3's settings.
 | `flow/` | stock-flow settings and hooks, the content-hashed flow runner, the judge |
 | `signoff/` | signoff configuration of the compute tile |
 | `tests/unit/` | unit tests from the specification |
-| `tests/cases/` | the compute tile (RTL, SDCs, bench, flow configs) and bad inputs |
+| `tests/cases/` | the compute tile (RTL, SDCs, bench, flow configs), bad inputs and router marker reports |
 | `tests/faults/` | the planted-fault table, its draw script and runner |
 | `runs/` | records of the runs that decided something |
 | `doc/` | specification, test blocks, design review |
