@@ -26,6 +26,8 @@ tests=(
     "tclsh inputs_database.tcl"
     "tclsh inputs_declarations.tcl"
     "openroad protected_nets.tcl"
+    "openroad round.tcl"
+    "openroad removal.tcl"
     "openroad undo_cone.tcl"
     "openroad protect.tcl"
     "openroad replay_masters.tcl"
@@ -40,6 +42,8 @@ tests=(
     "tclsh spef.tcl"
     "tclsh changes.tcl"
     "tclsh reroute.tcl"
+    "tclsh markers.tcl"
+    "tclsh area.tcl"
 )
 
 rm -rf "$UNIT_WORK"
