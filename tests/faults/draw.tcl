@@ -17,6 +17,7 @@ set targets {
         find_reset_synchronizers reaches_port_combinationally} unit package}
     {reclaim/protect.tcl {is_buffer_master} unit/buffers package}
     {reclaim/settings.tcl * unit/settings settings}
+    {reclaim/footprint.tcl {new_markers} unit/markers footprint}
     {tests/cases/compute_tile/sdc/func.sdc * signoff-sdc constraints}
     {tests/cases/compute_tile/sdc/div.sdc * signoff-sdc constraints}
     {tests/cases/compute_tile/sdc/common.tcl * signoff-sdc constraints}
@@ -485,7 +486,7 @@ foreach target $targets {
     }
 }
 
-set pool [dict create constraints {} settings {} package {}]
+set pool [dict create constraints {} settings {} package {} footprint {}]
 foreach target $targets {
     foreach candidate [candidate_lines $target] {
         if {[dict exists $taken [list [dict get $candidate file] [string trim [dict get $candidate line]]]]} { continue }
@@ -494,7 +495,7 @@ foreach target $targets {
 }
 
 set order {}
-foreach group {constraints settings} {
+foreach group {constraints settings footprint} {
     if {![dict exists $groups_present $group]} { lappend order $group }
 }
 while {[llength $order] < $count} { lappend order any }
@@ -503,7 +504,7 @@ set order [lrange $order 0 [expr {$count - 1}]]
 set drawn {}
 foreach group $order {
     set choices [expr {$group eq "any"
-        ? [concat [dict get $pool constraints] [dict get $pool settings] [dict get $pool package]]
+        ? [concat [dict get $pool constraints] [dict get $pool settings] [dict get $pool package] [dict get $pool footprint]]
         : [dict get $pool $group]}]
     set choices [lmap candidate $choices {
         if {[dict exists $taken [list [dict get $candidate file] [string trim [dict get $candidate line]]]]} continue

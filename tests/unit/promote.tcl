@@ -25,8 +25,8 @@ proc loaded {} {
     if {$::setup_error ne ""} { ::unit::fail $::setup_error }
 }
 
-# The expected pairs hold for wires on M1 to M7 only, which is what the
-# reduced tile's router leaves.
+# The expected pairs hold for wires on M1 to M6 only, which is what the
+# reduced tile's router leaves: its start puts no wire on M7.
 proc wire_layers {} {
     set used [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -43,10 +43,10 @@ proc wire_layers {} {
     return [lsort [dict keys $used]]
 }
 
-proc routed_on_m1_to_m7 {} {
+proc routed_on_m1_to_m6 {} {
     loaded
     if {![info exists ::wire_layers]} { set ::wire_layers [wire_layers] }
-    ::unit::equal {M1 M2 M3 M4 M5 M6 M7} $::wire_layers "layers of the start's wires"
+    ::unit::equal {M1 M2 M3 M4 M5 M6} $::wire_layers "layers of the start's wires"
 }
 
 # The platform's layer RC comes back after every case, since set_layer_rc
@@ -62,32 +62,33 @@ proc pair_with {resistances} {
 
 # layer pair
 
-# The reduced tile's wires use M1 to M7, and M6 and M7 are the two lowest in
-# the platform's setRC.tcl.
+# The reduced tile's wires use M1 to M6. M6 and M7 are the two lowest in the
+# platform's setRC.tcl, but M7 carries no wire, so M5 and M6 (19.3 and 11.9)
+# are the pair.
 ::unit::test platform_pair {
-    routed_on_m1_to_m7
-    ::unit::equal {M6 M7} [::reclaim::promotion_layers] "layer pair"
+    routed_on_m1_to_m6
+    ::unit::equal {M5 M6} [::reclaim::promotion_layers] "layer pair"
 }
 
-# With M6 and M7 at 50 ohm/um, M4 and M5 (20.3 and 19.3) are the best pair.
+# With M6 at 50 ohm/um, M4 and M5 (20.3 and 19.3) are the best pair.
 ::unit::test pair_follows_layer_rc {
-    routed_on_m1_to_m7
-    ::unit::equal {M4 M5} [pair_with {M6 0.05 M7 0.05}] "layer pair"
-    ::unit::equal {M6 M7} [::reclaim::promotion_layers] "layer pair with the platform's RC back"
+    routed_on_m1_to_m6
+    ::unit::equal {M4 M5} [pair_with {M6 0.05}] "layer pair"
+    ::unit::equal {M5 M6} [::reclaim::promotion_layers] "layer pair with the platform's RC back"
 }
 
-# Pairs by their larger layer: M3/M4 21, M5/M6 35, M6/M7 33. By the sum
-# M6/M7 would win (38 against 42), and by the smaller layer M5/M6 or M6/M7.
+# Pairs by their larger layer: M3/M4 21, M4/M5 23, M5/M6 23. By the sum
+# M5/M6 would win (28 against 42), and by the smaller layer M5/M6 too.
 ::unit::test pair_rated_by_larger_layer {
-    routed_on_m1_to_m7
-    ::unit::equal {M3 M4} [pair_with {M3 0.021 M4 0.021 M5 0.035 M6 0.005 M7 0.033}] "layer pair"
+    routed_on_m1_to_m6
+    ::unit::equal {M3 M4} [pair_with {M3 0.021 M4 0.021 M5 0.023 M6 0.005}] "layer pair"
 }
 
-# M8 and M9 carry no wire of the block, so 1 ohm/um there must not win.
+# M7 to M9 carry no wire of the block, so 1 ohm/um there must not win.
 ::unit::test unused_layers_left_out {
-    routed_on_m1_to_m7
+    routed_on_m1_to_m6
     try {
-        ::unit::equal {M6 M7} [pair_with {M8 0.001 M9 0.001}] "layer pair"
+        ::unit::equal {M5 M6} [pair_with {M7 0.001 M8 0.001 M9 0.001}] "layer pair"
     } finally {
         set_layer_rc -layer M8 -resistance 0
         set_layer_rc -layer M9 -resistance 0
