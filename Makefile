@@ -27,13 +27,18 @@ test:
 start-reduced:
 	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced $(GRT_FIX)
 
+# CI's round takes 20 downsizes and 20 removals at most, so that screening
+# and one route fit its time.
+REDUCED_SETTINGS := footprint_batch_size 20
+
 reclaim-reduced: start-reduced
 	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/reclaim/compute_tile_reduced) \
-	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+	RECLAIM_SETTINGS="$(REDUCED_SETTINGS)" BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
+	tclsh flow/check_round.tcl build/reclaim/compute_tile_reduced/summary.json
 	flow/stream_gds.sh build/stock/compute_tile_reduced build/reclaim/compute_tile_reduced
 
 replay-reduced: reclaim-reduced
-	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/replay/compute_tile_reduced) \
+	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/replay/compute_tile_reduced) RECLAIM_SETTINGS="$(REDUCED_SETTINGS)" \
 	CHANGES=$(abspath build/reclaim/compute_tile_reduced/changes.tcl) NO_EDITS=1 \
 	BLOCK_DIR=$(abspath $(BLOCK_DIR)) bin/reclaim flow/reclaim_setup.tcl
 

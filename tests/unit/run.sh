@@ -116,15 +116,41 @@ for entry in "${tests[@]}"; do
 done
 wait
 
+# A case listed in misses.tsv is a known failure with its reason (see the
+# README's known issues). It is reported as MISS and does not fail the run,
+# but a listed case that passes does, so that the list stays true.
+misses=$here/misses.tsv
+listed_reason() {
+    [ -f "$misses" ] && awk -F'\t' -v label="$1" '$1 == label { print $2; found = 1 } END { exit !found }' "$misses"
+}
+
 passed=0
 failed=0
 skipped=0
+missed=0
 report() {
-    echo "$1"
+    local label=${1#* }
+    label=${label%%:*}
+    label=${label%% *}
+    local reason
     case $1 in
-        PASS*) passed=$((passed + 1)) ;;
-        SKIP*) skipped=$((skipped + 1)) ;;
-        *) failed=$((failed + 1)) ;;
+        PASS*)
+            if reason=$(listed_reason "$label"); then
+                echo "FAIL $label: listed as a miss ($reason) but passes"
+                failed=$((failed + 1))
+            else
+                echo "$1"
+                passed=$((passed + 1))
+            fi ;;
+        SKIP*) echo "$1"; skipped=$((skipped + 1)) ;;
+        *)
+            if reason=$(listed_reason "$label"); then
+                echo "MISS $label: listed ($reason): ${1#*: }"
+                missed=$((missed + 1))
+            else
+                echo "$1"
+                failed=$((failed + 1))
+            fi ;;
     esac
 }
 
@@ -168,6 +194,7 @@ for entry in "${tests[@]}"; do
     fi
 done
 
+[ $missed = 0 ] || echo "$missed listed misses (tests/unit/misses.tsv)"
 if [ "$SKIP_DB" = 1 ]; then
     echo "$passed passed, $failed failed, $skipped skipped"
 else
