@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each of them worked concrete
 cases through it and reported only the faults they could show. A second round
-of cases was raised later against the plan and the requirements, and a third
-against the built reroute round and its mending. The tables
+of cases was raised later against the plan and the requirements, a third
+against the built reroute round and its mending, and a fourth against the
+plan for release 1.0 (held nets, registers, repair upsizes). The tables
 below keep each case with its severity, what was changed, and the test or run
 that covers it. A row whose test does not exist yet says so.
 
@@ -124,8 +125,8 @@ First round
      - medium
      - ``CORE_UTILIZATION`` below the routed aim, and the routed figure that
        signoff measures is recorded with the baseline. The compute tile uses
-       58%, which routes at 60.7%; 62% left hold buffers in front of the
-       SRAMs without a site.
+       62% with a committed SRAM placement that leaves channels for the
+       hold buffers in front of the SRAMs, and routes at 65.6%.
      - the compute tile's start record in ``runs/``
 
 Second round
@@ -261,10 +262,9 @@ Third round
      - For slew and capacitance the cone is taken with ``get_fanin`` to the
        failing pin, which holds the net's driver, and the loads of every net
        in the cone are added, so those checks do have a cone (read in the
-       code, not tested). A round with more markers than the start drops
-       every edit, after two passes over the nets of the new markers. No
-       further fix.
-     - no test yet
+       code). A round with new markers drops the edits that freed their
+       nets, after two passes.
+     - ``tests/unit/round.tcl`` (slew_cone_has_driver)
    * - 6
      - Mending reads the worst slack over the four scenes, so it can step a
        path that is not the one failing at acceptance.
@@ -283,15 +283,16 @@ Third round
      - A kept round can cost more leakage in mending steps than its
        downsizes save.
      - medium
-     - None yet. The run record gives both figures for every kept round.
-     - no test yet
+     - A mended round is kept only if the leakage that its mending steps add
+       is less than what its edits save.
+     - ``tests/unit/round.tcl`` (mending_that_pays, mending_that_costs)
    * - 9
      - Acceptance compares marker counts, so a round that adds one marker and
        removes another passes with a new marker.
      - medium
-     - None in the tool. The judge's routing and DRC checks compare the
-       result with the start.
-     - the judge of each full-size result
+     - Markers are compared with the start's by rule, layer and box, so a
+       new marker fails the round whatever the count.
+     - ``tests/unit/markers.tcl``; planted fault f06
    * - 10
      - The change list replays a round's mending steps before the round, not
        after it.
@@ -312,3 +313,70 @@ Third round
      - None. The driver has at most one faster flavour left in most cases,
        and acceptance decides.
      - ``tests/unit/mend.tcl``
+
+Fourth round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A register swapped in a Vt batch shares the clock leaf of an endpoint
+       with ``s = W``. Its clock pin capacitance moves the leaf by 0.04 ps
+       and the endpoint falls under its floor, and neither undo rule holds
+       the register, so every acceptance of the batch fails the same way.
+     - high
+     - A register swap marks every endpoint on its clock leaf as touched,
+       screening refuses it where one of them is within ``leaf_shift`` of
+       its floor, and both undo rules search the launch and capture leaves'
+       registers.
+     - ``tests/unit/round.tcl`` (leaf_endpoints,
+       register_swap_refused_near_leaf_floor); the reduced tile's register
+       record in ``runs/compute_tile_reduced``
+   * - 2
+     - A hold path at +0.4 ps at the fast corner, every cell at the top Vt
+       and no edit in its cone. The router moves one of its nets around a
+       marker near a downsize and hold reads -0.2 ps. Mending has no step
+       and the revert has no edit, so the round is lost.
+     - high
+     - Endpoints within ``critical_margin`` of their hold floor at either
+       corner have their early paths' nets held. A failing endpoint with no
+       edit in its cone has every net of its cone held in the second round.
+     - ``tests/unit/round.tcl`` (hold_path_held); the cone hold has not yet
+       met a failing round in a run
+   * - 3
+     - A start slew violation on a near-critical path whose SLVT driver has
+       no faster flavour. The upsize that clears it touches held nets, so it
+       is forbidden and the violation is listed although an upsize clears it.
+     - medium
+     - The nets of a repair edit leave the held set for its round, a
+       protected net never does, and their endpoints are judged as touched.
+     - ``tests/unit/round.tcl`` (repair_nets_leave,
+       protected_net_never_leaves)
+   * - 4
+     - DRT-1231 on the clock pin of a register beside a downsize. Destroying
+       the named net's wire reroutes a protected clock leaf, and the
+       after-round comparison fails the round.
+     - medium
+     - A stop on a held net's pin never frees the net. The edits and fillers
+       within ``access_sites`` sites of the pin are put back and legalised,
+       and the router runs once more.
+     - ``tests/unit/round.tcl`` (edits_near_pin); a forced stop in the
+       reduced tile's reroute record
+   * - 5
+     - A round with repair upsizes paid for by downsizes and removals. The
+       revert takes back part of the freed area and the result is larger
+       than the start, which acceptance never checked. Upsizes could also
+       mend a failed round, which has no routed round left.
+     - medium
+     - Every acceptance checks the standard-cell area against the start. The
+       revert drops the upsizes that gained least while the freed area does
+       not cover them, and mending uses Vt steps only.
+     - ``tests/unit/area.tcl``; ``tests/unit/round.tcl``
+       (upsize_refused_without_freed_area)
