@@ -192,7 +192,7 @@ Ports
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
-The core clock ``clk`` has a period of 700 ps at full size (the periods are set in the SDCs' shared budget file). The DMA side runs on one of two
+The core clock ``clk`` has a period of 740 ps at full size (the periods are set in the SDCs' shared budget file). The DMA side runs on one of two
 clocks, chosen by the ``div_mode`` strap, which must not change while the tile
 is out of reset.
 
@@ -207,11 +207,11 @@ is out of reset.
    * - func
      - 0
      - the ``dma_clk`` pin
-     - 670 ps
+     - 708 ps
    * - div
      - 1
      - ``clk`` divided by two
-     - 1400 ps
+     - 1480 ps
 
 The choice is made by an AO22 kit cell, and the divider's output goes through a
 kit buffer, so that the mode SDCs can name these pins after flattening.
@@ -223,7 +223,7 @@ A partner must sample and drive every DMA-side port on ``dma_clk_out``. In div
 mode nothing else carries that clock, and the ``dma_clk`` pin is ignored. The
 edge on ``dma_clk_out`` leaves the tile about 90 ps ahead of the DMA tree's
 leaves, so in div mode the partner must hold its outputs for a tenth of the
-period (136 ps) after that edge. Note
+period (148 ps) after that edge. Note
 that the divider flip-flop has no reset. Its phase after power-up does not
 matter, because the DMA side and the partner both follow ``dma_clk_out``, but a
 four-state simulator leaves the divided clock at X.

@@ -500,6 +500,10 @@ proc ::reclaim::screen_removal {name batch} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "reclaim: no instance $name" }
+    if {[set protection [protection $name]] ne ""} { error "reclaim: buffer $name is protected ($protection)" }
+    foreach net [instance_nets $inst] {
+        if {[net_is_protected $net]} { error "reclaim: buffer $name is on protected net $net" }
+    }
     lassign [buffer_role $name] role role_scene role_figure
     dict set buffer_roles $name $role
     lassign [buffer_terms $inst] input output

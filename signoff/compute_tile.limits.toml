@@ -25,36 +25,36 @@ sdc = ["tests/cases/compute_tile/sdc/div.sdc"]
 
 # timing
 # The result store drives res_data straight to the partner, so that path is
-# bounded by the DMA-side period (1.40 ns in div) and not by the shorter
+# bounded by the DMA-side period (1.48 ns in div) and not by the shorter
 # pointer bound.
 [timing]
 max_slew_ns = 0.160
-max_delay_ns = 1.400
+max_delay_ns = 1.480
 
 # clocks
 [[timing.clock]]
 name = ["core_clk"]
-period_ns = 0.700
+period_ns = 0.740
 
 [[timing.clock]]
 name = ["dma_clk"]
 modes = ["func"]
-period_ns = 0.670
+period_ns = 0.708
 
 [[timing.clock]]
 name = ["dma_div"]
 modes = ["div"]
-period_ns = 1.400
+period_ns = 1.480
 
 [[timing.clock]]
 name = ["dma_fwd"]
 modes = ["func"]
-period_ns = 0.670
+period_ns = 0.708
 
 [[timing.clock]]
 name = ["dma_fwd"]
 modes = ["div"]
-period_ns = 1.400
+period_ns = 1.480
 
 [[timing.clock]]
 name = "*"

@@ -207,13 +207,16 @@ proc loaded {} {
     if {!$failed} { ::unit::fail "the reroute round finished with [dict get $chosen edit] on dont_touch net [dict get $chosen net]" }
     if {[file exists [file join $work $tag.odb]]} { ::unit::fail "the refused round wrote a checkpoint" }
     if {![file exists $log]} { ::unit::fail "the reroute round left no log ($message)" }
+    # The refusal names the first protected net of the edit that the round
+    # reaches, which can be the cell's clock net as well as the dont_touch one.
     set net [dict get $chosen net]
     set named {}
     foreach line [split [::unit::read_text $log] "\n"] {
-        if {[regexp -nocase {error} $line] && $net in [split $line " \t"]} { lappend named $line }
+        if {![regexp -nocase {error.*refusing to destroy the wires of protected net (\S+)} $line -> name]} { continue }
+        if {[::reclaim::net_is_protected $name]} { lappend named $line }
     }
     if {![llength $named]} {
-        ::unit::fail "no error line in the round's log names $net; the run said: $message"
+        ::unit::fail "no error line in the round's log names a protected net of the edit on $net; the run said: $message"
     }
 }
 

@@ -8,7 +8,7 @@ package require json
 # masters that the stock flow avoids are kept out as the block's own setup
 # does, so that screening leaves downsizes for the round.
 set ::unit::run_timeout [expr {[info exists ::env(UNIT_RUN_TIMEOUT)] ? $::env(UNIT_RUN_TIMEOUT) : 450}]
-set settings {threads 4 footprint_phase 1 reroute_timeout 20 vt_min_slack 60}
+set settings {threads 4 footprint_phase 1 footprint_batch_size 5 reroute_timeout 20 vt_min_slack 60}
 
 ::unit::test stopped_round {
     ::unit::needs_start

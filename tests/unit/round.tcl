@@ -432,7 +432,7 @@ proc report {problems} {
 # the hold endpoint's early path, frees that pin's net for the round.
 ::unit::test repair_nets_leave {
     loaded
-    set saved [list $::reclaim::repair_outcomes $::reclaim::electrical_targets]
+    set saved [list $::reclaim::repair_outcomes $::reclaim::electrical_targets $::reclaim::repair_round]
     set pin ""
     foreach net [dict get $held_case hold_hold_nets] {
         foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
@@ -446,10 +446,11 @@ proc report {problems} {
             [dict create reason no_flavour cells {} slack -4.0 scene $slow_scene short ""]
         dict set ::reclaim::electrical_targets [list slew $pin] \
             [dict create net $net accept [dict create $slow_scene -4.0] main [dict create]]
+        set ::reclaim::repair_round [list [dict create edit [list promote $net M5 M6]]]
         set freed [::reclaim::repair_freed_nets]
         set held [::reclaim::held_nets $freed]
     } finally {
-        lassign $saved ::reclaim::repair_outcomes ::reclaim::electrical_targets
+        lassign $saved ::reclaim::repair_outcomes ::reclaim::electrical_targets ::reclaim::repair_round
     }
     if {$net ni $freed} { ::unit::fail "the net $net of the open slew violation at $pin is not freed: '$freed'" }
     set problems {}
