@@ -27,9 +27,9 @@ test:
 start-reduced:
 	flow/stock_flow.sh $(BLOCK_DIR)/reduced.mk compute_tile_reduced $(GRT_FIX)
 
-# CI's round takes 20 downsizes and 20 removals at most, so that screening
-# and one route fit its time.
-REDUCED_SETTINGS := footprint_batch_size 20
+# CI's round takes 10 downsizes and 10 removals at most, so that screening
+# and its routes fit CI's time.
+REDUCED_SETTINGS := footprint_batch_size 10
 
 reclaim-reduced: start-reduced
 	START=$(abspath $(REDUCED_START)) OUT=$(abspath build/reclaim/compute_tile_reduced) \

@@ -529,7 +529,8 @@ always. The near-critical nets are the nets on the worst setup path of every
 endpoint whose slow-corner setup slack is within ``critical_margin`` of its
 scene's WNS, and on the early path of every endpoint whose hold slack is
 within ``critical_margin`` of its hold floor at either corner, in either
-mode. The margin is set from the no-edit reroute of the compute tile, whose
+mode, and the nets of the start's slew and capacitance violations, whose own
+figures are their floors. The margin is set from the no-edit reroute of the compute tile, whose
 worst endpoint loss was 3.425 ps, so a moved net off that set cannot take an
 endpoint below its floor.
 

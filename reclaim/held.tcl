@@ -66,6 +66,16 @@ proc ::reclaim::near_critical_nets {{accepted ""}} {
             }
         }
     }
+
+    # A slew or capacitance violation of the start keeps its own figure as
+    # its floor, so a router move of its net alone can fail a round.
+    foreach entry [start_violation_list $accepted] {
+        lassign $entry scene kind pin
+        if {$kind eq "hold"} { continue }
+        set net [pin_net $pin]
+        if {$net eq "" || ![signal_net $net]} { continue }
+        if {![dict exists $nets [$net getName]]} { dict set nets [$net getName] $kind }
+    }
     return $nets
 }
 
@@ -78,9 +88,9 @@ proc ::reclaim::held_nets {freed} {
     if {![setting hold_nets]} { return {} }
     if {![info exists near_critical]} {
         set near_critical [near_critical_nets]
-        set kinds [dict create setup 0 hold 0]
+        set kinds [dict create setup 0 hold 0 slew 0 capacitance 0]
         dict for {name kind} $near_critical { dict incr kinds $kind }
-        note "[dict size $near_critical] near-critical nets ([dict get $kinds setup] on setup paths, [dict get $kinds hold] on hold paths only) within [setting critical_margin] ps"
+        note "[dict size $near_critical] near-critical nets ([dict get $kinds setup] on setup paths, [dict get $kinds hold] on hold paths only, [expr {[dict get $kinds slew] + [dict get $kinds capacitance]}] with a start slew or capacitance violation) within [setting critical_margin] ps"
     }
     set held [dict create]
     foreach name [dict keys $near_critical] { dict set held $name 1 }
