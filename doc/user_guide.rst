@@ -219,9 +219,7 @@ Settings
 --------
 
 The settings in force are printed at the top of ``run.log`` and written to
-``summary.json``. The defaults below are the specification's. Where the
-present code still has another default, or does not know the setting yet, the
-default column says so.
+``summary.json``. The defaults below are those of ``reclaim/settings.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -245,11 +243,11 @@ default column says so.
        round. Leave it at 0 (see Known limits). It must not exceed what a
        no-edit replay measures.
    * - ``swap_registers``
-     - 1 (0 in the present code)
+     - 1
      - 0 keeps all registers at their Vt. Set it to 0 when the clock
        arrivals at the registers must not move at all.
    * - ``leaf_shift``
-     - 0.1 ps (not built yet)
+     - 0.1 ps
      - The largest clock-leaf shift that a register swap can cause. Raise it
        for a library whose register clock pins differ more between flavours
        than ASAP7's (0.449 fF in RVT against 0.462 fF in LVT for DFFHQx4).
@@ -266,7 +264,7 @@ default column says so.
      - 3
      - Acceptance failures before a Vt batch is undone whole.
    * - ``footprint_phase``
-     - 1 (0 in the present code)
+     - 1
      - 0 stops after the Vt phase. A Vt-only run needs no router, uses far
        less memory and is much shorter.
    * - ``footprint_batch_size``
@@ -278,15 +276,15 @@ default column says so.
        goes straight to the revert round, because each check costs a
        screening pass.
    * - ``hold_nets``
-     - 1 (0 in the present code)
+     - 1
      - 0 routes a round without holding any net, for measurements only.
    * - ``critical_margin``
-     - 5 ps (not built yet)
+     - 5 ps
      - An endpoint this close to its scene's WNS, or to its hold floor, has
        the nets of its worst path held during the route. Keep it above the
        worst endpoint loss that a no-edit replay measures on your block.
    * - ``access_sites``
-     - 10 (not built yet)
+     - 10
      - Sites around an unreachable pin of a held net within which edits and
        fillers are dropped after a DRT-1231 stop. Raise it if the retry stops
        at the same pin again.
@@ -368,7 +366,7 @@ A cell that is both below its highest flavour and a buffer has two rows.
      - the scene that decided, or empty
    * - ``role``
      - for a buffer, ``repeater`` or ``hold_fix`` as read from timing
-       (not built yet)
+      
 
 .. list-table::
    :header-rows: 1
@@ -396,20 +394,19 @@ A cell that is both below its highest flavour and a buffer has two rows.
      - the edit passed screening and acceptance undid it
      - compare screening and acceptance in ``run.log``
    * - ``held_net``
-     - a buffer on a near-critical net, which the round holds (not built
-       yet)
+     - a buffer on a near-critical net, which the round holds
      - nothing
    * - ``marker``
      - the removal's merged net met a router marker and the edit was
-       dropped (not built yet)
+       dropped
      - nothing
    * - ``register``
      - a register, left at its Vt because ``swap_registers`` is 0
-     - set ``swap_registers 1`` (see Known limits)
+     - leave ``swap_registers`` at 1
    * - ``leaf``
      - a register whose swap would take an endpoint on its clock leaf within
        ``leaf_shift`` of its floor, and the figure is that endpoint's margin
-       (not built yet)
+      
      - nothing
    * - ``start_violation``
      - the endpoint this cell serves was failing at the start and could not
@@ -443,7 +440,8 @@ figure belongs to the main session and is not an acceptance slack. The present
 code also writes it for any low-Vt cell with no other recorded reason,
 and on the reduced tile 55 of these rows show negative figures (down to
 -176 ps) although no scene has a negative setup slack. The buffer in the
-last row was not considered because buffer removal is not built yet.
+last row was not considered because the example run had the footprint phase
+off.
 
 summary.json
 ~~~~~~~~~~~~
@@ -467,28 +465,24 @@ in um2. All timing figures come from acceptance, not from screening.
        ``slew_violations`` and ``capacitance_violations``
    * - ``leakage_fast_uw``
      - ``logic_before``, ``logic_after``, ``physical_before`` and
-       ``physical_after`` at the fast corner, with macros left out. The
-       present code adds the ``scene`` they were read in.
+       ``physical_after`` at the fast corner, with macros left out, and the
+       ``scene`` they were read in.
    * - ``area_um2``
      - ``before`` and ``after``, standard cells only
    * - ``edits``
      - kept edits by kind: ``vt_swaps``, ``register_swaps``, ``downsizes``,
        ``buffer_removals`` (repeaters), ``hold_removals`` (hold fixes),
        ``promotions``, ``upsizes``, and the swaps undone by
-       ``undone_screening`` and ``undone_acceptance``. The present code
-       writes ``vt_swaps`` with registers included, ``downsizes``,
-       ``buffer_removals``, ``promotions`` and the two undone counts.
+       ``undone_screening`` and ``undone_acceptance``
    * - ``leakage_saved_uw``
-     - the fast-corner leakage saved by each kind of kept edit (not built
-       yet)
+     - the fast-corner leakage saved by each kind of kept edit
    * - ``buffers_not_considered``
-     - buffers that the time budget left untried (not built yet)
+     - buffers that the time budget left untried
    * - ``rounds``
      - one object per reroute round with ``tag``, ``edits``, ``held_nets``,
        ``protected_nets_compared``, ``protected_nets_changed``,
        ``markers_start``, ``markers_new``, ``markers_gone``,
-       ``failing_checks`` and ``kept`` (not built yet, the rounds are in
-       ``run.log``)
+       ``failing_checks`` and ``kept``
    * - ``batches``
      - one object per batch with ``index``, ``kind``, ``edits``,
        ``accepted`` and ``seconds``. Batch 1 is the start repair.
@@ -498,7 +492,7 @@ in um2. All timing figures come from acceptance, not from screening.
      - every hold, slew or capacitance violation of the start that is still
        there at the end, with ``scene``, ``kind``, ``pin``, ``start`` and
        ``end`` slack, the ``reason`` that stopped it and the ``tries`` made
-       for it (``tries`` not built yet)
+       for it
    * - ``result``
      - ``edited``, or ``start`` when nothing could be accepted
 
@@ -757,8 +751,7 @@ alone.
    * - ``reclaim_corner NAME: -role must be slow or fast, got 'ROLE'``
      - Use ``slow`` or ``fast``.
    * - ``unknown setting KEY``
-     - Check the spelling against Settings. The settings marked not built yet
-       give this error with the present code.
+     - Check the spelling against Settings.
    * - ``setting KEY needs a number, got 'VALUE'``
      - Give a plain number, in the unit of Settings.
    * - ``-time_budget needs a positive number of minutes, got 'VALUE'``
@@ -804,7 +797,7 @@ below can reach you in either way.
    * - ``detailed route failed: MESSAGE``, ``detailed route stopped again: MESSAGE``, ``detailed route stopped at pins whose nets have no wires left``
      - The router stopped in the round, and the round is dropped. Read the
        reroute log.
-   * - ``the round moved protected net NAME`` (not built yet)
+   * - ``the round moved protected net NAME``
      - The router changed a clock or other protected wire, and the round is
        dropped. Report it with the reroute log.
    * - ``refusing to destroy the wires of protected net NAME``, ``cannot promote net NAME ...``, ``the global route left promoted net NAME without route guides``, ``the router named an unknown pin ...``, ``the router wrote a wire on held net NAME``, ``reroute round has no edit KIND``, ``promotion layer ...``, ``a guide box needs ...``, ``guide box ...``, ``a pin on layer L lies above promotion layer H``, ``pin P of net N has no shape on a routing layer``, ``the block has no gcell grid``, ``no layer NAME``, ``layer NAME appears twice in the layer order``
@@ -820,51 +813,22 @@ below can reach you in either way.
 Known limits
 ------------
 
-Most of these come from the repository overview, section Known issues.
-Anything marked not built yet in this guide is also a limit of the present
-code.
+The full list, with the run that showed each one, is in the repository
+overview, section Known issues. The ones a block owner meets first are these.
 
-- With no noise allowance the full tile's footprint round has not yet passed
-  acceptance. The router moves nets that nobody edited, and near-critical
-  endpoints lost up to 0.71 ps in run 3. An allowance of one figure for the
-  whole block (3.425 ps in run 4) let a real loss of 1.11 ps of div WNS
-  through. Keep ``noise_allowance`` at 0.
-- The full tile's four fast-corner slew violations of the start are still
-  there after a run with no noise allowance and are listed ``no_flavour``,
-  because their driver is already SLVT.
-- Holding the near-critical nets during the route (``hold_nets``,
-  ``critical_margin``) is not built, and neither is the comparison of the
-  protected nets' wires after a round. The earlier hold by special nets does
-  not work, because the router reads the design once at ``pin_access`` and
-  then writes a wire on each held net.
-- Buffer and hold-cell removal and repair upsizes are not built. All buffers
-  are listed ``not_considered``. Layer promotion is built only for the nets of
-  start slew violations that the Vt repair could not mend.
-- Registers keep their Vt by default in the present code. A register swap
-  moves its clock leaf by about 0.1 ps and with it the port budgets, and the
-  ``leaf_shift`` rule that guards such a swap is not built.
-- Acceptance compares the router's marker count with the start's, not each
-  marker's rule, layer and box, so a round that adds one marker and removes
-  another passes.
-- A kept round's mending steps can cost more leakage than its downsizes
-  save, and nothing checks that yet.
+- A round holds only the protected nets, the near-critical nets and the nets
+  of the start's slew and capacitance violations. Any other net may move, and
+  acceptance retimes the whole block, so a round can still fail on a moved
+  net that was not held.
+- Removal screening retimes the block for every buffer (about 2 s each on the
+  reduced tile), so on a large block the time budget leaves many buffers
+  ``not_considered``.
+- Repair upsizes take one size step of the driver, then promote the net. A
+  violation that needs more stays listed with its tries.
+- The flow's own power recovery can leave many slew violations (78 on the
+  compute tile's start). They are the tool's to clear, but only repair
+  upsizes and promotion in the reroute round can clear most of them.
 - Screening reads the worst slack over the four scenes. At the fast corner it
   predicted hold up to 38 ps too high and setup up to 86 ps too low on the
-  full tile. Acceptance undoes what screening let through, and a hold-limited
-  batch can need a retry.
-- A Vt batch's swaps often share the cones of the few hundred endpoints near
-  the WNS. The first pass kept 4 to 69% of each batch on the full tile, and
-  swaps undone in screening are not tried again.
-- The main session's fast-corner slews differ from acceptance (116 ps against
-  133 ps on one reduced-tile pin), so the start repair can pass a step that
-  acceptance then finds short. ``reasons.tsv`` follows the repair's outcome.
-- A downsize that a failed round drops overwrites the cell's reason with
-  ``acceptance``, although its Vt was decided by the Vt phase.
-- A ``setup`` row of ``reasons.tsv`` with no scene carries the main
-  session's slack, which can be far from acceptance (see reasons.tsv).
-- On the reduced tile, pin ``_11322_/B`` has no access point whenever access
-  points are computed afresh, and each round there stops once with DRT-1231
-  and routes again with that net's wires destroyed.
-- The router's checker takes about 29 GB on the full tile at 15 threads.
-- ``fakeram7_256x32.lib`` carries leakage (about 129 uW per macro at FF).
-  The macros are left out of all leakage figures.
+  earlier start of the full tile. Acceptance undoes what screening let
+  through.
