@@ -24,8 +24,9 @@ proc ::reclaim::master_area {name} {
     return [expr {[$master getWidth] * [$master getHeight]}]
 }
 
-# Smaller sizes of the same family at the same flavour position.
-proc ::reclaim::smaller_sizes {master} {
+# Other sizes of the same family at the same flavour position, nearest
+# first: smaller ones largest first, larger ones smallest first.
+proc ::reclaim::other_sizes {master direction} {
     variable master_family
     variable master_flavour
     variable family_sizes
@@ -43,10 +44,15 @@ proc ::reclaim::smaller_sizes {master} {
         set candidate [lindex $flavours $position]
         if {![usable_master $candidate]} { continue }
         set candidate_area [master_area $candidate]
-        if {$candidate_area < $area} { lappend found [list $candidate $candidate_area] }
+        if {$direction eq "smaller" ? $candidate_area < $area : $candidate_area > $area} {
+            lappend found [list $candidate $candidate_area]
+        }
     }
-    return [lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}]
+    set order [expr {$direction eq "smaller" ? "-decreasing" : "-increasing"}]
+    return [lmap entry [lsort -integer $order -index 1 $found] {lindex $entry 0}]
 }
+
+proc ::reclaim::smaller_sizes {master} { return [other_sizes $master smaller] }
 
 proc ::reclaim::instance_nets {inst} {
     set nets {}

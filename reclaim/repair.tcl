@@ -227,19 +227,7 @@ proc ::reclaim::repair_step {name to batch {baseline {}}} {
 # the check of the first failure in failing that baseline lacks or that is
 # worse than there, or empty
 proc ::reclaim::new_screen_failure {baseline failing} {
-    dict for {pin failures} $failing {
-        foreach failure $failures {
-            lassign $failure scene check predicted
-            set was ""
-            if {[dict exists $baseline $pin]} {
-                foreach old [dict get $baseline $pin] {
-                    if {[lrange $old 0 1] eq [list $scene $check]} { set was [lindex $old 2] }
-                }
-            }
-            if {$was eq "" || $predicted < $was - $::reclaim::slack_epsilon} { return $check }
-        }
-    }
-    return ""
+    return [lindex [new_failure_detail $baseline $failing] 0]
 }
 
 proc ::reclaim::blocking_protection {name} {

@@ -27,30 +27,7 @@ proc ::reclaim::resize_kind {edit} {
     return [expr {[edit_area $edit] > 0 ? "upsize" : "downsize"}]
 }
 
-# Larger sizes of the same family at the same flavour position, smallest
-# first.
-proc ::reclaim::larger_sizes {master} {
-    variable master_family
-    variable master_flavour
-    variable family_sizes
-    variable family_flavours
-    if {![dict exists $master_family $master]} { return {} }
-    set size [dict get $master_family $master]
-    set family [lindex [split $size .] 0]
-    set position [dict get $master_flavour $master]
-    set area [master_area $master]
-    set found {}
-    foreach other [dict get $family_sizes $family] {
-        if {$other eq $size} { continue }
-        set flavours [dict get $family_flavours $other]
-        if {[llength $flavours] != [llength [dict get $family_flavours $size]]} { continue }
-        set candidate [lindex $flavours $position]
-        if {![usable_master $candidate]} { continue }
-        set candidate_area [master_area $candidate]
-        if {$candidate_area > $area} { lappend found [list $candidate $candidate_area] }
-    }
-    return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
-}
+proc ::reclaim::larger_sizes {master} { return [other_sizes $master larger] }
 
 proc ::reclaim::next_larger {name} {
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
