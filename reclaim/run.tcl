@@ -152,6 +152,14 @@ proc ::reclaim::run_body {db_path out work} {
         if {$attempt == [setting accept_retries]} { break }
         set undone [undo_for_failures $failures]
         note "undid $undone swaps in the failing cones"
+
+        # A port budget counts from the tree's mean arrival, which every
+        # register swap moves a little, so a port can fail with no swap in
+        # its cone. The register swaps go before the whole phase does.
+        if {!$undone} {
+            set undone [undo_register_swaps]
+            note "undid $undone register swaps for failures with no swap in their cones"
+        }
         if {!$undone} { break }
     }
     if {!$accepted} {

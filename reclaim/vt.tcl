@@ -625,6 +625,20 @@ proc ::reclaim::vt_phase {first_batch} {
 # Undo the swaps in the fan-in cones of failing endpoints, on the loads of
 # those cones' nets, and on the clock leaves of the cones' registers and of
 # the endpoint's own.
+proc ::reclaim::undo_register_swaps {} {
+    variable swaps
+    variable undone_acceptance
+    set undone 0
+    foreach name [dict keys $swaps] {
+        if {![is_register_master [dict get $swaps $name to]]} { continue }
+        if {[undo_swap $name acceptance]} {
+            incr undone
+            incr undone_acceptance
+        }
+    }
+    return $undone
+}
+
 proc ::reclaim::undo_for_failures {failures} {
     variable swaps
     variable undone_acceptance
