@@ -1,13 +1,73 @@
 # Compute tile, reclaim at full size
 
-Every run below starts from the frozen RP=0 start of `start.md` (SHA-256
-`884d5210...`), uses `make reclaim-compute_tile` with its 90-minute budget
-and 15 threads, keeps registers at their Vt, and is judged by
+Run 5 starts from the new start of `start.md` (the flow's power recovery at
+10, SHA-256 `c3644482...`), and it is the only run that counts for the bars
+from now on. Runs 1 to 4 start from the earlier start with the recovery off
+(SHA-256 `884d5210...`), keep registers at their Vt, and are kept as the
+record of how the tool got here. Every run uses `make reclaim-compute_tile`
+with its 90-minute budget and 15 threads, and is judged by
 `tclsh flow/judge.tcl run result` and `bars` beside the start's own judge
-run. Runs 1 and 2 had the footprint phase off, and runs 3 and 4 had it on. The
-machine had 15 cores and 47 GB. Run 2's result was judged from a second
-checkout, so its bars were collected again with the judge of commit 7812a90,
-which compares the constraint files by content rather than by path.
+run. The machine had 15 cores and 47 GB. Run 2's result was judged from a
+second checkout, so its bars were collected again with the judge of commit
+7812a90, which compares the constraint files by content rather than by path.
+
+## Run 5, code of commit f6ec91c, new start
+
+Run 5 is the first with every part of the footprint phase merged (held nets
+on FIXED wires, protected-wire comparison, markers by rule and location,
+buffer and hold-cell removal, repair upsizes) and with registers as Vt
+candidates. It ran from a worktree at f6ec91c beside CI rehearsals and unit
+runs on the same machine.
+
+The Vt phase took the whole budget. With the registers there were 26,167
+candidates in the first pass (the earlier start had about 19,000), and the
+first pass kept 40 to 96% of each batch, against 4 to 69% in run 2, because
+screening now undoes the swap with the largest estimated loss first. Three
+passes took 4,133 s. The 80% mark of the budget fell in the third pass, so
+no footprint round started, and no downsize, removal, repair upsize or
+promotion was tried. The start repair by Vt steps mended none of the 80 start
+violations (all slew, on the reset and SRAM-enable nets that the flow's
+recovery left), so they stay, and with them the slew bar fails.
+
+```
+reclaim: start violations: 0 of 80 mended with 3 swaps
+reclaim: Vt pass 0: 26167 candidates
+reclaim: Vt pass 1: 4136 candidates
+reclaim: Vt pass 2: 291 candidates
+reclaim: step vt took 4132.7 s
+reclaim: done: 11993 swaps; outputs in /var/cache/reclaim-build/reclaim/compute_tile
+```
+
+| Edit | Count | Fast-corner Liberty leakage saved (uW) |
+|---|---|---|
+| Vt swaps of logic cells | 9,811 | 79.33 |
+| Vt swaps of registers | 2,182 | 5.37 |
+| Downsizes, removals, upsizes, promotions | 0 (no round) | 0 |
+| Undone in screening | 6,479 | |
+| Undone by acceptance | 0 | |
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 72.407 (-43.9%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.13 | 41.45 | PASS |
+| Setup TNS, both slow scenes | 0 | 0 | PASS |
+| Hold violations, every scene | 0 | 0 | PASS |
+| Max slew violations, SS / FF, each mode | 78 / 36 | 78 / 36 | FAIL (the start's own) |
+| Max capacitance violations | 0 | 0 | PASS |
+| Standard-cell area (um2) | 5,913.983 | 5,913.983 | PASS |
+| DRC beyond stock rules, router markers | 0, 0 | 0, 0 | PASS |
+| Legal placement, logic equal, frozen | pass | pass | PASS |
+
+Time by step: read 85 s, start acceptance 69 s, Vt phase 4,133 s, Vt
+acceptance 52 s, outputs 68 s, 4,406 s in all (73 minutes). The main session
+peaked at 2.3 GB and all processes together at 6.5 GB (no routing child
+ran). The bars were judged with no rerun noise, because the Vt phase changes
+no wire. No change-list replay and no no-edit replay were run on this result.
+
+Not checked at full size: anything of the footprint phase. It ran on the
+reduced tile in CI (see `runs/compute_tile_reduced/record.md`). The next
+full-size run needs a budget split between the two phases, or a faster Vt
+phase, so that the round is reached.
 
 ## Run 4, code of commit 2dc1398, noise allowance 3.425 ps
 

@@ -1,6 +1,67 @@
 # Reduced compute tile: start, reclaim and judge
 
 The reduced tile is the 2 x 2 array with two SRAMs (`reduced.mk`), built by the
+same stock flow, SDCs (740/708 ps), setup margin and committed SRAM placement
+as the full tile, but with the flow's power recovery off. At
+`RECOVER_POWER = 10` its start had 23 slow-corner slew violations on the
+reset net (237 ps against 160 ps), which the tool's one-step repair upsizes
+do not clear, so CI's judge would have failed on the start's own
+violations. At 0 it has none. The figures below come from `.ci/run` in a
+fresh clone of commit 52c5236, with an empty HOME, on 15 cores shared for its
+first ten minutes with a full-size judge run.
+
+## Start and CI run
+
+| Figure | Value |
+|---|---|
+| Start database SHA-256 | `012a10296a7405d6...` |
+| Setup WNS, func_slow / div_slow | 85.81 / 101.03 ps |
+| Hold WNS, func_fast / div_fast | 8.28 / 8.28 ps |
+| Slew and capacitance violations | none in any scene |
+| Stock flow run time | 534 s |
+| `.ci/run` in all | 2,009 s: unit 227 passed with 4 listed misses, bench 32 of 32, faults 5 of 5 caught, bars pass |
+
+The tool ran with `footprint_batch_size 10`. The Vt acceptance failed two
+output ports (`res_data[16]` and `res_data[5]`, 0.098 ps each) whose cones
+hold no swap. Their budgets count from the tree's mean arrival, which the
+register swaps moved, so the retry undid all 796 register swaps and passed.
+The footprint round then screened 10 downsizes, removals and repair edits
+and routed 25 edits with 404 nets held (274 of them protected).
+
+```
+reclaim: footprint18_0: 25 edits, 154 markers with 0 new and 0 gone, 3 failing checks
+reclaim: footprint18_0_mend: 1 failing checks
+reclaim: footprint18_1: 14 edits, 154 markers with 0 new and 0 gone, 1 failing checks
+reclaim:   func_slow {res_data[5]} setup 85.719543 85.811523
+check_round: 2 rounds routed, every protected wire unchanged
+```
+
+Mending cleared two of the first round's three setup misses. The revert
+round failed `res_data[5]` by 0.09 ps, again with no edit in its cone, so
+the Vt checkpoint is the result. Both rounds left all 274 protected wires
+as they were and added no marker.
+
+| Figure | Start | Result |
+|---|---|---|
+| Fast-corner logic leakage, judge (uW) | 17.540 | 12.568 (-28.3%) |
+| Setup WNS, func_SS / div_SS (ps) | 85.8 / 101.0 | 85.8 / 101.4 |
+| Standard-cell area (um2) | 1,232.491 | 1,232.491 |
+| Vt swaps kept | | 1,310 (527 undone in screening, 796 register swaps undone by acceptance) |
+
+| Step | Seconds |
+|---|---|
+| read and SPEF check | 31 |
+| start acceptance | 23 |
+| Vt phase | 183 |
+| Vt acceptance (two attempts) | 29 |
+| footprint (screening, two rounds, a marker pass, mending) | 770 |
+| finish | 7 |
+
+Not checked in this run: a kept round, and the no-edit replay.
+
+## Earlier start (recovery off, 700/670 ps, automatic macro placement)
+
+The reduced tile is the 2 x 2 array with two SRAMs (`reduced.mk`), built by the
 same stock flow and the same SDCs as the full tile, so it now runs at the full
 tile's 700/670 ps. CI builds it afresh in every run. The figures here come
 from `bash .ci/run` in a fresh clone of commit 7812a90, run with an empty
@@ -11,7 +72,7 @@ figures shown.
 
 ![placement](placement.png)
 
-## Start
+### Start
 
 | Figure | Value |
 |---|---|
@@ -22,7 +83,7 @@ figures shown.
 | Slew and capacitance violations | none in any scene |
 | Flow run time | 593 s, beside the bench |
 
-## Reclaim
+### Reclaim
 
 `make reclaim-reduced` kept 1,440 Vt swaps. Registers kept their Vt, the
 footprint phase was off, and the start had no violation for the repair step.
@@ -48,7 +109,7 @@ At 680/650 ps the same block saved 20.1% (commit f849341). The longer
 period leaves more endpoints above their floors, which is where the extra
 saving comes from.
 
-## Judge
+### Judge
 
 `make judge-reduced` (signoff 1.6d on start and result, TNS from fresh
 OpenSTA sessions) ended with `BARS PASS`.
@@ -89,7 +150,7 @@ screening against acceptance, func_slow setup: 966 changed endpoints, mean |erro
 screening against acceptance, div_fast hold: 696 changed endpoints, mean |error| 8.799 ps, 387 over 1 ps, range -25.47 to 2.36 ps
 ```
 
-## Later clones
+### Later clones
 
 `.ci/run` passed again in fresh clones of commit 118157d (1,133 s, beside the
 full tile's Vt phase), commit a81caae (1,573 s, beside a full-size reroute
@@ -100,7 +161,7 @@ The unit suite passed 180 tests in the first and 191 in the others, with
 `hold.tcl` left to `make unit-hold`, the bench 32 of 32 runs and the planted
 faults 4 of 4.
 
-## Not checked
+### Not checked
 
 The footprint phase does not run in CI. On this block the plain round with
 its DRT-1231 retry was accepted once by hand (see `reroute.md`). No no-edit
