@@ -636,28 +636,28 @@ proc ::reclaim::screen_removals {batch edits} {
     return $removals
 }
 
-# The round's removals by role, from the roles read at screening.
-proc ::reclaim::removal_count {role} {
+# Kept removals of a role, as {instance master}, by the roles read at
+# screening.
+proc ::reclaim::kept_removals {role} {
     variable footprint_edits
     variable buffer_roles
-    set count 0
+    set found {}
     foreach edit $footprint_edits {
-        lassign $edit kind name
-        if {$kind eq "remove_buffer" && [dict get $buffer_roles $name] eq $role} { incr count }
+        lassign $edit kind name master
+        if {$kind eq "remove_buffer" && [dict get $buffer_roles $name] eq $role} { lappend found [list $name $master] }
     }
-    return $count
+    return $found
+}
+
+proc ::reclaim::removal_count {role} {
+    return [llength [kept_removals $role]]
 }
 
 # Fast-corner Liberty leakage of the kept removals of a role, in uW.
 proc ::reclaim::removal_saving {role} {
-    variable footprint_edits
-    variable buffer_roles
     set total 0.0
-    foreach edit $footprint_edits {
-        lassign $edit kind name master
-        if {$kind eq "remove_buffer" && [dict get $buffer_roles $name] eq $role} {
-            set total [expr {$total + [master_leakage $master]}]
-        }
+    foreach removal [kept_removals $role] {
+        set total [expr {$total + [master_leakage [lindex $removal 1]]}]
     }
     return [expr {$total * 1e-6}]
 }

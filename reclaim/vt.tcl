@@ -622,9 +622,7 @@ proc ::reclaim::vt_phase {first_batch} {
     return $batch
 }
 
-# Undo the swaps in the fan-in cones of failing endpoints, on the loads of
-# those cones' nets, and on the clock leaves of the cones' registers and of
-# the endpoint's own.
+# every register swap, each back one step
 proc ::reclaim::undo_register_swaps {} {
     variable swaps
     variable undone_acceptance
@@ -639,6 +637,9 @@ proc ::reclaim::undo_register_swaps {} {
     return $undone
 }
 
+# Undo the swaps in the fan-in cones of failing endpoints, on the loads of
+# those cones' nets, and on the clock leaves of the cones' registers and of
+# the endpoint's own.
 proc ::reclaim::undo_for_failures {failures} {
     variable swaps
     variable undone_acceptance

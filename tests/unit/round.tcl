@@ -32,42 +32,6 @@ proc register_endpoints {} {
     return [lsort $found]
 }
 
-# made-up acceptance
-
-# Every timed endpoint gets 500 ps of setup and 100 ps of hold, far from any
-# floor, except for the given {scene pin index value} entries. The summary
-# is worked out from the endpoints, so that a scene's WNS is always the slack
-# of one of its endpoints.
-proc made_up_start {entries} {
-    set start [dict create]
-    foreach scene [list $::slow_scene $::fast_scene] {
-        set endpoints [dict create]
-        dict for {pin slacks} $::reclaim::start_main {
-            lassign $slacks setup hold
-            dict set endpoints $pin [list [expr {$setup eq "inf" ? "inf" : 500.0}] [expr {$hold eq "inf" ? "inf" : 100.0}]]
-        }
-        foreach entry $entries {
-            lassign $entry where pin index value
-            if {$where eq $scene} { dict set endpoints $pin [lreplace [dict get $endpoints $pin] $index $index $value] }
-        }
-        set worst {1e30 1e30}
-        set total {0.0 0.0}
-        dict for {pin slacks} $endpoints {
-            foreach index {0 1} {
-                set value [lindex $slacks $index]
-                if {$value eq "inf"} { continue }
-                lset worst $index [expr {min([lindex $worst $index], $value)}]
-                if {$value < 0} { lset total $index [expr {[lindex $total $index] + $value}] }
-            }
-        }
-        dict set start $scene [dict create endpoints $endpoints summary [dict create \
-            setup_wns_ps [lindex $worst 0] setup_tns_ps [lindex $total 0] \
-            hold_wns_ps [lindex $worst 1] hold_tns_ps [lindex $total 1] \
-            slew_violations 0 capacitance_violations 0 slew {} capacitance {} area_um2 0.0]]
-    }
-    return $start
-}
-
 # timing paths
 
 # Pins of the worst path to an endpoint, as names. Path objects do not
@@ -147,7 +111,7 @@ proc pick_held_case {} {
 # the fast one is at the fast corner's WNS of 400 ps.
 proc held_start {} {
     dict with ::held_case {}
-    return [made_up_start [list \
+    return [made_up_start [list $::slow_scene $::fast_scene] [list \
         [list $::slow_scene $critical 0 0.0] \
         [list $::fast_scene $hold 1 4.0] \
         [list $::slow_scene $beyond 0 6.0] \
@@ -321,7 +285,7 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
         set registers [dict create]
         foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
         set ::reclaim::start_main [::reclaim::main_slacks]
-        set ::reclaim::start_accept [made_up_start {}]
+        set ::reclaim::start_accept [made_up_start [list $::slow_scene $::fast_scene] {}]
         set start_masters [all_masters]
 
         set held_case [pick_held_case]

@@ -78,3 +78,38 @@ proc run_start {} {
         reclaim_run -db $db -out $::env(UNIT_OUT) {*}$budget
     }
 }
+
+# A made-up start acceptance for the given scenes. Every timed endpoint of
+# the main session gets 500 ps of setup and 100 ps of hold, far from any
+# floor, except for the given {scene pin index value} entries. The summary
+# is worked out from the endpoints, so that a scene's WNS is always the slack
+# of one of its endpoints.
+proc made_up_start {scenes entries} {
+    set start [dict create]
+    foreach scene $scenes {
+        set endpoints [dict create]
+        dict for {pin slacks} $::reclaim::start_main {
+            lassign $slacks setup hold
+            dict set endpoints $pin [list [expr {$setup eq "inf" ? "inf" : 500.0}] [expr {$hold eq "inf" ? "inf" : 100.0}]]
+        }
+        foreach entry $entries {
+            lassign $entry where pin index value
+            if {$where eq $scene} { dict set endpoints $pin [lreplace [dict get $endpoints $pin] $index $index $value] }
+        }
+        set worst {1e30 1e30}
+        set total {0.0 0.0}
+        dict for {pin slacks} $endpoints {
+            foreach index {0 1} {
+                set value [lindex $slacks $index]
+                if {$value eq "inf"} { continue }
+                lset worst $index [expr {min([lindex $worst $index], $value)}]
+                if {$value < 0} { lset total $index [expr {[lindex $total $index] + $value}] }
+            }
+        }
+        dict set start $scene [dict create endpoints $endpoints summary [dict create \
+            setup_wns_ps [lindex $worst 0] setup_tns_ps [lindex $total 0] \
+            hold_wns_ps [lindex $worst 1] hold_tns_ps [lindex $total 1] \
+            slew_violations 0 capacitance_violations 0 slew {} capacitance {} area_um2 0.0]]
+    }
+    return $start
+}
