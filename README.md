@@ -180,6 +180,10 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   (earlier start, no register swaps) to -28.3%.
 - Repair upsizes are screened before removals, so the area ledger counts
   only the downsizes' freed area, not the removals'.
+- A downsize that a marker pass or a held pin's DRT-1231 drops still writes
+  `marker` or `acceptance` over the cell's Vt reason in `reasons.tsv`
+  (`route_round` in `reclaim/footprint.tcl`), although a downsize that
+  acceptance drops no longer does.
 - signoff's DRC deck runs on 36 of the full die's 169 windows; the router's
   own checker covers the whole die.
 - `fakeram7_256x32.lib` carries leakage (about 129 uW each at FF). The
