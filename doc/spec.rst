@@ -52,9 +52,11 @@ OpenROAD with the package loaded.
    * - ``reclaim_set KEY VALUE``
      - Overrides one setting (see Settings).
    * - ``reclaim_run -db START.odb -out DIR [-time_budget MIN]``
-     - The whole run. With ``-time_budget``, no Vt batch and no reroute round
-       starts once 80% of the budget has passed, so that acceptance and the
-       outputs fit in the rest. The candidates not reached are listed in
+     - The whole run. With ``-time_budget``, no Vt batch starts once
+       ``vt_budget_share`` of the budget has passed, no buffer is screened
+       for removal once ``screen_budget_share`` has passed, and no reroute
+       round starts once 80% has passed, so that the round, acceptance and
+       the outputs fit in the rest. The candidates not reached are listed in
        ``reasons.tsv`` as ``not_considered``. A budget that is not a positive,
        finite number is an input error.
    * - ``reclaim_replay -db START.odb -changes FILE -out DIR [-no_edits]``
@@ -275,14 +277,23 @@ Vt phase
 ~~~~~~~~
 
 Candidates are the unprotected instances below the highest flavour of their
-family. Each step up is ranked by leakage saved per picosecond of slow-corner
-delay added, where the delay added is the instance's present worst arc delay
-scaled by the two flavours' delay ratio measured on the same arc. Swaps are
-applied in batches of ``vt_batch_size``. After each batch the endpoints are
-screened against their floors. For every endpoint under its floor, the swaps
-on its worst path, on cells that load a net of that path and on the registers
-of its launch and capture clock leaves are undone one at a time, largest
-estimated loss at that endpoint first, until it passes. A path cell's loss is
+family. The cost of a swap is the slack that it takes from the instance's
+own output pin, measured once per pair of masters on one sample instance of
+the first master, all pairs in one timing update. Each candidate goes to the
+highest flavour whose cost its slack covers with ``vt_min_slack`` to spare
+above the floor, so that a cell with ample slack takes two steps in one
+batch, and candidates are ranked by leakage saved per picosecond of that
+cost. Swaps are applied in batches of ``vt_batch_size``. A batch that keeps
+90% of its swaps or more doubles the size of the next one, up to four times
+the setting, and one that keeps under half returns the size to the setting,
+because every batch costs a few timing updates of the whole block whatever
+its size. After each batch the endpoints are screened against their floors.
+For every endpoint under its floor, the swaps on its worst path, on cells
+that load a net of that path and on the registers of its launch and capture
+clock leaves are undone in order, largest estimated loss at that endpoint
+first, until it passes. Swaps whose estimated losses together still fall
+short of the endpoint's miss are undone without a timing check between
+them, and from then on the endpoint is checked after each undo. A path cell's loss is
 its arc delay on the path times the share of that delay that its step added,
 from the two masters' delay ratio, which is measured once per master pair on
 the first cell that needs it. A register on the leaves, the endpoint's own
@@ -293,7 +304,9 @@ fails, only the swaps in the failing endpoints' fan-in cones, on the loads of
 those cones' nets and on the clock leaves of their registers are undone, and
 acceptance runs again. After
 ``accept_retries`` failures the whole batch is undone. An instance that is
-already one step up can take a second step in a later pass. Undoing that step
+already one step up can take a second step in a later pass, and an instance
+whose swap was undone for a check can take a smaller step below the flavour
+that was refused. Undoing that step
 returns it to its first step, never to its start master, because the first
 step was screened with the batch that made it and the start master is faster,
 which can break hold.
@@ -419,12 +432,19 @@ screened like any edit:
    * - Violation
      - Edits tried after the Vt steps
    * - slew, capacitance
-     - the next larger size of the net's driver, in the same flavour; then
+     - a larger size of the net's driver, in the same flavour; then
        promotion of the net
    * - hold
      - a downsize of a cell on the early path that has setup slack; then the
        next larger size of a load on the early path's last net, whose larger
        input pin slows that net
+
+For slew and capacitance every larger size of the driver is first probed on
+the violation's own figure, with no other check. The sizes that clear the
+violation are then screened smallest first, followed by the others in the
+order of the figure they reach, and the first size that passes screening
+ends the row. A full screening costs several timing updates of the block,
+which is why the probe comes first.
 
 A repair edit's nets leave the held set for its round, and their endpoints
 are judged as touched. A protected net never leaves it, so an edit that would
@@ -445,6 +465,9 @@ its outcome is one of these:
      - Meaning
    * - ``kept``
      - the edit passed screening and is in the round that was kept
+   * - ``probed``
+     - a driver size probed on the violation's figure alone; the figure is
+       the predicted slack at that size
    * - ``no_gain``
      - it passed screening but did not move the violation's figure
    * - ``area``
@@ -836,6 +859,14 @@ of every run.
      - slack an instance needs above its floor, beyond the step's measured
        cost, to be a Vt candidate; it covers the spread of a cost measured on
        one sample instance of each master pair
+   * - ``vt_budget_share``
+     - 0.45
+     - share of the time budget after which no Vt batch starts, so that the
+       reroute round is reached
+   * - ``screen_budget_share``
+     - 0.6
+     - share of the time budget after which no buffer is screened for
+       removal, so that the round ends near the budget
    * - ``footprint_batch_size``
      - 300
      - downsizes per reroute round, and removals per round besides them

@@ -571,7 +571,7 @@ proc ::reclaim::screen_removals {batch edits} {
     set roles [dict create repeater 0 hold_fix 0]
     set limit [setting footprint_batch_size]
     foreach name $candidates {
-        if {![budget_left]} {
+        if {![budget_left [setting screen_budget_share]]} {
             dict set buffer_untried $name 1
             continue
         }

@@ -96,7 +96,9 @@ proc ::reclaim::start_budget {values} {
     if {![string is double -strict $budget] || !($budget > 0 && $budget < 1e9)} {
         fail "-time_budget needs a positive number of minutes, got '$budget'"
     }
-    set deadline [expr {[clock milliseconds] + int($budget * 0.8 * 60000)}]
+    variable budget_start [clock milliseconds]
+    variable budget_ms [expr {$budget * 60000.0}]
+    set deadline [expr {$budget_start + int($budget * 0.8 * 60000)}]
     note "time budget $budget minutes"
 }
 

@@ -9,6 +9,8 @@ namespace eval ::reclaim {
         leaf_shift           0.1 \
         vt_batch_size        400 \
         vt_min_slack         2.0 \
+        vt_budget_share      0.45 \
+        screen_budget_share  0.6 \
         accept_retries       3 \
         footprint_phase      1 \
         footprint_batch_size 300 \

@@ -37,17 +37,17 @@ proc ::reclaim::next_larger {name} {
 }
 
 # Upsizes that the repair table allows for a violation at a pin, as
-# {resize INST FROM TO}: the next size of the net's driver for slew and
-# capacitance, and of each load on the early path's last net for hold, the
-# endpoint's own register last.
+# {resize INST FROM TO}: every larger size of the net's driver for slew and
+# capacitance, smallest first, and the next size of each load on the early
+# path's last net for hold, the endpoint's own register last.
 proc ::reclaim::upsize_candidates {pin_name kind} {
     set net [pin_net $pin_name]
     if {$net eq "" || [net_is_protected [$net getName]]} { return {} }
     if {$kind ne "hold"} {
         set driver [net_driver $net]
         if {$driver eq "" || [protection $driver] ne ""} { return {} }
-        set edit [next_larger $driver]
-        return [expr {[llength $edit] ? [list $edit] : {}}]
+        set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+        return [lmap size [larger_sizes $master] {list resize $driver $master $size}]
     }
     set own [pin_instance $pin_name]
     set names {}
@@ -64,6 +64,30 @@ proc ::reclaim::upsize_candidates {pin_name kind} {
         if {[llength $edit]} { lappend edits $edit }
     }
     return $edits
+}
+
+# The driver sizes of a slew or capacitance repair, probed on the violation's
+# figure alone before any is screened, because a full screening costs several
+# timing updates of the block. Sizes that clear the violation come first,
+# smallest first, then the rest by the figure they reach. Each probe is
+# recorded as a try.
+proc ::reclaim::probe_sizes {key start edits aim} {
+    set clearing {}
+    set short {}
+    foreach edit $edits {
+        lassign $edit - name from to
+        swap_master $name $to
+        set failed [catch {repair_figure $key $start} figure]
+        swap_master $name $from
+        if {$failed} { continue }
+        record_try $key probe $name [format %.2f $figure] probed
+        if {$figure >= $aim} {
+            lappend clearing $edit
+        } else {
+            lappend short [list $edit $figure]
+        }
+    }
+    return [concat $clearing [lmap item [lsort -real -decreasing -index 1 $short] {lindex $item 0}]]
 }
 
 # Screens one resize in the main session like a downsize, and leaves it
@@ -260,14 +284,27 @@ proc ::reclaim::repair_violations {batch routine targets} {
         } else {
             set aim 0.0
         }
-        foreach edit [upsize_candidates $pin $kind] {
+        # A slew or capacitance row tries sizes of one driver, so its first
+        # kept size ends it.
+        set edits [upsize_candidates $pin $kind]
+        if {$kind ne "hold" && $figure < $aim && [llength $edits]
+                && [lindex $edits 0 1] ni $repaired && [lindex $edits 0 1] ni $routine_names} {
+            set edits [probe_sizes $key $start $edits $aim]
+        }
+        foreach edit $edits {
             if {[lindex $edit 1] in $repaired} {
                 record_try $key upsize [lindex $edit 1] "" shared
+                if {$kind ne "hold"} { break }
                 continue
             }
             if {$figure >= $aim} { break }
             if {[lindex $edit 1] in $routine_names} { continue }
-            if {[try_resize $key $start $edit upsize $batch]} { lappend repaired [lindex $edit 1] }
+            if {[try_resize $key $start $edit upsize $batch]} {
+                lappend repaired [lindex $edit 1]
+                set figure [repair_figure $key $start]
+                if {$kind ne "hold"} { break }
+                continue
+            }
             set figure [repair_figure $key $start]
         }
 

@@ -314,6 +314,11 @@ proc ::reclaim::undo_all_swaps {reason} {
 # added, a register on the leaves leaf_shift and a load nothing. For hold a
 # slower path cell helps, so its figure counts the other way.
 proc ::reclaim::largest_change_first {roles check batch} {
+    return [lmap {name cost} [ranked_changes $roles $check $batch] {set name}]
+}
+
+# {name cost ...} in the order of largest_change_first
+proc ::reclaim::ranked_changes {roles check batch} {
     variable swaps
     set ranked {}
     dict for {name role} $roles {
@@ -332,7 +337,7 @@ proc ::reclaim::largest_change_first {roles check batch} {
         lappend ranked [list $name $cost [dict get $entry saving]]
     }
     set ranked [lsort -real -index 2 $ranked]
-    return [lmap entry [lsort -real -decreasing -index 1 $ranked] {lindex $entry 0}]
+    return [concat {*}[lmap entry [lsort -real -decreasing -index 1 $ranked] {lrange $entry 0 1}]]
 }
 
 proc ::reclaim::arc_delay {from_pin to_pin check} {
@@ -377,18 +382,30 @@ proc ::reclaim::instance_delay {name} {
     return $delay
 }
 
-# Undo the swaps around the failing path one at a time, largest estimated
-# cost first, until the endpoint passes or nothing is left to undo.
+# Undo the swaps around the failing path, largest estimated cost first,
+# until the endpoint passes or nothing is left to undo. Each timing update
+# costs seconds on a full block, so swaps whose estimated costs together
+# still fall short of the miss are undone without a check between them.
 proc ::reclaim::mend_endpoint {pin_name failures batch} {
     variable undone_screening
     lassign [lindex $failures 0] scene check predicted floor
-    foreach name [largest_change_first [path_roles $pin_name $check] $check $batch] {
+    set owed [expr {$floor - $predicted}]
+    set checked 1
+    foreach {name cost} [ranked_changes [path_roles $pin_name $check] $check $batch] {
         undo_swap $name $check [format %.2f $predicted] $scene
         incr undone_screening
+        if {$cost > 0 && $owed - $cost > 0} {
+            set owed [expr {$owed - $cost}]
+            set checked 0
+            continue
+        }
         set failures [screen_endpoint $pin_name [pin_slacks $pin_name]]
+        set checked 1
         if {![llength $failures]} { return 1 }
         lassign [lindex $failures 0] scene check predicted floor
+        set owed [expr {$floor - $predicted}]
     }
+    if {!$checked && ![llength [screen_endpoint $pin_name [pin_slacks $pin_name]]]} { return 1 }
     return 0
 }
 
@@ -454,6 +471,9 @@ proc ::reclaim::slack_floor {} {
     return [expr {$floor + [setting setup_guard]}]
 }
 
+# Each candidate goes to the highest flavour whose measured cost its slack
+# covers, so that a cell with ample slack takes both steps in one batch. A
+# target refused earlier leaves only the flavours below it.
 proc ::reclaim::vt_candidates {} {
     set block [ord::get_db_block]
     set floor [expr {[slack_floor] + [setting vt_min_slack]}]
@@ -462,33 +482,52 @@ proc ::reclaim::vt_candidates {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[protection $name] ne ""} { continue }
-        # A leaf refusal depends on what else the batch swapped, so the
-        # register is tried again in a later, smaller pass.
-        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ni {batch leaf}} { continue }
         if {[dict exists $::reclaim::repair_cells $name]} { continue }
         set master [[$inst getMaster] getName]
         set higher [higher_flavours $master]
+
+        # A leaf refusal depends on what else the batch swapped, so the
+        # register is tried again in a later, smaller pass.
+        if {[dict exists $::reclaim::rejected $name]} {
+            lassign [dict get $::reclaim::rejected $name] reason - - refused
+            if {$reason ni {batch leaf}} {
+                set index [lsearch -exact $higher $refused]
+                if {$index < 0} { continue }
+                set higher [lrange $higher 0 [expr {$index - 1}]]
+            }
+        }
         if {![llength $higher]} { continue }
         if {![setting swap_registers] && [is_register_master $master]} { continue }
-        set target [lindex $higher 0]
         set pin [output_pin $inst]
         if {$pin eq ""} { continue }
         set slack [get_property $pin slack_max]
         if {abs($slack) > 1e20} { set slack 1e6 }
         if {$slack < $floor} { continue }
-        set saving [expr {[master_leakage $master] - [master_leakage $target]}]
-        if {$saving <= 0} { continue }
-        set key [list $master $target]
-        if {![dict exists $samples $key]} { dict set samples $key $name }
-        lappend found [list $name $master $target $saving $slack]
+
+        # one sample instance per master pair, none serving two pairs
+        foreach target $higher {
+            set key [list $master $target]
+            if {![dict exists $samples $key]} {
+                dict set samples $key $name
+                break
+            }
+        }
+        lappend found [list $name $master $higher $slack]
     }
     set costs [measure_step_costs $samples]
     set candidates {}
     foreach entry $found {
-        lassign $entry name master target saving slack
-        set cost [dict get $costs [list $master $target]]
-        if {$slack < $floor + $cost} { continue }
-        lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
+        lassign $entry name master higher slack
+        foreach target [lreverse $higher] {
+            set key [list $master $target]
+            if {![dict exists $costs $key]} { continue }
+            set cost [dict get $costs $key]
+            if {$slack < $floor + $cost} { continue }
+            set saving [expr {[master_leakage $master] - [master_leakage $target]}]
+            if {$saving <= 0} { continue }
+            lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
+            break
+        }
     }
     return [lsort -real -decreasing -index 4 $candidates]
 }
@@ -585,37 +624,55 @@ proc ::reclaim::screening_error {result} {
 }
 
 # With a time budget, no batch starts once 80% of it has passed, so that
-# acceptance and the outputs fit in the rest.
-proc ::reclaim::budget_left {} {
+# acceptance and the outputs fit in the rest. A phase that must leave time
+# to the phases after it gives its own share of the budget.
+proc ::reclaim::budget_left {{share ""}} {
     variable deadline
+    variable budget_start
+    variable budget_ms
     if {![info exists deadline] || $deadline eq ""} { return 1 }
-    return [expr {[clock milliseconds] < $deadline}]
+    set now [clock milliseconds]
+    if {$share ne "" && $now >= $budget_start + $share * $budget_ms} { return 0 }
+    return [expr {$now < $deadline}]
 }
 
 proc ::reclaim::vt_phase {first_batch} {
     variable untried [dict create]
     variable batch_seconds
     set batch $first_batch
-    set size [expr {int([setting vt_batch_size])}]
+    set setting_size [expr {int([setting vt_batch_size])}]
     for {set pass 0} {$pass < 3} {incr pass} {
         set candidates [vt_candidates]
         note "Vt pass $pass: [llength $candidates] candidates"
         if {![llength $candidates]} { break }
         set kept_in_pass 0
-        if {$pass} { set size [expr {max(50, $size / 4)}] }
-        for {set index 0} {$index < [llength $candidates]} {incr index $size} {
-            if {![budget_left]} {
+        set first_size [expr {$pass ? max(50, $setting_size / 4) : $setting_size}]
+        set size $first_size
+        set index 0
+        while {$index < [llength $candidates]} {
+            if {![budget_left [setting vt_budget_share]]} {
                 foreach entry [lrange $candidates $index end] { dict set untried [lindex $entry 0] 1 }
-                note "time budget reached: [dict size $untried] candidates not tried"
+                note "time budget of the Vt phase reached: [dict size $untried] candidates not tried"
                 return $batch
             }
             set chunk [lrange $candidates $index [expr {$index + $size - 1}]]
+            incr index [llength $chunk]
             set started [clock milliseconds]
             set kept [vt_batch $batch $chunk]
             dict set batch_seconds $batch [expr {([clock milliseconds] - $started) / 1000.0}]
             note "batch $batch: $kept of [llength $chunk] swaps kept"
             incr kept_in_pass $kept
             incr batch
+
+            # Every batch costs a few timing updates of the whole block
+            # whatever its size, so a batch that keeps nearly every swap
+            # doubles the next one, and one that keeps under half returns to
+            # the pass's first size.
+            if {$kept >= 0.9 * [llength $chunk]} {
+                set size [expr {min(2 * $size, 4 * $first_size)}]
+            } elseif {$kept < 0.5 * [llength $chunk]} {
+                set size $first_size
+            }
         }
         if {!$kept_in_pass} { break }
     }
