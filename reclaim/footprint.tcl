@@ -286,10 +286,6 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
             note "$pass_tag: [llength $stopped] edits beside a held net's unreachable pin went back, [dict get $child fillers_back] fillers with them"
             set edits [lmap edit $edits {expr {$edit in $stopped ? [continue] : $edit}}]
             lappend dropped {*}$stopped
-            foreach edit $stopped {
-                lassign $edit kind name from_master
-                if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list acceptance "" "" $from_master] }
-            }
         }
         set markers [read_markers $checkpoint $work $pass_tag]
         set new [new_markers $start_markers $markers]
@@ -321,11 +317,9 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
                 }
             }
         }
+        # A dropped downsize leaves the cell's Vt reason in reasons.tsv,
+        # since that row explains its Vt, not its size.
         if {[llength $drop]} {
-            foreach edit $drop {
-                lassign $edit kind name from_master
-                if {$kind eq "resize"} { dict set ::reclaim::rejected $name [list marker "" "" $from_master] }
-            }
             set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
             lappend dropped {*}$drop
             note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at held nets or repeated markers and routes the round again without them"

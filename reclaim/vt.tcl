@@ -505,16 +505,22 @@ proc ::reclaim::vt_candidates {} {
         if {$slack < $floor} { continue }
 
         # one sample instance per master pair, none serving two pairs
-        foreach target $higher {
+        foreach target $higher steps [lsearch -all $higher *] {
             set key [list $master $target]
-            if {![dict exists $samples $key]} {
-                dict set samples $key $name
+            if {![dict exists $samples $steps $key]} {
+                dict set samples $steps $key $name
                 break
             }
         }
         lappend found [list $name $master $higher $slack]
     }
-    set costs [measure_step_costs $samples]
+
+    # One measurement per step count, so that the one-step costs are taken
+    # with no two-step sample beside them on the same paths.
+    set costs [dict create]
+    dict for {steps group} $samples {
+        set costs [dict merge $costs [measure_step_costs $group]]
+    }
     set candidates {}
     foreach entry $found {
         lassign $entry name master higher slack
