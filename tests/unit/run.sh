@@ -38,6 +38,8 @@ tests=(
     "tclsh rebase.tcl"
     "tclsh hold_scenes.tcl"
     "tclsh settings.tcl"
+    "tclsh vt_batches.tcl"
+    "tclsh budget_shares.tcl"
     "tclsh liberty.tcl"
     "tclsh spef.tcl"
     "tclsh changes.tcl"
