@@ -39,6 +39,7 @@ tests=(
     "tclsh hold_scenes.tcl"
     "tclsh settings.tcl"
     "tclsh vt_batches.tcl"
+    "tclsh endpoint_mend.tcl"
     "tclsh budget_shares.tcl"
     "tclsh liberty.tcl"
     "tclsh spef.tcl"
