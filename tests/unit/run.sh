@@ -28,6 +28,7 @@ tests=(
     "openroad protected_nets.tcl"
     "openroad round.tcl"
     "openroad removal.tcl"
+    "openroad vt_targets.tcl"
     "openroad undo_cone.tcl"
     "openroad protect.tcl"
     "openroad replay_masters.tcl"
