@@ -30,6 +30,7 @@ tests=(
     "openroad removal.tcl"
     "openroad vt_targets.tcl"
     "openroad undo_cone.tcl"
+    "openroad size_probe.tcl"
     "openroad protect.tcl"
     "openroad replay_masters.tcl"
     "openroad cells.tcl"

@@ -1,0 +1,379 @@
+# Driver sizes of a slew repair, probed before screening, on the reduced start
+
+source [file join [file dirname [info script]] lib harness.tcl]
+source [file join $::unit::root tests unit lib reclaim_case.tcl]
+source $::unit::loader
+source [file join $::unit::root tests unit lib setup.tcl]
+
+# The slew violation is made up in the start acceptance. Each size moves
+# the main session's slew slack at the pin, and the acceptance figure is set
+# so that about half the larger sizes clear it.
+slow_corner
+fast_corner
+reclaim_mode func -sdc [file join $block_dir sdc func.sdc]
+layer_rc
+
+set slow_scene func_slow
+set fast_scene func_fast
+
+proc master_of {name} {
+    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
+proc all_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+proc changed_masters {before} {
+    set changed {}
+    dict for {name master} [all_masters] {
+        if {$master ne [dict get $before $name]} { lappend changed "$name [dict get $before $name] -> $master" }
+    }
+    return $changed
+}
+
+proc area_um2 {master} {
+    set cell [[ord::get_db] findMaster $master]
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [expr {[$cell getWidth] * [$cell getHeight] / ($scale * $scale)}]
+}
+
+proc plain_cell {name} {
+    return [expr {[::reclaim::protection $name] eq "" && ![dict exists $::registers $name]}]
+}
+
+proc pin_name {iterm} {
+    return [get_full_name [sta::find_pin [$iterm getName]]]
+}
+
+proc slew_slack {pin} {
+    return [dict get [::reclaim::scene_electrical_slacks slew [list $pin]] $pin $::slow_scene]
+}
+
+proc worst_setup {inst} {
+    set worst 1e6
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} { continue }
+        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+        if {abs($slack) < 1e20} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+proc net_has_violation {net} {
+    set violators [::reclaim::electrical_slacks]
+    foreach iterm [$net getITerms] {
+        set pin [pin_name $iterm]
+        foreach kind {slew capacitance} {
+            if {[dict exists $violators $kind $pin]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# A single-input logic driver with four or more larger sizes, three loads or
+# more, 50 ps of setup slack on its pins and no violation on its input net.
+# The threshold falls in a gap of 0.2 ps or more between the gains of the
+# sizes, near the middle, so that rounding cannot move a size across it.
+proc pick_case {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![plain_cell $name]} { continue }
+        set master [[$inst getMaster] getName]
+        if {![::reclaim::is_buffer_master $master] && ![string match INV* $master]} { continue }
+        set larger [::reclaim::larger_sizes $master]
+        if {[llength $larger] < 4} { continue }
+        set output [::reclaim::output_pin $inst]
+        if {$output eq ""} { continue }
+        set net [sta::sta_to_db_net [$output net]]
+        if {[::reclaim::net_is_protected [$net getName]]} { continue }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [pin_name $iterm] }
+        }
+        if {[llength $loads] < 3 || [worst_setup $inst] < 50.0} { continue }
+        set upstream [input_net $inst]
+        if {$upstream eq "" || [::reclaim::net_is_protected [$upstream getName]] || [net_has_violation $upstream]} { continue }
+
+        set pin ""
+        set base 1e9
+        foreach load $loads {
+            set slack [slew_slack $load]
+            if {$slack < $base} { set pin $load; set base $slack }
+        }
+        set gains {}
+        foreach size $larger {
+            ::reclaim::swap_master $name $size
+            lappend gains [expr {[slew_slack $pin] - $base}]
+        }
+        ::reclaim::swap_master $name $master
+        set sorted [lsort -real -decreasing $gains]
+        set middle [expr {[llength $sorted] / 2}]
+        foreach index [list $middle [expr {$middle - 1}] [expr {$middle + 1}]] {
+            if {$index < 1 || $index + 1 >= [llength $sorted]} { continue }
+            set high [lindex $sorted $index]
+            set low [lindex $sorted [expr {$index + 1}]]
+            if {$high - $low >= 0.2 && $low > 0} {
+                return [dict create driver $name master $master net [$net getName] pin $pin base $base \
+                    sizes $larger gains $gains threshold [expr {($high + $low) / 2.0}]]
+            }
+        }
+    }
+    error "no logic driver with four larger sizes has a gap of 0.2 ps between the slew gains of its sizes"
+}
+
+# sizes that clear, smallest first, then the rest by the figure they reach
+proc expected_order {{depth ""}} {
+    dict with ::case {}
+    if {$depth ne ""} { set threshold $depth }
+    set clearing {}
+    set short {}
+    foreach size $sizes gain $gains {
+        set figure [expr {$gain - $threshold}]
+        if {$figure >= 0} {
+            lappend clearing [list $size [area_um2 $size]]
+        } else {
+            lappend short [list $size $figure]
+        }
+    }
+    return [concat [lmap item [lsort -real -index 1 $clearing] {lindex $item 0}] \
+        [lmap item [lsort -real -decreasing -index 1 $short] {lindex $item 0}]]
+}
+
+# Downsizes of plain cells off the driver's nets that free at least the
+# given area.
+proc freeing_edits {area} {
+    dict with ::case {}
+    set block [ord::get_db_block]
+    set avoid [dict create]
+    foreach net [list [$block findNet $net] [input_net [$block findInst $driver]]] {
+        foreach iterm [$net getITerms] { dict set avoid [[$iterm getInst] getName] 1 }
+    }
+    set edits {}
+    set freed 0.0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $avoid $name] || ![plain_cell $name] || [worst_setup $inst] < 100.0} { continue }
+        set from [[$inst getMaster] getName]
+        set smaller [::reclaim::smaller_sizes $from]
+        if {![llength $smaller]} { continue }
+        set to [lindex $smaller end]
+        lappend edits [list resize $name $from $to]
+        set freed [expr {$freed + [area_um2 $from] - [area_um2 $to]}]
+        if {$freed >= $area} { return $edits }
+    }
+    error "the plain cells free only $freed um2 of the $area um2 needed"
+}
+
+proc target_key {} { return [list slew [dict get $::case pin]] }
+
+# the made-up violation, at acceptance and in the main session's bookkeeping
+proc plant {{depth ""}} {
+    dict with ::case {}
+    set key [target_key]
+    set figure [expr {$depth eq "" ? -$threshold : -$depth}]
+    set ::reclaim::electrical_targets [dict create $key [dict create net $net \
+        accept [dict create $::slow_scene $figure] main [dict create $::slow_scene $base]]]
+    set ::reclaim::repair_outcomes [dict create $key [dict create reason no_flavour cells [list $driver] \
+        slack $figure scene $::slow_scene short ""]]
+    set ::reclaim::repair_tries [dict create]
+    return [dict create $key [list $figure $::slow_scene]]
+}
+
+proc tries {} {
+    set key [target_key]
+    if {![dict exists $::reclaim::repair_tries $key]} { return {} }
+    return [dict get $::reclaim::repair_tries $key]
+}
+
+# screened sizes, in order
+rename ::reclaim::screen_upsize ::reclaim::screen_upsize_unspied
+proc ::reclaim::screen_upsize {inst_name to_master batch} {
+    lappend ::screened $to_master
+    return [::reclaim::screen_upsize_unspied $inst_name $to_master $batch]
+}
+
+set setup_error ""
+if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::start_file 6_final.spef]]} {
+    if {[catch {
+        ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
+        ::reclaim::find_protected
+        reclaim_set threads 2
+        set registers [dict create]
+        foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
+        set ::reclaim::start_main [::reclaim::main_slacks]
+        set case [pick_case]
+        puts "probe case: $case"
+        puts "expected screening order: [expected_order]"
+
+        # Setup WNS is set to 0 at an endpoint off the driver's fan-out and
+        # fan-in, so that every other setup floor is 1 ps.
+        set near [dict create]
+        set driver_pin [::reclaim::output_pin [[ord::get_db_block] findInst [dict get $case driver]]]
+        foreach pin [get_fanout -from $driver_pin -endpoints_only -flat] { dict set near [get_full_name $pin] 1 }
+        foreach pin [get_fanout -from [get_fanin -to $driver_pin -startpoints_only -flat] -endpoints_only -flat] {
+            dict set near [get_full_name $pin] 1
+        }
+        set critical ""
+        dict for {pin slacks} $::reclaim::start_main {
+            if {![dict exists $near $pin] && [lindex $slacks 0] ne "inf"} { set critical $pin; break }
+        }
+        if {$critical eq ""} { error "every endpoint is near the driver" }
+        set ::reclaim::start_accept [made_up_start [list $slow_scene $fast_scene] [list [list $slow_scene $critical 0 0.0]]]
+        set start_masters [all_masters]
+    } message]} {
+        set setup_error $message
+    }
+}
+
+proc loaded {} {
+    ::unit::needs_start
+    if {$::setup_error ne ""} { ::unit::fail $::setup_error }
+    set changed [changed_masters $::start_masters]
+    if {[llength $changed]} { ::unit::fail "an earlier case left masters changed: [lrange $changed 0 4]" }
+}
+
+proc report {problems} {
+    if {[llength $problems]} { ::unit::fail "[llength $problems] problems: [join [lrange $problems 0 5] {; }]" }
+}
+
+# Each larger size is probed once, with the predicted slack at that size as
+# its figure, and the driver keeps its master.
+::unit::test probes_every_larger_size {
+    loaded
+    dict with case {}
+    set targets [plant]
+    set edits [::reclaim::upsize_candidates $pin slew]
+    set order [::reclaim::probe_sizes [target_key] [lindex [dict get $targets [target_key]] 0] $edits 0.0]
+    set changed [changed_masters $start_masters]
+
+    set problems {}
+    if {[llength $changed]} { lappend problems "probing left [join [lrange $changed 0 4] {, }]" }
+    set listed [lmap edit $edits {lindex $edit 3}]
+    if {[lsort $listed] ne [lsort $sizes]} { lappend problems "the row lists '$listed', expected every larger size '$sizes'" }
+    set expected [lsort -real [lmap gain $gains {format %.2f [expr {$gain - $threshold}]}]]
+    set got {}
+    foreach try [tries] {
+        lassign $try edit object figure outcome
+        if {$outcome ne "probed" || $object ne $driver} { lappend problems "try '$try' is not a probe of $driver" }
+        lappend got $figure
+    }
+    if {[llength $got] != [llength $expected]} {
+        lappend problems "[llength $got] probes recorded for [llength $expected] sizes"
+    } else {
+        foreach value [lsort -real $got] want $expected {
+            if {abs($value - $want) > 0.011} { lappend problems "probe figures [lsort -real $got], expected $expected" ; break }
+        }
+    }
+    set screened [lmap edit $order {lindex $edit 3}]
+    if {$screened ne [expected_order]} { lappend problems "probe order '$screened', expected '[expected_order]'" }
+    report $problems
+}
+
+# With no area freed every size is refused for area, so the whole row is
+# screened, in the probe order, after the probes.
+::unit::test row_screened_in_probe_order {
+    loaded
+    dict with case {}
+    set targets [plant]
+    set ::screened {}
+    ::reclaim::repair_violations 41 {} $targets
+    set changed [changed_masters $start_masters]
+
+    set problems {}
+    if {[llength $changed]} { lappend problems "the repair left [join [lrange $changed 0 4] {, }]" }
+    if {$::screened ne [expected_order]} { lappend problems "screened '$::screened', expected '[expected_order]'" }
+    set outcomes [lmap try [tries] {lindex $try 3}]
+    set probes [llength $sizes]
+    if {[lrange $outcomes 0 [expr {$probes - 1}]] ne [lrepeat $probes probed]} {
+        lappend problems "the row does not open with $probes probes: $outcomes"
+    }
+    foreach try [lrange [tries] $probes end] size [expected_order] {
+        lassign $try edit object figure outcome
+        if {$edit eq "promote"} { continue }
+        set growth [expr {[area_um2 $size] - [area_um2 $master]}]
+        if {$outcome ne "area" || abs($figure - $growth) > 1e-3} {
+            lappend problems "try '$try' for $size is not refused for its $growth um2"
+        }
+    }
+    report $problems
+}
+
+# With area freed by the round, the first size that passes screening is
+# the row's last resize.
+::unit::test first_kept_ends_row {
+    loaded
+    dict with case {}
+    set targets [plant]
+    set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
+    set routine [freeing_edits $growth]
+    set ::screened {}
+    set edits [::reclaim::repair_violations 42 $routine $targets]
+    set changed [changed_masters $start_masters]
+    puts "screened: $::screened"
+    puts "tries: [tries]"
+
+    set problems {}
+    if {[llength $changed]} { lappend problems "the repair left [join [lrange $changed 0 4] {, }]" }
+    set resizes [lsearch -all -inline -index 0 [lrange [tries] [llength $sizes] end] upsize]
+    set kept [lsearch -all -index 3 $resizes kept]
+    if {![llength $kept]} {
+        lappend problems "no size was kept: $resizes"
+    } elseif {[lindex $kept 0] != [llength $resizes] - 1} {
+        lappend problems "screening went on after a kept size: $resizes"
+    }
+    set first [lindex $::screened [expr {[llength $::screened] - 1}]]
+    if {$::screened ne [lrange [expected_order] 0 [expr {[llength $::screened] - 1}]]} {
+        lappend problems "screened '$::screened', not the head of '[expected_order]'"
+    }
+    if {[list resize $driver $master $first] ni $edits} { lappend problems "the round's edits '$edits' lack $driver to $first" }
+    set figure [lindex $resizes end 2]
+    if {[llength $kept] && $figure < 0} { lappend problems "the kept size leaves the figure at $figure" }
+    report $problems
+}
+
+# For a violation 5 ps deeper than any size reaches, the best size passes
+# screening and ends the row without clearing it, and promotion follows.
+::unit::test kept_size_ends_row_short_of_clearing {
+    loaded
+    dict with case {}
+    set depth [expr {[tcl::mathfunc::max {*}$gains] + 5.0}]
+    set targets [plant $depth]
+    set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
+    set routine [freeing_edits $growth]
+    set ::screened {}
+    ::reclaim::repair_violations 43 $routine $targets
+    set changed [changed_masters $start_masters]
+    puts "screened: $::screened"
+    puts "tries: [tries]"
+
+    set problems {}
+    if {[llength $changed]} { lappend problems "the repair left [join [lrange $changed 0 4] {, }]" }
+    set rest [lrange [tries] [llength $sizes] end]
+    set resizes [lsearch -all -inline -index 0 $rest upsize]
+    set kept [lsearch -all -index 3 $resizes kept]
+    if {![llength $kept]} {
+        lappend problems "no size was kept: $resizes"
+    } elseif {[lindex $kept 0] != [llength $resizes] - 1} {
+        lappend problems "screening went on after a kept size: $resizes"
+    }
+    if {$::screened ne [lrange [expected_order $depth] 0 [expr {[llength $::screened] - 1}]]} {
+        lappend problems "screened '$::screened', not the head of '[expected_order $depth]'"
+    }
+    if {[lindex $rest end 0] ne "promote" || [lindex $rest end 3] ne "kept"} {
+        lappend problems "the row does not end with a kept promotion: $rest"
+    }
+    report $problems
+}
+
+::unit::finish
