@@ -277,9 +277,13 @@ Vt phase
 ~~~~~~~~
 
 Candidates are the unprotected instances below the highest flavour of their
-family. The cost of a swap is the slack that it takes from the instance's
-own output pin, measured once per pair of masters on one sample instance of
-the first master, all pairs in one timing update. Each candidate goes to the
+family. The cost of a swap is the delay that it adds to the instance's worst
+arc, with the late derate, measured once per pair of masters on one sample
+instance of the first master. The samples of all one-step pairs are swapped
+together and measured in one timing update, and those of the two-step pairs
+in another. The delay is read on the sample's own arcs rather than as the
+slack at its output, because that slack also carries every other sample on
+its paths. Each candidate goes to the
 highest flavour whose cost its slack covers with ``vt_min_slack`` to spare
 above the floor, so that a cell with ample slack takes two steps in one
 batch, and candidates are ranked by leakage saved per picosecond of that

@@ -391,19 +391,20 @@ proc ::reclaim::mend_endpoint {pin_name failures batch} {
     lassign [lindex $failures 0] scene check predicted floor
     set owed [expr {$floor - $predicted}]
     set checked 1
+    set grouping 1
     foreach {name cost} [ranked_changes [path_roles $pin_name $check] $check $batch] {
         undo_swap $name $check [format %.2f $predicted] $scene
         incr undone_screening
-        if {$cost > 0 && $owed - $cost > 0} {
+        if {$grouping && $cost > 0 && $owed - $cost > 0} {
             set owed [expr {$owed - $cost}]
             set checked 0
             continue
         }
+        set grouping 0
         set failures [screen_endpoint $pin_name [pin_slacks $pin_name]]
         set checked 1
         if {![llength $failures]} { return 1 }
         lassign [lindex $failures 0] scene check predicted floor
-        set owed [expr {$floor - $predicted}]
     }
     if {!$checked && ![llength [screen_endpoint $pin_name [pin_slacks $pin_name]]]} { return 1 }
     return 0
@@ -430,28 +431,24 @@ proc ::reclaim::undo_electrical {before after batch} {
     }
 }
 
-# The slack a swap costs, measured once per master pair on one sample
-# instance. The samples of all pairs are swapped together, so that two timing
-# updates serve every pair.
+# The delay a swap adds to the sample instance's worst arc, derated, once
+# per master pair. The samples of all pairs are swapped together, so that
+# one timing update serves every pair. The slack at a sample's output would
+# also carry every other sample on its paths, which made unrelated pairs
+# read the same 85 ps on the reduced tile.
 proc ::reclaim::measure_step_costs {samples} {
     set before [dict create]
     dict for {key name} $samples {
-        set pin [output_pin [[ord::get_db_block] findInst $name]]
-        dict set before $key [get_property $pin slack_max]
+        dict set before $key [instance_delay $name]
     }
     dict for {key name} $samples {
         swap_master $name [lindex $key 1]
     }
     set costs [dict create]
+    set derate [expr {1.0 + [setting derate]}]
     dict for {key name} $samples {
-        set pin [output_pin [[ord::get_db_block] findInst $name]]
-        set after [get_property $pin slack_max]
-        set was [dict get $before $key]
-        if {abs($was) > 1e20 || abs($after) > 1e20} {
-            dict set costs $key 1.0
-        } else {
-            dict set costs $key [expr {max(0.1, $was - $after)}]
-        }
+        set added [expr {([instance_delay $name] - [dict get $before $key]) * $derate}]
+        dict set costs $key [expr {max(0.1, $added)}]
     }
     dict for {key name} $samples {
         swap_master $name [lindex $key 0]

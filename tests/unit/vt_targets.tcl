@@ -42,13 +42,17 @@ proc saving {from to} {
 # that each target can be checked against the cost it was chosen by.
 rename ::reclaim::measure_step_costs ::reclaim::measure_step_costs_unspied
 proc ::reclaim::measure_step_costs {samples} {
-    set ::spied_samples $samples
-    set ::spied_costs [::reclaim::measure_step_costs_unspied $samples]
-    return $::spied_costs
+    set costs [::reclaim::measure_step_costs_unspied $samples]
+    set ::spied_samples [dict merge $::spied_samples $samples]
+    set ::spied_costs [dict merge $::spied_costs $costs]
+    return $costs
 }
 
-# candidates by instance
+# candidates by instance, with the costs of every measurement that the call
+# makes (one per step count)
 proc candidates {} {
+    set ::spied_samples [dict create]
+    set ::spied_costs [dict create]
     set found [dict create]
     foreach entry [::reclaim::vt_candidates] {
         dict set found [lindex $entry 0] $entry
