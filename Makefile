@@ -54,8 +54,14 @@ sweep-recover_power: $(RECOVER_POWER_SWEEP:%=compute_tile_rp%)
 compute_tile_rp%: compute_tile_base
 	BRANCH_FROM=compute_tile_base flow/stock_flow.sh $(BLOCK_DIR)/config.mk $@ RECOVER_POWER=$* $(GRT_FIX)
 
+# The frozen start's content checksum (flow/start_checksum.sh); a rebuild
+# that gives another layout stops here.
+START_CHECKSUM := 2f6e1730f89c09ca751a7547890352bc926507b740fc7c0220ea3bf2f42752d2
+
 start-compute_tile: compute_tile_rp$(START_RECOVER_POWER)
 	ln -sfn compute_tile_rp$(START_RECOVER_POWER) build/stock/compute_tile
+	test "$$(flow/start_checksum.sh $(FULL_START))" = $(START_CHECKSUM) || \
+	    { echo "start-compute_tile: the start's content checksum is not $(START_CHECKSUM)" >&2; exit 1; }
 
 reclaim-compute_tile: start-compute_tile
 	START=$(abspath $(FULL_START)) OUT=$(abspath build/reclaim/compute_tile) TIME_BUDGET=$(FULL_TIME_BUDGET) \

@@ -61,9 +61,33 @@ The detailed routes of the values 5 and 10 were killed by the kernel's
 out-of-memory killer (13 to 14 GB each, with three routes and other runs
 beside them). Both were resumed by running the ORFS make again in their own
 folders, which redid the detailed route from their finished global route.
-`make start-compute_tile` recognises the folders as up to date from their
-content keys. A rebuild of this start from an empty build folder has not been
-run yet, so its checksum is not yet shown to repeat.
+
+## Rebuild from an empty build folder
+
+`make start-compute_tile` was run in a clean clone of commit 25371a9 with an
+empty build folder, alone on the machine at first and later beside unit
+tests and a reclaim run. It built the tree and the value 10 in 36 minutes
+(2,126 s by the stage logs, detailed route 713 s at 16.6 GB peak) into
+folders with the same content keys as the frozen start
+(`compute_tile_base-9ec4ea0a638c`, `compute_tile_rp10-21a461ed0bd3`).
+
+| File | Frozen start | Rebuild |
+|---|---|---|
+| `6_final.def` | `9a1cf3c7010537c9...` | the same |
+| `6_final.v` | `fe49f50339e745f4...` | the same |
+| `6_final.spef`, without its `*DATE` line | `3cc0c74f5af6b495...` | the same |
+| `6_final.odb` | `c3644482ef849288...` | `0374ad937e0d017c...` |
+
+The layout, netlist and parasitics repeat exactly. The two .odb files
+differ in two ways only. Yosys keeps each cell's source file path, which
+holds the checkout's folder (`/var/cache/startA/...` against
+`/var/cache/rel/...`, 15 bytes in all), and 252 bytes of free-list order
+of object ids differ, which follow the history of the run (the frozen
+start's detailed route was resumed after the kill above). The start's
+checksum is therefore taken over its content by `flow/start_checksum.sh`
+(the DEF, the Verilog and the SPEF without its date), `2f6e1730f89c09ca...`
+for both builds, and `make start-compute_tile` fails unless a build gives
+it. The check was seen to fail with another expected value.
 
 ## Figures
 
@@ -72,7 +96,8 @@ per scene), except where the table names another source.
 
 | Figure | Value | Source |
 |---|---|---|
-| Start database SHA-256 | `c3644482ef849288...f005ba4438f8aefd6112e087` | `6_final.odb` |
+| Start content checksum | `2f6e1730f89c09ca751a7547890352bc926507b740fc7c0220ea3bf2f42752d2` | `flow/start_checksum.sh` |
+| Start database SHA-256 | `c3644482ef849288...f005ba4438f8aefd6112e087` | `6_final.odb` of the frozen build |
 | Cells after synthesis | 46,583 | `synth_stat.txt` |
 | LVT and SLVT after synthesis | 48.2% (SLVT 35.6%, LVT 12.6%) | `synth_stat.txt`, by count |
 | Logic instances after routing | 50,514 (53,434 fillers and 3,281 taps besides) | judge |
