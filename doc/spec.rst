@@ -56,7 +56,8 @@ OpenROAD with the package loaded.
        ``vt_budget_share`` of the budget has passed, no buffer is screened
        for removal once ``screen_budget_share`` has passed, and no reroute
        round starts once 80% has passed, so that the round, acceptance and
-       the outputs fit in the rest. The candidates not reached are listed in
+       the outputs fit in the rest. The revert round starts only if a round
+       as long as the first can end within the budget. The candidates not reached are listed in
        ``reasons.tsv`` as ``not_considered``. A budget that is not a positive,
        finite number is an input error.
    * - ``reclaim_replay -db START.odb -changes FILE -out DIR [-no_edits]``
@@ -277,19 +278,24 @@ Vt phase
 ~~~~~~~~
 
 Candidates are the unprotected instances below the highest flavour of their
-family. The cost of a swap is the delay that it adds to the instance's worst
-arc, with the late derate, measured once per pair of masters on one sample
-instance of the first master. The samples of all one-step pairs are swapped
-together and measured in one timing update, and those of the two-step pairs
-in another. The delay is read on the sample's own arcs rather than as the
-slack at its output, because that slack also carries every other sample on
-its paths. Each candidate goes to the
-highest flavour whose cost its slack covers with ``vt_min_slack`` to spare
-above the floor, so that a cell with ample slack takes two steps in one
-batch, and candidates are ranked by leakage saved per picosecond of that
-cost. Swaps are applied in batches of ``vt_batch_size``. A batch that keeps
-90% of its swaps or more doubles the size of the next one, up to four times
-the setting, and one that keeps under half returns the size to the setting,
+family, each for one step up. The cost of a step is the instance's present
+worst arc delay times the share of that delay which the step adds, with the
+late derate. The share is measured once per pair of masters on one sample
+instance, with the samples of all pairs swapped together in one timing
+update and each read on its own arcs. The share hardly moves with load (on
+INVx1 between 0.72 and 25 fF, from 1.22 to 1.18 for LVT over SLVT), while the
+added delay itself grows several times over, so the cost follows each
+instance's own load. An instance is a candidate when its slack covers the
+cost with ``vt_min_slack`` to spare above the floor, and candidates are
+ranked by leakage saved per picosecond of cost. A second step waits for the
+next pass, because it saves about a tenth as much per picosecond as a first
+step and would spend the path slack that the first steps of other cells
+need.
+
+Swaps are applied in batches. The first pass starts at ``vt_batch_size`` and
+later passes at a quarter of it, at least 50. A batch that keeps 90% of its
+swaps or more doubles the size of the next one, up to four times the pass's
+first size, and one that keeps under half returns to the first size,
 because every batch costs a few timing updates of the whole block whatever
 its size. After each batch the endpoints are screened against their floors.
 For every endpoint under its floor, the swaps on its worst path, on cells
@@ -297,20 +303,18 @@ that load a net of that path and on the registers of its launch and capture
 clock leaves are undone in order, largest estimated loss at that endpoint
 first, until it passes. Swaps whose estimated losses together still fall
 short of the endpoint's miss are undone without a timing check between
-them, and from then on the endpoint is checked after each undo. A path cell's loss is
-its arc delay on the path times the share of that delay that its step added,
-from the two masters' delay ratio, which is measured once per master pair on
-the first cell that needs it. A register on the leaves, the endpoint's own
-included, counts as ``leaf_shift`` and a load as nothing, and among equal
-figures the cheapest saving goes first. For a hold miss a path cell's figure
-counts the other way, because a slower path cell helps hold. When acceptance
-fails, only the swaps in the failing endpoints' fan-in cones, on the loads of
-those cones' nets and on the clock leaves of their registers are undone, and
-acceptance runs again. After
+them, and from then on the endpoint is checked after each undo. A path
+cell's loss is its arc delay on the path times the share of that delay that
+its step added, from the two masters' delay ratio, which is measured once
+per master pair on the first cell that needs it. A register on the leaves,
+the endpoint's own included, counts as ``leaf_shift`` and a load as
+nothing, and among equal figures the cheapest saving goes first. For a hold
+miss a path cell's figure counts the other way, because a slower path cell
+helps hold. When acceptance fails, only the swaps in the failing endpoints'
+fan-in cones, on the loads of those cones' nets and on the clock leaves of
+their registers are undone, and acceptance runs again. After
 ``accept_retries`` failures the whole batch is undone. An instance that is
-already one step up can take a second step in a later pass, and an instance
-whose swap was undone for a check can take a smaller step below the flavour
-that was refused. Undoing that step
+already one step up can take a second step in a later pass. Undoing that step
 returns it to its first step, never to its start master, because the first
 step was screened with the batch that made it and the start master is faster,
 which can break hold.
@@ -443,11 +447,13 @@ screened like any edit:
        next larger size of a load on the early path's last net, whose larger
        input pin slows that net
 
-For slew and capacitance every larger size of the driver is first probed on
-the violation's own figure, with no other check. The sizes that clear the
-violation are then screened smallest first, followed by the others in the
-order of the figure they reach, and the first size that passes screening
-ends the row. A full screening costs several timing updates of the block,
+For slew and capacitance every larger size of the driver is first probed,
+with no other check, on the worst predicted slack over every open slew and
+capacitance violation of the driver's net, so that one size serves all the
+pins of the net. The sizes that clear the net are then screened smallest
+first, followed by the others in the order of the figure they reach, and
+the first size that passes screening ends the row. The later rows of the
+same net find the driver repaired and record ``shared``. A full screening costs several timing updates of the block,
 which is why the probe comes first.
 
 A repair edit's nets leave the held set for its round, and their endpoints
@@ -470,8 +476,9 @@ its outcome is one of these:
    * - ``kept``
      - the edit passed screening and is in the round that was kept
    * - ``probed``
-     - a driver size probed on the violation's figure alone; the figure is
-       the predicted slack at that size
+     - a driver size (the edit names it) probed with no other check; the
+       figure is the worst predicted slack over the net's open violations
+       at that size
    * - ``no_gain``
      - it passed screening but did not move the violation's figure
    * - ``area``
@@ -860,9 +867,9 @@ of every run.
        is refused where an endpoint on its leaf is this close to its floor
    * - ``vt_min_slack``
      - 2 ps
-     - slack an instance needs above its floor, beyond the step's measured
-       cost, to be a Vt candidate; it covers the spread of a cost measured on
-       one sample instance of each master pair
+     - slack an instance needs above its floor, beyond the step's estimated
+       cost, to be a Vt candidate; it covers the spread of a delay share
+       measured on one sample instance of each master pair
    * - ``vt_budget_share``
      - 0.45
      - share of the time budget after which no Vt batch starts, so that the
@@ -900,7 +907,7 @@ of every run.
      - longest run of a reroute round's child
    * - ``vt_batch_size``
      - 400
-     - swaps per Vt batch
+     - swaps in the first Vt batch of the first pass
    * - ``accept_retries``
      - 3
      - acceptance failures before a batch is undone whole

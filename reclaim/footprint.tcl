@@ -450,6 +450,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set cone_held [dict create]
     for {set round 0} {$round < 2} {incr round} {
         set tag footprint${batch}_$round[expr {$dropped ? "_again" : ""}]
+        set round_started [clock milliseconds]
         if {[catch {route_round $base $edits $work $tag $start_markers [dict keys $cone_held]} routed]} {
             note "$tag: reroute failed ($routed)"
             record_round $tag $edits [llength $start_markers] [reroute_result $work $tag] {} "" 0
@@ -601,6 +602,13 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
         if {![llength $kept]} { break }
         if {[llength $kept] == [llength $edits] && !$added} {
             note "$tag: no edit lies in a failing cone and no cone is left to hold; keeping the last accepted checkpoint"
+            break
+        }
+
+        # The revert round takes about as long as the first, so it starts
+        # only if it can end within the budget.
+        if {![round_fits [expr {[clock milliseconds] - $round_started}]]} {
+            note "$tag: a second round would end past the time budget; keeping the last accepted checkpoint"
             break
         }
         set edits $kept

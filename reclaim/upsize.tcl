@@ -66,21 +66,26 @@ proc ::reclaim::upsize_candidates {pin_name kind} {
     return $edits
 }
 
-# The driver sizes of a slew or capacitance repair, probed on the violation's
-# figure alone before any is screened, because a full screening costs several
-# timing updates of the block. Sizes that clear the violation come first,
-# smallest first, then the rest by the figure they reach. Each probe is
-# recorded as a try.
-proc ::reclaim::probe_sizes {key start edits aim} {
+# The driver sizes of a slew or capacitance repair, probed before any is
+# screened, because a full screening costs several timing updates of the
+# block. The figure of a size is the worst predicted slack over every open
+# violation on the driver's net, so that one size serves all its pins. Sizes
+# that clear the net come first, smallest first, then the rest by the figure
+# they reach. Each probe is recorded as a try under the row's own violation.
+proc ::reclaim::probe_sizes {key group edits aim} {
     set clearing {}
     set short {}
     foreach edit $edits {
         lassign $edit - name from to
         swap_master $name $to
-        set failed [catch {repair_figure $key $start} figure]
+        set figure ""
+        foreach {other start} $group {
+            if {[catch {repair_figure $other $start} value]} { continue }
+            if {$figure eq "" || $value < $figure} { set figure $value }
+        }
         swap_master $name $from
-        if {$failed} { continue }
-        record_try $key probe $name [format %.2f $figure] probed
+        if {$figure eq ""} { continue }
+        record_try $key [list probe $to] $name [format %.2f $figure] probed
         if {$figure >= $aim} {
             lappend clearing $edit
         } else {
@@ -88,6 +93,19 @@ proc ::reclaim::probe_sizes {key start edits aim} {
         }
     }
     return [concat $clearing [lmap item [lsort -real -decreasing -index 1 $short] {lindex $item 0}]]
+}
+
+# {net {key start ...}} for the slew and capacitance targets
+proc ::reclaim::targets_by_net {targets} {
+    set found [dict create]
+    dict for {key target} $targets {
+        lassign $key kind pin
+        if {$kind eq "hold"} { continue }
+        set net [pin_net $pin]
+        if {$net eq ""} { continue }
+        dict lappend found [$net getName] $key [lindex $target 0]
+    }
+    return $found
 }
 
 # Screens one resize in the main session like a downsize, and leaves it
@@ -246,6 +264,7 @@ proc ::reclaim::repair_violations {batch routine targets} {
     # A cell or net that an earlier violation's repair edited is not edited
     # twice, as when several pins of one net fail.
     set repaired {}
+    set net_targets [targets_by_net $targets]
     dict for {key target} $targets {
         lassign $key kind pin
         lassign $target start scene
@@ -289,7 +308,8 @@ proc ::reclaim::repair_violations {batch routine targets} {
         set edits [upsize_candidates $pin $kind]
         if {$kind ne "hold" && $figure < $aim && [llength $edits]
                 && [lindex $edits 0 1] ni $repaired && [lindex $edits 0 1] ni $routine_names} {
-            set edits [probe_sizes $key $start $edits $aim]
+            set group [dict get $net_targets [[pin_net $pin] getName]]
+            set edits [probe_sizes $key $group $edits $aim]
         }
         foreach edit $edits {
             if {[lindex $edit 1] in $repaired} {

@@ -431,12 +431,11 @@ proc ::reclaim::undo_electrical {before after batch} {
     }
 }
 
-# The delay a swap adds to the sample instance's worst arc, derated, once
-# per master pair. The samples of all pairs are swapped together, so that
-# one timing update serves every pair. The slack at a sample's output would
-# also carry every other sample on its paths, which made unrelated pairs
-# read the same 85 ps on the reduced tile.
-proc ::reclaim::measure_step_costs {samples} {
+# The share of its worst arc delay that a step adds, (after / before) - 1,
+# once per master pair on one sample instance. The samples of all pairs are
+# swapped together, so that one timing update serves every pair, and each is
+# read on its own arcs, which the other samples do not move.
+proc ::reclaim::measure_step_shares {samples} {
     set before [dict create]
     dict for {key name} $samples {
         dict set before $key [instance_delay $name]
@@ -444,16 +443,16 @@ proc ::reclaim::measure_step_costs {samples} {
     dict for {key name} $samples {
         swap_master $name [lindex $key 1]
     }
-    set costs [dict create]
-    set derate [expr {1.0 + [setting derate]}]
+    set shares [dict create]
     dict for {key name} $samples {
-        set added [expr {([instance_delay $name] - [dict get $before $key]) * $derate}]
-        dict set costs $key [expr {max(0.1, $added)}]
+        set was [dict get $before $key]
+        set share [expr {$was > 0.0 ? [instance_delay $name] / $was - 1.0 : 0.0}]
+        dict set shares $key [expr {max(0.0, $share)}]
     }
     dict for {key name} $samples {
         swap_master $name [lindex $key 0]
     }
-    return $costs
+    return $shares
 }
 
 # The setup slack that every instance must keep: the largest slow-corner WNS
@@ -468,9 +467,11 @@ proc ::reclaim::slack_floor {} {
     return [expr {$floor + [setting setup_guard]}]
 }
 
-# Each candidate goes to the highest flavour whose measured cost its slack
-# covers, so that a cell with ample slack takes both steps in one batch. A
-# target refused earlier leaves only the flavours below it.
+# One step up per candidate and pass, costed on the instance itself: its
+# present worst arc delay times the share that the step adds, which is
+# measured once per master pair. A second step waits for the next pass,
+# because its saving per ps is a tenth of a first step's and it would spend
+# the path slack that the first steps of other cells need.
 proc ::reclaim::vt_candidates {} {
     set block [ord::get_db_block]
     set floor [expr {[slack_floor] + [setting vt_min_slack]}]
@@ -480,57 +481,34 @@ proc ::reclaim::vt_candidates {} {
         set name [$inst getName]
         if {[protection $name] ne ""} { continue }
         if {[dict exists $::reclaim::repair_cells $name]} { continue }
-        set master [[$inst getMaster] getName]
-        set higher [higher_flavours $master]
 
         # A leaf refusal depends on what else the batch swapped, so the
         # register is tried again in a later, smaller pass.
-        if {[dict exists $::reclaim::rejected $name]} {
-            lassign [dict get $::reclaim::rejected $name] reason - - refused
-            if {$reason ni {batch leaf}} {
-                set index [lsearch -exact $higher $refused]
-                if {$index < 0} { continue }
-                set higher [lrange $higher 0 [expr {$index - 1}]]
-            }
-        }
+        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ni {batch leaf}} { continue }
+        set master [[$inst getMaster] getName]
+        set higher [higher_flavours $master]
         if {![llength $higher]} { continue }
         if {![setting swap_registers] && [is_register_master $master]} { continue }
+        set target [lindex $higher 0]
         set pin [output_pin $inst]
         if {$pin eq ""} { continue }
         set slack [get_property $pin slack_max]
         if {abs($slack) > 1e20} { set slack 1e6 }
         if {$slack < $floor} { continue }
-
-        # one sample instance per master pair, none serving two pairs
-        foreach target $higher steps [lsearch -all $higher *] {
-            set key [list $master $target]
-            if {![dict exists $samples $steps $key]} {
-                dict set samples $steps $key $name
-                break
-            }
-        }
-        lappend found [list $name $master $higher $slack]
+        set saving [expr {[master_leakage $master] - [master_leakage $target]}]
+        if {$saving <= 0} { continue }
+        set key [list $master $target]
+        if {![dict exists $samples $key]} { dict set samples $key $name }
+        lappend found [list $name $master $target $saving $slack]
     }
-
-    # One measurement per step count, so that the one-step costs are taken
-    # with no two-step sample beside them on the same paths.
-    set costs [dict create]
-    dict for {steps group} $samples {
-        set costs [dict merge $costs [measure_step_costs $group]]
-    }
+    set shares [measure_step_shares $samples]
+    set derate [expr {1.0 + [setting derate]}]
     set candidates {}
     foreach entry $found {
-        lassign $entry name master higher slack
-        foreach target [lreverse $higher] {
-            set key [list $master $target]
-            if {![dict exists $costs $key]} { continue }
-            set cost [dict get $costs $key]
-            if {$slack < $floor + $cost} { continue }
-            set saving [expr {[master_leakage $master] - [master_leakage $target]}]
-            if {$saving <= 0} { continue }
-            lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
-            break
-        }
+        lassign $entry name master target saving slack
+        set cost [expr {max(0.1, [instance_delay $name] * [dict get $shares [list $master $target]] * $derate)}]
+        if {$slack < $floor + $cost} { continue }
+        lappend candidates [list $name $master $target $saving [expr {$saving / $cost}]]
     }
     return [lsort -real -decreasing -index 4 $candidates]
 }
@@ -637,6 +615,15 @@ proc ::reclaim::budget_left {{share ""}} {
     set now [clock milliseconds]
     if {$share ne "" && $now >= $budget_start + $share * $budget_ms} { return 0 }
     return [expr {$now < $deadline}]
+}
+
+# 1 when a step of the given length, in ms, ends within the whole budget
+proc ::reclaim::round_fits {milliseconds} {
+    variable deadline
+    variable budget_start
+    variable budget_ms
+    if {![info exists deadline] || $deadline eq ""} { return 1 }
+    return [expr {[clock milliseconds] + $milliseconds < $budget_start + $budget_ms}]
 }
 
 proc ::reclaim::vt_phase {first_batch} {
