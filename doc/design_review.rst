@@ -5,8 +5,10 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. Each of them worked concrete
 cases through it and reported only the faults they could show. A second round
 of cases was raised later against the plan and the requirements, a third
-against the built reroute round and its mending, and a fourth against the
-plan for release 1.0 (held nets, registers, repair upsizes). The tables
+against the built reroute round and its mending, a fourth against the
+plan for release 1.0 (held nets, registers, repair upsizes), and a fifth
+against the faster Vt phase, the budget shares and the sized slew repair.
+The tables
 below keep each case with its severity, what was changed, and the test or run
 that covers it. A row whose test does not exist yet says so.
 
@@ -380,3 +382,68 @@ Fourth round
        not cover them, and mending uses Vt steps only.
      - ``tests/unit/area.tcl``; ``tests/unit/round.tcl``
        (upsize_refused_without_freed_area)
+
+Fifth round
+-----------
+
+The Vt phase had used a whole 90-minute budget on the full tile, so the
+reroute round was never reached. The change gave two-step targets, a larger
+batch after a good one, grouped undos in mending, budget shares for the Vt
+phase and removal screening, and a probe of every driver size for slew.
+One reviewer who had no part in it worked cases from the ASAP7 tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Ten INVx1 SLVT cells in series with 35 ps above the floor. Two steps
+       cost 7.9 ps each against 3.3 ps for one, so all ten go to RVT, the
+       path misses by 44 ps, and mending puts six back to SLVT, which then
+       cover no single step. The leakage left is 7.3 times that of ten
+       single steps.
+     - high
+     - One step a pass, as before. The second step, worth a tenth as much
+       per picosecond, waits for the next pass.
+     - ``tests/unit/vt_targets.tcl``; the first release attempt kept 6 to
+       193 of 400 swaps in its batches 5 to 17 with two-step targets
+   * - 2
+     - The cost of a master pair came from one sample instance. With a
+       12 fF sample every INVx1 SLVT cell needs 13.4 ps for one step, and a
+       lightly loaded cell that needs 4.2 ps is never tried. With a light
+       sample a heavy cell is sent up and misses by 22 ps.
+     - high
+     - Each candidate is costed by its own worst arc delay times the step's
+       delay share, which is measured per pair and moves little with load.
+     - ``tests/unit/vt_targets.tcl``
+   * - 3
+     - With the shares, screening ends at 54 minutes of 90, and a first
+       round, acceptance, mending and a revert round reach 114 minutes,
+       since nothing checked the budget before the second round.
+     - medium
+     - The revert round starts only if a round as long as the first can end
+       within the budget; otherwise the last accepted checkpoint stands.
+     - ``tests/unit/budget_shares.tcl``
+   * - 4
+     - Two slew violations on one net, one failing only at func_slow by
+       0.77 ps and one only at func_fast by 4.02 ps. The first row keeps
+       the smallest size that clears its own pin, and the second finds the
+       driver repaired and is left to an unscreened promotion.
+     - medium
+     - Driver sizes are probed on the worst figure over every open slew and
+       capacitance violation of the net.
+     - ``tests/unit/size_probe.tcl``
+   * - 5
+     - When no driver size clears, the sizes are screened by the figure they
+       reach, so the largest (BUFx24 from BUFx2, 0.36 um2) is kept first and
+       can use up the area that other rows need, while a promotion might
+       have cleared the net with a smaller driver.
+     - low
+     - None yet. The promotion is decided by the router, and the probe
+       does not estimate it. Listed in the known issues.
+     - none
