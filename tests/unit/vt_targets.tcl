@@ -1,4 +1,4 @@
-# Vt targets, refused flavours and endpoint mending on the reduced start
+# Vt candidates, step costs and endpoint mending on the reduced start
 
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
@@ -27,6 +27,12 @@ proc master_of {name} {
     return [[[[ord::get_db_block] findInst $name] getMaster] getName]
 }
 
+proc all_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
 proc output_slack {name} {
     set pin [::reclaim::output_pin [[ord::get_db_block] findInst $name]]
     if {$pin eq ""} { return "" }
@@ -38,24 +44,62 @@ proc saving {from to} {
     return [expr {[::reclaim::master_leakage $from] - [::reclaim::master_leakage $to]}]
 }
 
-# The costs that the package measures are recorded on their way out, so
-# that each target can be checked against the cost it was chosen by.
-rename ::reclaim::measure_step_costs ::reclaim::measure_step_costs_unspied
-proc ::reclaim::measure_step_costs {samples} {
-    set costs [::reclaim::measure_step_costs_unspied $samples]
-    set ::spied_samples [dict merge $::spied_samples $samples]
-    set ::spied_costs [dict merge $::spied_costs $costs]
-    return $costs
+# The samples and shares that the package measures are recorded on their
+# way out. A case can set zero_pair to read a share of 0 for that pair.
+set zero_pair ""
+rename ::reclaim::measure_step_shares ::reclaim::measure_step_shares_unspied
+proc ::reclaim::measure_step_shares {samples} {
+    incr ::spied_calls
+    set shares [::reclaim::measure_step_shares_unspied $samples]
+    if {$::zero_pair ne "" && [dict exists $shares $::zero_pair]} { dict set shares $::zero_pair 0.0 }
+    set ::spied_samples $samples
+    set ::spied_shares $shares
+    return $shares
 }
 
-# candidates by instance, with the costs of every measurement that the call
-# makes (one per step count)
+# candidates by instance
 proc candidates {} {
+    set ::spied_calls 0
     set ::spied_samples [dict create]
-    set ::spied_costs [dict create]
+    set ::spied_shares [dict create]
     set found [dict create]
     foreach entry [::reclaim::vt_candidates] {
         dict set found [lindex $entry 0] $entry
+    }
+    if {$::spied_calls != 1} { ::unit::fail "vt_candidates measured shares $::spied_calls times, expected once" }
+    return $found
+}
+
+proc cost_of {entry} {
+    lassign $entry - - - saving ratio
+    return [expr {$saving / $ratio}]
+}
+
+# The step's cost for the instance at its present master, from the share
+# that the last call measured for its pair.
+proc expected_cost {name pair} {
+    if {![dict exists $::spied_shares $pair]} { error "no share measured for $pair" }
+    set delay [::reclaim::instance_delay $name]
+    return [expr {max(0.1, $delay * [dict get $::spied_shares $pair] * (1.0 + [::reclaim::setting derate]))}]
+}
+
+proc close_to {expected actual} {
+    return [expr {abs($actual - $expected) <= 1e-6 * max(1.0, abs($expected))}]
+}
+
+# Instances that the candidate rules admit before the slack test, with
+# their one-step pair.
+proc eligible {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[::reclaim::protection $name] ne "" || [dict exists $::reclaim::repair_cells $name]} { continue }
+        if {[dict exists $::reclaim::rejected $name] && [lindex [dict get $::reclaim::rejected $name] 0] ni {batch leaf}} { continue }
+        set master [[$inst getMaster] getName]
+        set higher [::reclaim::higher_flavours $master]
+        if {![llength $higher] || [::reclaim::output_pin $inst] eq ""} { continue }
+        if {[saving $master [lindex $higher 0]] <= 0} { continue }
+        dict set found $name [list $master [lindex $higher 0]]
     }
     return $found
 }
@@ -76,6 +120,18 @@ proc restore_all {} {
     set ::reclaim::rejected [dict create]
 }
 
+# Each scene starts from the main session's own slacks with the given setup
+# WNS. The session's own WNS is negative, which leaves the Vt floor at the
+# guard plus vt_min_slack.
+proc start_with_wns {wns} {
+    set start_accept [dict create]
+    foreach scene {func_slow func_fast} {
+        dict set start_accept $scene [dict create endpoints $::reclaim::start_main \
+            summary [dict create setup_wns_ps $wns slew {} capacitance {}]]
+    }
+    set ::reclaim::start_accept $start_accept
+}
+
 set setup_error ""
 if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::start_file 6_final.spef]]} {
     if {[catch {
@@ -84,24 +140,18 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
         reclaim_set threads 2
         set registers [dict create]
         foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
-
-        # Each scene starts from the main session's own slacks, with the
-        # session's WNS, so every floor is min(s, 1 ps).
         set ::reclaim::start_main [::reclaim::main_slacks]
         set wns 1e9
         dict for {pin slacks} $::reclaim::start_main {
             if {[lindex $slacks 0] ne "inf"} { set wns [expr {min($wns, [lindex $slacks 0])}] }
         }
-        set start_accept [dict create]
-        foreach scene {func_slow func_fast} {
-            dict set start_accept $scene [dict create endpoints $::reclaim::start_main \
-                summary [dict create setup_wns_ps $wns slew {} capacitance {}]]
-        }
-        set ::reclaim::start_accept $start_accept
+        start_with_wns $wns
         set floor [expr {[::reclaim::slack_floor] + [::reclaim::setting vt_min_slack]}]
+        set start_masters [all_masters]
         set first [candidates]
-        set first_costs $::spied_costs
-        puts "[dict size $first] candidates, [dict size $first_costs] measured pairs, slack floor $floor ps"
+        set first_samples $::spied_samples
+        set first_shares $::spied_shares
+        puts "[dict size $first] candidates, [dict size $first_shares] measured pairs, slack floor $floor ps"
     } message]} {
         set setup_error $message
     }
@@ -110,7 +160,13 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
 proc loaded {} {
     ::unit::needs_start
     if {$::setup_error ne ""} { ::unit::fail $::setup_error }
-    set ::reclaim::start_accept $::start_accept
+    start_with_wns $::wns
+    set ::zero_pair ""
+    set changed {}
+    dict for {name master} [all_masters] {
+        if {$master ne [dict get $::start_masters $name]} { lappend changed "$name is $master" }
+    }
+    if {[llength $changed]} { ::unit::fail "an earlier case left masters changed: [lrange $changed 0 4]" }
 }
 
 proc report {problems} {
@@ -119,136 +175,313 @@ proc report {problems} {
     }
 }
 
-# targets
+# one step
 
-# Every candidate's slack covers the cost of its target with vt_min_slack to
-# spare, and covers no higher flavour's cost. The saving per ps ranks them,
-# and each cost comes from an instance of the pair's first master.
-::unit::test target_is_highest_covered {
+# Every candidate goes exactly one flavour up, although many SLVT cells
+# could go to RVT.
+::unit::test one_step_up {
     loaded
     set problems {}
-    dict for {pair sample} $::spied_samples {
+    set below_two 0
+    dict for {name entry} $::first {
+        lassign $entry - from to
+        set higher [::reclaim::higher_flavours $from]
+        if {[llength $higher] == 2} { incr below_two }
+        if {$to ne [lindex $higher 0] || [flavour_rank $to] != [flavour_rank $from] + 1} {
+            lappend problems "$name goes from $from to $to"
+        }
+    }
+    puts "candidates with two flavours above: $below_two"
+    if {!$below_two} { lappend problems "no candidate has two flavours above it, so the case proves nothing" }
+    report $problems
+}
+
+# shares
+
+# One sample per pair, an instance of the pair's first master. Every sample
+# is swapped up before any is read at its new master, and each share is its
+# sample's worst arc delay after over before, less one, read with all the
+# samples up.
+::unit::test shares_measured_together {
+    loaded
+    set problems {}
+    set pairs [dict create]
+    dict for {name entry} $::first { dict set pairs [lrange $entry 1 2] 1 }
+    foreach pair [dict keys $pairs] {
+        if {![dict exists $::first_samples $pair]} { lappend problems "no sample for $pair" }
+    }
+    dict for {pair sample} $::first_samples {
         if {[master_of $sample] ne [lindex $pair 0]} { lappend problems "sample $sample of $pair is [master_of $sample]" }
     }
+
+    set ::events {}
+    rename ::reclaim::swap_master ::reclaim::swap_master_unspied
+    rename ::reclaim::instance_delay ::reclaim::instance_delay_unspied
+    proc ::reclaim::swap_master {name master} {
+        lappend ::events [list swap $name]
+        return [::reclaim::swap_master_unspied $name $master]
+    }
+    proc ::reclaim::instance_delay {name} {
+        lappend ::events [list read $name [master_of $name]]
+        return [::reclaim::instance_delay_unspied $name]
+    }
+    try {
+        candidates
+    } finally {
+        rename ::reclaim::swap_master ""
+        rename ::reclaim::instance_delay ""
+        rename ::reclaim::swap_master_unspied ::reclaim::swap_master
+        rename ::reclaim::instance_delay_unspied ::reclaim::instance_delay
+    }
+
+    # reads at the pair's second master, after the last swap up
+    set samples [dict values $::spied_samples]
+    set last_up -1
+    set first_after -1
+    set up 0
+    foreach event $::events index [lsearch -all $::events *] {
+        lassign $event kind name master
+        if {$kind eq "swap" && $name in $samples && $up < [llength $samples]} {
+            incr up
+            set last_up $index
+        }
+        if {$kind eq "read" && $first_after < 0 && [dict exists $::spied_samples [list [dict get $::start_masters $name] $master]]} {
+            set first_after $index
+        }
+    }
+    if {$first_after < 0 || $first_after < $last_up} {
+        lappend problems "a sample was read at its new master (event $first_after) before the last was swapped up (event $last_up)"
+    }
+
+    set low [dict create]
+    set high [dict create]
+    dict for {pair sample} $::spied_samples { dict set low $pair [::reclaim::instance_delay $sample] }
+    dict for {pair sample} $::spied_samples { ::reclaim::swap_master $sample [lindex $pair 1] }
+    dict for {pair sample} $::spied_samples { dict set high $pair [::reclaim::instance_delay $sample] }
+    dict for {pair sample} $::spied_samples { ::reclaim::swap_master $sample [lindex $pair 0] }
+    dict for {pair share} $::spied_shares {
+        set was [dict get $low $pair]
+        set now [dict get $high $pair]
+        set expected [expr {$was > 0 ? max(0.0, $now / $was - 1.0) : 0.0}]
+        if {![close_to $expected $share]} {
+            lappend problems [format "%s: share %.6f, expected %.6f from %.3f to %.3f ps" $pair $share $expected $was $now]
+        }
+    }
+    report $problems
+}
+
+# costs
+
+# Every cost is the instance's own worst arc delay times its pair's share,
+# derated. Two instances of one pair with different loads show it: their
+# costs keep the ratio of their delays.
+proc check_costs {found} {
+    set problems {}
+    dict for {name entry} $found {
+        lassign $entry - from to saving ratio
+        set cost [cost_of $entry]
+        set expected [expected_cost $name [list $from $to]]
+        if {![close_to $expected $cost]} {
+            lappend problems [format "%s (%s): cost %.4f ps, expected %.4f ps" $name $from $cost $expected]
+        }
+        if {![close_to [saving $from $to] $saving]} { lappend problems "$name: saving $saving, expected [saving $from $to]" }
+    }
+    return $problems
+}
+
+::unit::test cost_follows_own_arc_delay {
+    loaded
+    set problems [check_costs $::first]
+
+    set by_pair [dict create]
+    dict for {name entry} $::first {
+        if {[cost_of $entry] > 0.2} { dict lappend by_pair [lrange $entry 1 2] $name }
+    }
+    set example {}
+    dict for {pair names} $by_pair {
+        if {[llength $names] < 2} { continue }
+        set delays [lsort -real -index 1 [lmap name $names {list $name [::reclaim::instance_delay $name]}]]
+        lassign [lindex $delays 0] low low_delay
+        lassign [lindex $delays end] high high_delay
+        if {$high_delay >= 1.5 * $low_delay && ($example eq "" || [llength $names] > [lindex $example 0])} {
+            set example [list [llength $names] $pair $low $low_delay $high $high_delay]
+        }
+    }
+    if {$example eq ""} {
+        lappend problems "no pair has two candidates whose delays differ by half"
+    } else {
+        lassign $example - pair low low_delay high high_delay
+        set low_cost [cost_of [dict get $::first $low]]
+        set high_cost [cost_of [dict get $::first $high]]
+        puts [format "%s: %s %.3f ps costs %.3f ps, %s %.3f ps costs %.3f ps" $pair $low $low_delay $low_cost $high $high_delay $high_cost]
+        if {![close_to [expr {$high_delay / $low_delay}] [expr {$high_cost / $low_cost}]]} {
+            lappend problems [format "%s: cost ratio %.4f against delay ratio %.4f" $pair \
+                [expr {$high_cost / $low_cost}] [expr {$high_delay / $low_delay}]]
+        }
+    }
+    report $problems
+}
+
+::unit::test cost_follows_derate {
+    loaded
+    try {
+        reclaim_set derate 0.2
+        set found [candidates]
+        set problems [check_costs $found]
+    } finally {
+        reclaim_set derate 0.05
+    }
+    set changed 0
+    dict for {name entry} $found {
+        if {[dict exists $::first $name] && [cost_of $entry] > 0.2 && ![close_to [cost_of [dict get $::first $name]] [cost_of $entry]]} {
+            incr changed
+        }
+    }
+    if {!$changed} { lappend problems "no cost moved with a derate of 0.2" }
+    report $problems
+}
+
+# A share of zero leaves each candidate of the pair at the least cost.
+::unit::test zero_share_costs_least {
+    loaded
+    set counts [dict create]
+    dict for {name entry} $::first { dict incr counts [lrange $entry 1 2] }
+    set pair [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set ::zero_pair $pair
+    try {
+        set found [candidates]
+    } finally {
+        set ::zero_pair ""
+    }
+    set problems {}
+    set seen 0
+    dict for {name entry} $found {
+        if {[lrange $entry 1 2] ne $pair} { continue }
+        incr seen
+        if {![close_to 0.1 [cost_of $entry]]} { lappend problems "$name costs [cost_of $entry] ps with a share of 0" }
+    }
+    if {$seen != [dict get $counts $pair]} { lappend problems "$seen candidates of $pair, expected [dict get $counts $pair]" }
+    report $problems
+}
+
+# slack against cost
+
+# With the floor raised to the median candidate slack, every candidate's
+# slack covers floor, vt_min_slack and cost, every instance whose slack
+# covers them is a candidate, and the ranking follows saving per ps.
+::unit::test slack_covers_cost {
+    loaded
+    set slacks [lsort -real [lmap name [dict keys $::first] {output_slack $name}]]
+    set median [lindex $slacks [expr {[llength $slacks] / 2}]]
+    set raised [expr {$median - [::reclaim::setting setup_guard] - [::reclaim::setting vt_min_slack]}]
+    start_with_wns $raised
+    set floor [expr {[::reclaim::slack_floor] + [::reclaim::setting vt_min_slack]}]
+    set ordered [::reclaim::vt_candidates]
+    set found [dict create]
+    foreach entry $ordered { dict set found [lindex $entry 0] $entry }
+
+    set problems {}
     set previous 1e30
-    set unmeasured 0
-    foreach entry [::reclaim::vt_candidates] {
-        lassign $entry name from to saving ratio
+    foreach entry $ordered {
+        lassign $entry name - - - ratio
         if {$ratio > $previous + 1e-9} { lappend problems "$name ranked after a lower saving per ps" }
         set previous $ratio
+    }
+    set short 0
+    dict for {name pair} [eligible] {
         set slack [output_slack $name]
-        if {![dict exists $::spied_costs [list $from $to]]} {
-            lappend problems "$name: no measured cost for $from to $to"
+        if {$slack < $floor} {
+            if {[dict exists $found $name]} { lappend problems [format "%s: slack %.2f under the floor %.2f" $name $slack $floor] }
             continue
         }
-        set cost [dict get $::spied_costs [list $from $to]]
-        if {$slack < $floor + $cost} {
-            lappend problems [format "%s: slack %.2f does not cover %s at %.2f" $name $slack $to [expr {$floor + $cost}]]
-        }
-        if {abs($saving - [saving $from $to]) > 1e-6 || abs($ratio - $saving / $cost) > 1e-6} {
-            lappend problems "$name: saving $saving and ratio $ratio do not follow from $from to $to at $cost ps"
-        }
-        set higher [::reclaim::higher_flavours $from]
-        foreach above [lrange $higher [expr {[lsearch -exact $higher $to] + 1}] end] {
-            if {![dict exists $::spied_costs [list $from $above]]} { incr unmeasured }
-            if {![dict exists $::spied_costs [list $from $above]] || [saving $from $above] <= 0} { continue }
-            if {$slack >= $floor + [dict get $::spied_costs [list $from $above]]} {
-                lappend problems [format "%s: slack %.2f covers %s at %.2f, but the target is %s" $name $slack \
-                    $above [expr {$floor + [dict get $::spied_costs [list $from $above]]}] $to]
-            }
+        set cost [expected_cost $name $pair]
+        set covered [expr {$slack >= $floor + $cost}]
+        if {!$covered} { incr short }
+        if {$covered != [dict exists $found $name]} {
+            lappend problems [format "%s: slack %.2f against %.2f plus %.2f ps, candidate %d" $name $slack $floor $cost [dict exists $found $name]]
         }
     }
-    puts "flavours above a target with no measured cost: $unmeasured"
+    puts [format "floor %.2f ps: %d candidates, %d instances over the floor but short of their cost" $floor [dict size $found] $short]
+    if {!$short} { lappend problems "no instance is short of its cost, so the case proves nothing" }
     report $problems
 }
 
-# A cell whose slack covers some higher flavour is a candidate, even where
-# it does not cover the highest.
-::unit::test covered_cells_are_candidates {
+# The share of each pair comes from one sample, and vt_min_slack is meant to
+# cover its spread. Each candidate is swapped alone, and the derated delay
+# that the step adds to its worst arc may exceed the cost by no more.
+::unit::test min_slack_covers_share_spread {
     loaded
-    set chosen [candidates]
-    set problems {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $chosen $name] || [::reclaim::protection $name] ne ""} { continue }
-        if {[dict exists $::reclaim::repair_cells $name]} { continue }
-        set master [[$inst getMaster] getName]
-        set slack [output_slack $name]
-        if {$slack eq ""} { continue }
-        foreach above [::reclaim::higher_flavours $master] {
-            if {![dict exists $::spied_costs [list $master $above]] || [saving $master $above] <= 0} { continue }
-            if {$slack >= $floor + [dict get $::spied_costs [list $master $above]]} {
-                lappend problems [format "%s (%s) covers %s with %.2f ps but is no candidate" $name $master $above $slack]
-                break
-            }
-        }
-    }
-    report $problems
-}
-
-# An SLVT cell with ample slack goes to RVT in one batch.
-::unit::test ample_slack_takes_two_steps {
-    loaded
-    set two 0
-    dict for {name entry} [candidates] {
+    set allowed [::reclaim::setting vt_min_slack]
+    set derate [expr {1.0 + [::reclaim::setting derate]}]
+    set over {}
+    dict for {name entry} $::first {
         lassign $entry - from to
-        if {[flavour_rank $from] == 0 && [flavour_rank $to] == 2} { incr two }
+        set before [::reclaim::instance_delay $name]
+        ::reclaim::swap_master $name $to
+        set added [expr {([::reclaim::instance_delay $name] - $before) * $derate}]
+        ::reclaim::swap_master $name $from
+        set excess [expr {$added - [cost_of $entry]}]
+        if {$excess > $allowed} { lappend over [list $name $from $to [cost_of $entry] $added $excess] }
     }
-    puts "SLVT to RVT candidates: $two"
-    ::unit::true {$two > 0} "no SLVT cell is targeted at RVT"
+    set over [lsort -real -decreasing -index 5 $over]
+    puts "[llength $over] of [dict size $::first] candidates add more than their cost plus $allowed ps"
+    set pairs [dict create]
+    foreach item $over { dict incr pairs [lrange $item 1 2] }
+    dict for {pair count} $pairs { puts "  $count of $pair" }
+    foreach item [lrange $over 0 4] {
+        lassign $item name from to cost added excess
+        puts [format "  %s %s to %s: cost %.2f ps, adds %.2f ps" $name $from $to $cost $added]
+    }
+    report [lmap item $over {
+        lassign $item name from to cost added
+        format "%s (%s to %s) costs %.2f ps but adds %.2f ps" $name $from $to $cost $added
+    }]
 }
 
-# refused flavours
+# refusals
 
-# SLVT cells targeted at RVT, register or not as asked, whose slack covers
-# twice the cost of either step as first measured. The costs are measured
-# again on other samples once a refusal changes the candidates.
-proc two_step_cells {register count} {
+# Logic candidates of the lowest flavour with two flavours above and slack
+# for four times their cost and 20 ps more, so that a first step leaves room
+# for a second.
+proc roomy_cells {count} {
     set found {}
     dict for {name entry} $::first {
         lassign $entry - from to
-        if {[flavour_rank $from] != 0 || [flavour_rank $to] != 2} { continue }
-        if {[dict exists $::registers $name] != $register} { continue }
-        set pairs [list [list $from [flavour_of $from 1]] [list $from $to]]
-        if {![dict exists $::first_costs [lindex $pairs 0]]} { continue }
-        set largest [tcl::mathfunc::max {*}[lmap pair $pairs {dict get $::first_costs $pair}]]
-        if {[output_slack $name] < $::floor + 2.0 * $largest} { continue }
+        if {[dict exists $::registers $name] || [flavour_rank $from] != 0 || [flavour_of $from 2] eq ""} { continue }
+        if {[output_slack $name] < $::floor + 4.0 * [cost_of $entry] + 20.0} { continue }
         lappend found $name
         if {[llength $found] == $count} { return $found }
     }
-    error "fewer than $count [expr {$register ? "registers" : "logic cells"}] in SLVT targeted at RVT with slack for twice the cost of either step"
+    error "fewer than $count SLVT logic candidates have slack for four times their cost and 20 ps"
 }
 
-# Four logic cells are refused once each. a is refused at RVT for setup, b
-# at LVT by acceptance, c at RVT for hold after a first step to LVT that
-# stays, and d at RVT by the leaf rule, which sets no bound.
-::unit::test refused_flavour_bounds_target {
+# A swap undone for a check takes the instance out of later passes. One
+# undone with its batch is tried again at the same step.
+::unit::test refused_not_candidate_again {
     loaded
     restore_all
-    lassign [two_step_cells 0 4] a b c d
+    set cells [roomy_cells 6]
+    set reasons {setup hold acceptance slew capacitance batch}
+    set problems {}
     try {
-        foreach name [list $a $b $c $d] { set start($name) [master_of $name] }
-        plant_swap $a $start($a) [flavour_of $start($a) 2] 90
-        ::reclaim::undo_swap $a setup 1.00 func_slow
-        plant_swap $b $start($b) [flavour_of $start($b) 1] 90
-        ::reclaim::undo_swap $b acceptance -0.50 func_slow
-        plant_swap $c $start($c) [flavour_of $start($c) 1] 89
-        plant_swap $c [flavour_of $start($c) 1] [flavour_of $start($c) 2] 90
-        ::reclaim::undo_swap $c hold 2.50 func_fast
-        plant_swap $d $start($d) [flavour_of $start($d) 2] 90
-        ::reclaim::undo_swap $d leaf 0.05 func_slow
-
-        set chosen [candidates]
-        set problems {}
-        foreach {name expected} [list $a [flavour_of $start($a) 1] $b "" $c "" $d [flavour_of $start($d) 2]] {
-            set target [expr {[dict exists $chosen $name] ? [lindex [dict get $chosen $name] 2] : ""}]
-            if {$target ne $expected} {
-                lappend problems "$name ([master_of $name], refused [lindex [dict get $::reclaim::rejected $name] 0]\
-                    at [lindex [dict get $::reclaim::rejected $name] 3]) targeted '$target', expected '$expected'"
-            }
+        foreach name $cells reason $reasons {
+            lassign [dict get $::first $name] - from to
+            plant_swap $name $from $to 90
+            ::reclaim::undo_swap $name $reason 0.50 func_slow
         }
-        if {[master_of $c] ne [flavour_of $start($c) 1]} {
-            lappend problems "$c is [master_of $c] after its second step was undone, expected its first step"
+        set found [candidates]
+        foreach name $cells reason $reasons {
+            lassign [dict get $::first $name] - from to
+            if {[master_of $name] ne $from} { lappend problems "$name is [master_of $name] after its undo" }
+            if {$reason eq "batch"} {
+                if {![dict exists $found $name]} {
+                    lappend problems "$name, undone with its batch, is no candidate"
+                } elseif {[lindex [dict get $found $name] 2] ne $to} {
+                    lappend problems "$name, undone with its batch, goes to [lindex [dict get $found $name] 2], expected $to"
+                }
+            } elseif {[dict exists $found $name]} {
+                lappend problems "$name, refused for $reason, is a candidate again"
+            }
         }
     } finally {
         restore_all
@@ -256,15 +489,56 @@ proc two_step_cells {register count} {
     report $problems
 }
 
-# A register refused by the leaf rule is tried again at the same target.
+# A first step that stays makes the instance a candidate for the next step,
+# costed on its delay at the first step. When that second step is refused,
+# the instance keeps its first step and is not tried again.
+::unit::test second_step_in_later_pass {
+    loaded
+    restore_all
+    lassign [roomy_cells 2] kept refused
+    set problems {}
+    try {
+        foreach name [list $kept $refused] {
+            lassign [dict get $::first $name] - from to
+            plant_swap $name $from $to 89
+        }
+        set found [candidates]
+        foreach name [list $kept $refused] {
+            set middle [master_of $name]
+            set top [flavour_of $middle 2]
+            if {![dict exists $found $name]} {
+                lappend problems "$name at $middle is no candidate for its second step"
+                continue
+            }
+            lassign [dict get $found $name] - from to
+            if {$from ne $middle || $to ne $top} { lappend problems "$name goes from $from to $to, expected $middle to $top" }
+            set expected [expected_cost $name [list $middle $top]]
+            if {![close_to $expected [cost_of [dict get $found $name]]]} {
+                lappend problems [format "%s: second step costs %.4f ps, expected %.4f ps" $name [cost_of [dict get $found $name]] $expected]
+            }
+        }
+
+        set middle [master_of $refused]
+        plant_swap $refused $middle [flavour_of $middle 2] 90
+        ::reclaim::undo_swap $refused setup 0.50 func_slow
+        if {[master_of $refused] ne $middle} { lappend problems "$refused is [master_of $refused] after its second step was undone, expected $middle" }
+        set found [candidates]
+        if {[dict exists $found $refused]} { lappend problems "$refused, refused at its second step, is a candidate again" }
+        if {![dict exists $found $kept]} { lappend problems "$kept is no longer a candidate" }
+    } finally {
+        restore_all
+    }
+    report $problems
+}
+
+# A register refused by the leaf rule is tried again at the same step.
 ::unit::test leaf_refusal_tried_again {
     loaded
     restore_all
     set name ""
     dict for {candidate entry} $::first {
         lassign $entry - from to
-        if {![dict exists $::registers $candidate]} { continue }
-        if {[output_slack $candidate] >= $::floor + 2.0 * [dict get $::first_costs [list $from $to]]} {
+        if {[dict exists $::registers $candidate] && [output_slack $candidate] >= $::floor + 2.0 * [cost_of $entry]} {
             set name $candidate
             break
         }
