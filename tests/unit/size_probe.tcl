@@ -5,9 +5,9 @@ source [file join $::unit::root tests unit lib reclaim_case.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
 
-# The slew violation is made up in the start acceptance. Each size moves
-# the main session's slew slack at the pin, and the acceptance figure is set
-# so that about half the larger sizes clear it.
+# The slew violations are made up in the start acceptance. Each size moves
+# the main session's slew slack at the pins, and the acceptance figures are
+# set so that about half the larger sizes clear them.
 slow_corner
 fast_corner
 reclaim_mode func -sdc [file join $block_dir sdc func.sdc]
@@ -52,6 +52,11 @@ proc slew_slack {pin} {
     return [dict get [::reclaim::scene_electrical_slacks slew [list $pin]] $pin $::slow_scene]
 }
 
+proc slew_slacks {pins} {
+    set found [::reclaim::scene_electrical_slacks slew $pins]
+    return [lmap pin $pins {dict get $found $pin $::slow_scene}]
+}
+
 proc worst_setup {inst} {
     set worst 1e6
     foreach iterm [$inst getITerms] {
@@ -80,10 +85,26 @@ proc net_has_violation {net} {
     return 0
 }
 
+# A depth that falls in a gap of 0.2 ps or more between the given figures,
+# near the middle, so that rounding cannot move a size across it, or empty.
+proc depth_in_gap {figures} {
+    set sorted [lsort -real -decreasing $figures]
+    set middle [expr {[llength $sorted] / 2}]
+    foreach index [list $middle [expr {$middle - 1}] [expr {$middle + 1}]] {
+        if {$index < 1 || $index + 1 >= [llength $sorted]} { continue }
+        set high [lindex $sorted $index]
+        set low [lindex $sorted [expr {$index + 1}]]
+        if {$high - $low >= 0.2 && $low > 0} { return [expr {($high + $low) / 2.0}] }
+    }
+    return ""
+}
+
 # A single-input logic driver with four or more larger sizes, three loads or
 # more, 50 ps of setup slack on its pins and no violation on its input net.
-# The threshold falls in a gap of 0.2 ps or more between the gains of the
-# sizes, near the middle, so that rounding cannot move a size across it.
+# The case's pin is the load with the least slew slack and its second pin
+# the next. The threshold falls in a gap between the pin's gains, and the
+# net's threshold in a gap between the worse of the two pins' gains when the
+# second pin's violation is 1 ps deeper.
 proc pick_case {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -105,41 +126,52 @@ proc pick_case {} {
         set upstream [input_net $inst]
         if {$upstream eq "" || [::reclaim::net_is_protected [$upstream getName]] || [net_has_violation $upstream]} { continue }
 
-        set pin ""
-        set base 1e9
-        foreach load $loads {
-            set slack [slew_slack $load]
-            if {$slack < $base} { set pin $load; set base $slack }
-        }
+        set ranked [lsort -real -index 1 [lmap load $loads slack [slew_slacks $loads] {list $load $slack}]]
+        lassign [lindex $ranked 0] pin base
+        lassign [lindex $ranked 1] second second_base
         set gains {}
+        set second_gains {}
         foreach size $larger {
             ::reclaim::swap_master $name $size
-            lappend gains [expr {[slew_slack $pin] - $base}]
+            lassign [slew_slacks [list $pin $second]] now second_now
+            lappend gains [expr {$now - $base}]
+            lappend second_gains [expr {$second_now - $second_base}]
         }
         ::reclaim::swap_master $name $master
-        set sorted [lsort -real -decreasing $gains]
-        set middle [expr {[llength $sorted] / 2}]
-        foreach index [list $middle [expr {$middle - 1}] [expr {$middle + 1}]] {
-            if {$index < 1 || $index + 1 >= [llength $sorted]} { continue }
-            set high [lindex $sorted $index]
-            set low [lindex $sorted [expr {$index + 1}]]
-            if {$high - $low >= 0.2 && $low > 0} {
-                return [dict create driver $name master $master net [$net getName] pin $pin base $base \
-                    sizes $larger gains $gains threshold [expr {($high + $low) / 2.0}]]
-            }
+        set threshold [depth_in_gap $gains]
+        set net_threshold [depth_in_gap [lmap gain $gains other $second_gains {expr {min($gain, $other - 1.0)}}]]
+        if {$threshold ne "" && $net_threshold ne ""} {
+            return [dict create driver $name master $master net [$net getName] pin $pin base $base \
+                second $second second_base $second_base sizes $larger gains $gains second_gains $second_gains \
+                threshold $threshold net_threshold $net_threshold]
         }
     }
-    error "no logic driver with four larger sizes has a gap of 0.2 ps between the slew gains of its sizes"
+    error "no logic driver with four larger sizes has a gap of 0.2 ps between the slew gains of its sizes, alone and with a second pin"
+}
+
+# The probe figure of each size: the pin's predicted slack, or with a
+# second violation the worse of the two.
+proc net_figures {depth {second_depth ""}} {
+    dict with ::case {}
+    set figures [dict create]
+    foreach size $sizes gain $gains other $second_gains {
+        set figure [expr {$gain - $depth}]
+        if {$second_depth ne ""} { set figure [expr {min($figure, $other - $second_depth)}] }
+        dict set figures $size $figure
+    }
+    return $figures
 }
 
 # sizes that clear, smallest first, then the rest by the figure they reach
-proc expected_order {{depth ""}} {
+proc expected_order {{depth ""} {figures ""}} {
     dict with ::case {}
     if {$depth ne ""} { set threshold $depth }
+    if {$figures eq ""} {
+        foreach size $sizes gain $gains { dict set figures $size [expr {$gain - $threshold}] }
+    }
     set clearing {}
     set short {}
-    foreach size $sizes gain $gains {
-        set figure [expr {$gain - $threshold}]
+    dict for {size figure} $figures {
         if {$figure >= 0} {
             lappend clearing [list $size [area_um2 $size]]
         } else {
@@ -176,24 +208,59 @@ proc freeing_edits {area} {
 }
 
 proc target_key {} { return [list slew [dict get $::case pin]] }
+proc second_key {} { return [list slew [dict get $::case second]] }
 
-# the made-up violation, at acceptance and in the main session's bookkeeping
-proc plant {{depth ""}} {
+# The made-up violations, at acceptance and in the main session's
+# bookkeeping: the case's pin, and with second_depth the second pin too.
+proc plant {{depth ""} {second_depth ""}} {
     dict with ::case {}
-    set key [target_key]
-    set figure [expr {$depth eq "" ? -$threshold : -$depth}]
-    set ::reclaim::electrical_targets [dict create $key [dict create net $net \
-        accept [dict create $::slow_scene $figure] main [dict create $::slow_scene $base]]]
-    set ::reclaim::repair_outcomes [dict create $key [dict create reason no_flavour cells [list $driver] \
-        slack $figure scene $::slow_scene short ""]]
+    if {$depth eq ""} { set depth $threshold }
+    set ::reclaim::electrical_targets [dict create]
+    set ::reclaim::repair_outcomes [dict create]
     set ::reclaim::repair_tries [dict create]
-    return [dict create $key [list $figure $::slow_scene]]
+    set targets [dict create]
+    set entries [list [target_key] $depth $base]
+    if {$second_depth ne ""} { lappend entries [second_key] $second_depth $second_base }
+    foreach {key violation main} $entries {
+        set figure [expr {-$violation}]
+        dict set ::reclaim::electrical_targets $key [dict create net $net \
+            accept [dict create $::slow_scene $figure] main [dict create $::slow_scene $main]]
+        dict set ::reclaim::repair_outcomes $key [dict create reason no_flavour cells [list $driver] \
+            slack $figure scene $::slow_scene short ""]
+        dict set targets $key [list $figure $::slow_scene]
+    }
+    return $targets
 }
 
-proc tries {} {
-    set key [target_key]
+proc tries {{key ""}} {
+    if {$key eq ""} { set key [target_key] }
     if {![dict exists $::reclaim::repair_tries $key]} { return {} }
     return [dict get $::reclaim::repair_tries $key]
+}
+
+# Each larger size probed once under the row's own violation, named in the
+# try's edit, with the figure the given dict holds for it.
+proc check_probes {figures} {
+    dict with ::case {}
+    set problems {}
+    set named {}
+    foreach try [tries] {
+        lassign $try edit object figure outcome
+        if {$outcome ne "probed"} { continue }
+        lassign $edit kind size
+        if {$kind ne "probe" || [llength $edit] != 2 || $object ne $driver} {
+            lappend problems "try '$try' is not a probe of $driver that names a size"
+            continue
+        }
+        lappend named $size
+        if {![dict exists $figures $size]} {
+            lappend problems "probe of $size, which is no larger size of $master"
+        } elseif {abs($figure - [dict get $figures $size]) > 0.011} {
+            lappend problems [format "probe of %s reads %s, expected %.2f" $size $figure [dict get $figures $size]]
+        }
+    }
+    if {[lsort $named] ne [lsort $sizes]} { lappend problems "probed '$named', expected each of '$sizes' once" }
+    return $problems
 }
 
 # screened sizes, in order
@@ -254,29 +321,92 @@ proc report {problems} {
     dict with case {}
     set targets [plant]
     set edits [::reclaim::upsize_candidates $pin slew]
-    set order [::reclaim::probe_sizes [target_key] [lindex [dict get $targets [target_key]] 0] $edits 0.0]
+    set group [list [target_key] [lindex [dict get $targets [target_key]] 0]]
+    set order [::reclaim::probe_sizes [target_key] $group $edits 0.0]
     set changed [changed_masters $start_masters]
 
     set problems {}
     if {[llength $changed]} { lappend problems "probing left [join [lrange $changed 0 4] {, }]" }
     set listed [lmap edit $edits {lindex $edit 3}]
     if {[lsort $listed] ne [lsort $sizes]} { lappend problems "the row lists '$listed', expected every larger size '$sizes'" }
-    set expected [lsort -real [lmap gain $gains {format %.2f [expr {$gain - $threshold}]}]]
-    set got {}
-    foreach try [tries] {
-        lassign $try edit object figure outcome
-        if {$outcome ne "probed" || $object ne $driver} { lappend problems "try '$try' is not a probe of $driver" }
-        lappend got $figure
-    }
-    if {[llength $got] != [llength $expected]} {
-        lappend problems "[llength $got] probes recorded for [llength $expected] sizes"
-    } else {
-        foreach value [lsort -real $got] want $expected {
-            if {abs($value - $want) > 0.011} { lappend problems "probe figures [lsort -real $got], expected $expected" ; break }
-        }
-    }
+    if {[llength [tries]] != [llength $sizes]} { lappend problems "[llength [tries]] tries for [llength $sizes] sizes" }
+    lappend problems {*}[check_probes [net_figures $threshold]]
     set screened [lmap edit $order {lindex $edit 3}]
     if {$screened ne [expected_order]} { lappend problems "probe order '$screened', expected '[expected_order]'" }
+    report $problems
+}
+
+# net grouping
+
+# With two violations on the driver's net, each size is probed on the worse
+# of the two, whichever pin that is, and the row's own violation records
+# the probes.
+::unit::test probe_reads_worst_of_net {
+    loaded
+    dict with case {}
+    set problems {}
+    foreach {depth second_depth} [list $net_threshold [expr {$net_threshold + 1.0}] \
+            [expr {$net_threshold + 1.0}] $net_threshold] {
+        set targets [plant $depth $second_depth]
+        set group [dict get [::reclaim::targets_by_net $targets] $net]
+        set expected [dict map {key target} $targets {lindex $target 0}]
+        if {[lsort -stride 2 $group] ne [lsort -stride 2 $expected]} {
+            lappend problems "the net's group is '$group', expected both violations with their start figures"
+        }
+        set edits [::reclaim::upsize_candidates $pin slew]
+        set order [::reclaim::probe_sizes [target_key] $group $edits 0.0]
+        set figures [net_figures $depth $second_depth]
+        set deeper [expr {$second_depth > $depth ? "second pin" : "case pin"}]
+        foreach problem [check_probes $figures] { lappend problems "$deeper 1 ps deeper: $problem" }
+        if {[llength [tries [second_key]]]} { lappend problems "the second violation has tries of its own: [tries [second_key]]" }
+        set screened [lmap edit $order {lindex $edit 3}]
+        if {$screened ne [expected_order "" $figures]} {
+            lappend problems "probe order '$screened', expected '[expected_order "" $figures]'"
+        }
+    }
+    set changed [changed_masters $start_masters]
+    if {[llength $changed]} { lappend problems "probing left [join [lrange $changed 0 4] {, }]" }
+    report $problems
+}
+
+# The first row keeps a size that clears both pins, and the second row finds
+# the driver repaired and records it as shared, with no probe or screening
+# of its own.
+::unit::test second_row_of_net_shared {
+    loaded
+    dict with case {}
+    set depth $net_threshold
+    set second_depth [expr {$net_threshold + 1.0}]
+    set targets [plant $depth $second_depth]
+    set figures [net_figures $depth $second_depth]
+    set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
+    set routine [freeing_edits $growth]
+    set ::screened {}
+    set edits [::reclaim::repair_violations 44 $routine $targets]
+    set changed [changed_masters $start_masters]
+    puts "screened: $::screened"
+    puts "first row: [tries]"
+    puts "second row: [tries [second_key]]"
+
+    set problems {}
+    if {[llength $changed]} { lappend problems "the repair left [join [lrange $changed 0 4] {, }]" }
+    set expected [expected_order "" $figures]
+    if {$::screened ne [lrange $expected 0 [expr {[llength $::screened] - 1}]]} {
+        lappend problems "screened '$::screened', not the head of '$expected'"
+    }
+    set kept [lsearch -all -inline -index 3 [tries] kept]
+    set kept_size [lindex $::screened end]
+    if {[llength $kept] != 1 || [lindex $kept 0 0] ne "upsize"} {
+        lappend problems "the first row kept '$kept', expected one upsize"
+    } elseif {[dict get $figures $kept_size] < 0} {
+        lappend problems [format "the kept size %s leaves the net at %.2f ps" $kept_size [dict get $figures $kept_size]]
+    }
+    if {[list resize $driver $master $kept_size] ni $edits} { lappend problems "the round's edits '$edits' lack $driver to $kept_size" }
+    set second [tries [second_key]]
+    set outcomes [lsort -unique [lmap try $second {lindex $try 3}]]
+    if {$outcomes ne "shared" || [lsearch -exact -index 1 $second $driver] < 0} {
+        lappend problems "the second row holds '$second', expected the driver recorded as shared and nothing else"
+    }
     report $problems
 }
 
