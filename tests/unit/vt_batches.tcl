@@ -4,12 +4,13 @@ source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
 
 # Each batch keeps what the case's rule gives and moves a made-up clock on,
-# so that no timing is needed. Only the first pass is run, because the
-# candidate list is empty from the second call on.
+# so that no timing is needed. The second pass gets the later candidates,
+# none unless a case sets them, and the third none.
 namespace eval ::fake {
     variable now 1700000000000
     variable step_ms 0
     variable candidates {}
+    variable later {}
     variable calls 0
     variable chunks {}
     variable rule {}
@@ -25,8 +26,11 @@ proc ::reclaim::clock {args} {
 
 proc ::reclaim::vt_candidates {} {
     incr ::fake::calls
-    if {$::fake::calls > 1} { return {} }
-    return $::fake::candidates
+    switch $::fake::calls {
+        1 { return $::fake::candidates }
+        2 { return $::fake::later }
+        default { return {} }
+    }
 }
 
 proc ::reclaim::vt_batch {batch chunk} {
@@ -35,19 +39,21 @@ proc ::reclaim::vt_batch {batch chunk} {
     return [{*}$::fake::rule [llength $chunk] [llength $::fake::chunks]]
 }
 
-proc make_candidates {count} {
+proc make_candidates {count {prefix cell}} {
     set list {}
     for {set index 0} {$index < $count} {incr index} {
-        lappend list [list cell$index A_SL A_R 10.0 [expr {1000.0 - $index * 0.01}]]
+        lappend list [list $prefix$index A_SL A_R 10.0 [expr {1000.0 - $index * 0.01}]]
     }
     return $list
 }
 
-# Runs the Vt phase on count candidates and returns the sizes of its batches.
-proc run_phase {count rule {batch_size ""} {budget ""} {step_seconds 0}} {
+# Runs the Vt phase on count candidates, and later ones in its second pass,
+# and returns the sizes of its batches.
+proc run_phase {count rule {batch_size ""} {budget ""} {step_seconds 0} {later 0}} {
     set ::reclaim::settings $::reclaim::defaults
     if {$batch_size ne ""} { reclaim_set vt_batch_size $batch_size }
     set ::fake::candidates [make_candidates $count]
+    set ::fake::later [make_candidates $later again]
     set ::fake::calls 0
     set ::fake::chunks {}
     set ::fake::rule $rule
@@ -70,6 +76,7 @@ proc check_coverage {count} {
 
 # swaps kept, by batch size and batch number
 proc keep_all {size number} { return $size }
+proc keep_none {size number} { return 0 }
 proc keep_ninety {size number} { return [expr {int(ceil(0.9 * $size))}] }
 proc keep_under_ninety {size number} { return [expr {int(ceil(0.9 * $size)) - 1}] }
 proc keep_half_later {size number} {
@@ -113,9 +120,42 @@ proc keep_under_half_fourth {size number} {
     check_coverage 2800
 }
 
-::unit::test under_half_returns_to_setting {
+::unit::test under_half_returns_to_first_size {
     ::unit::equal {400 800 1600 1600 400 800} [run_phase 5600 keep_under_half_fourth] "batch sizes"
     check_coverage 5600
+}
+
+# later passes
+# A later pass starts at a quarter of the setting, at least 50, and its own
+# first size sets its cap and the size that it returns to.
+
+proc check_both_passes {} {
+    set names [lmap entry [concat {*}$::fake::chunks] {lindex $entry 0}]
+    set expected [lmap entry [concat $::fake::candidates $::fake::later] {lindex $entry 0}]
+    if {$names ne $expected} {
+        ::unit::fail "the batches hold [llength $names] candidates, not both passes' [llength $expected] in rank order"
+    }
+}
+
+::unit::test later_pass_starts_at_quarter {
+    ::unit::equal {400 100 200 400 400 400} [run_phase 400 keep_all "" "" 0 1500] "batch sizes"
+    check_both_passes
+}
+
+::unit::test later_pass_returns_to_its_first_size {
+    ::unit::equal {400 100 200 400 100 200} [run_phase 400 keep_under_half_fourth "" "" 0 1000] "batch sizes"
+    check_both_passes
+}
+
+::unit::test later_pass_at_least_fifty {
+    ::unit::equal {100 50 100 200 200} [run_phase 100 keep_all 100 "" 0 550] "batch sizes"
+    check_both_passes
+}
+
+# A pass that keeps no swap ends the phase.
+::unit::test empty_pass_ends_phase {
+    ::unit::equal {400} [run_phase 400 keep_none "" "" 0 1000] "batch sizes"
+    ::unit::equal 1 $::fake::calls "candidate lists asked for"
 }
 
 # time budget
@@ -143,6 +183,7 @@ proc keep_under_half_fourth {size number} {
 ::unit::test vt_share_follows_setting {
     set ::reclaim::settings $::reclaim::defaults
     set ::fake::candidates [make_candidates 500]
+    set ::fake::later {}
     set ::fake::calls 0
     set ::fake::chunks {}
     set ::fake::rule keep_all
