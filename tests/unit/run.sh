@@ -43,6 +43,7 @@ tests=(
     "tclsh vt_batches.tcl"
     "tclsh endpoint_mend.tcl"
     "tclsh budget_shares.tcl"
+    "tclsh revert_budget.tcl"
     "tclsh liberty.tcl"
     "tclsh spef.tcl"
     "tclsh changes.tcl"
