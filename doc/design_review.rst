@@ -410,8 +410,9 @@ One reviewer who had no part in it worked cases from the ASAP7 tables.
      - high
      - One step a pass, as before. The second step, worth a tenth as much
        per picosecond, waits for the next pass.
-     - ``tests/unit/vt_targets.tcl``; the first release attempt kept 6 to
-       193 of 400 swaps in its batches 5 to 17 with two-step targets
+     - ``tests/unit/vt_targets.tcl`` (one_step_up,
+       second_step_in_later_pass); the first release attempt kept 6 to 193
+       of 400 swaps in its batches 5 to 17 with two-step targets
    * - 2
      - The cost of a master pair came from one sample instance. With a
        12 fF sample every INVx1 SLVT cell needs 13.4 ps for one step, and a
@@ -420,7 +421,10 @@ One reviewer who had no part in it worked cases from the ASAP7 tables.
      - high
      - Each candidate is costed by its own worst arc delay times the step's
        delay share, which is measured per pair and moves little with load.
-     - ``tests/unit/vt_targets.tcl``
+     - ``tests/unit/vt_targets.tcl`` (cost_follows_own_arc_delay,
+       slack_covers_cost); min_slack_covers_share_spread is a listed miss,
+       since 50 of 4,133 candidates on the reduced start exceed their
+       estimate by more than ``vt_min_slack``
    * - 3
      - With the shares, screening ends at 54 minutes of 90, and a first
        round, acceptance, mending and a revert round reach 114 minutes,
@@ -428,7 +432,8 @@ One reviewer who had no part in it worked cases from the ASAP7 tables.
      - medium
      - The revert round starts only if a round as long as the first can end
        within the budget; otherwise the last accepted checkpoint stands.
-     - ``tests/unit/budget_shares.tcl``
+     - ``tests/unit/revert_budget.tcl`` (revert_round_past_budget,
+       round_fits_whole_budget)
    * - 4
      - Two slew violations on one net, one failing only at func_slow by
        0.77 ps and one only at func_fast by 4.02 ps. The first row keeps
@@ -437,7 +442,8 @@ One reviewer who had no part in it worked cases from the ASAP7 tables.
      - medium
      - Driver sizes are probed on the worst figure over every open slew and
        capacitance violation of the net.
-     - ``tests/unit/size_probe.tcl``
+     - ``tests/unit/size_probe.tcl`` (probe_reads_worst_of_net,
+       second_row_of_net_shared)
    * - 5
      - When no driver size clears, the sizes are screened by the figure they
        reach, so the largest (BUFx24 from BUFx2, 0.36 um2) is kept first and

@@ -101,12 +101,22 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   (the flow's recovery downsizes without a slew check, and no
   `repair_design` runs after it). The start repair by Vt steps mended none of
   them on the full tile (run 5: 0 of 80 start violations). Repair upsizes
-  take one size step of the net's driver in its flavour and then promote the
-  net, and they run only in the footprint round.
+  probe every larger size of the net's driver in its flavour and then
+  promote the net, and they run only in the footprint round. When no size
+  clears a net, the size with the best figure is screened first, which can
+  be the largest and can use up the area that other repairs need.
 - The reduced tile in CI keeps the flow's recovery off, unlike the full
-  tile. At `RECOVER_POWER = 10` its start had 23 slow-corner slew violations
-  on the reset net (237 ps against 160 ps), which one size step of the driver
-  does not clear, so CI's judge would fail on the start's own violations.
+  tile. At `RECOVER_POWER = 10` its start has 50 slew violations on three
+  nets, the reset net among them. A reclaim run on that start (commit
+  44e34b8, `footprint_batch_size 10`) screened one size step of each driver
+  as clearing them (INVx1 to INVx2 on the reset net, predicted +35.6 ps),
+  but its first round failed 110 checks, among them setup by up to 6.2 ps
+  at output ports and SRAM address registers, and its revert round, without
+  the repairs, failed 30 slew checks of the reset net by 0.03 ps. Neither round was kept, so
+  CI's judge would fail on the start's own violations. The unit suite on
+  that start fails two cases besides the listed ones
+  (`mend.slew_steps_the_driver_down`,
+  `undo_cone.screening_stops_once_passing`), not yet traced.
 - Five unit cases are listed misses in `tests/unit/misses.tsv`, each with its
   reason; the runner reports them as MISS and fails if one of them passes.
   Three are cases of the start repair and of mending slew by a Vt step whose
@@ -159,9 +169,12 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   against the slew limit. Every value above zero needs the global-route hook
   `flow/grt_report_power.tcl`, because the flow's `report_power` stops a
   multi-corner run (STA-0103).
-- The new start has not been rebuilt from an empty build folder. Its values
-  5 and 10 were resumed from their own global route after the kernel's
-  out-of-memory killer stopped their detailed routes.
+- The start's `.odb` does not repeat byte for byte between builds, because
+  Yosys keeps each cell's source path, which holds the checkout's folder, and
+  the free-list order of object ids follows the run's history. The start's
+  checksum is therefore taken over its DEF, Verilog and SPEF
+  (`flow/start_checksum.sh`), which a rebuild from an empty build folder
+  repeated exactly (`runs/compute_tile/start.md`).
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
@@ -180,10 +193,6 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   (earlier start, no register swaps) to -28.3%.
 - Repair upsizes are screened before removals, so the area ledger counts
   only the downsizes' freed area, not the removals'.
-- A downsize that a marker pass or a held pin's DRT-1231 drops still writes
-  `marker` or `acceptance` over the cell's Vt reason in `reasons.tsv`
-  (`route_round` in `reclaim/footprint.tcl`), although a downsize that
-  acceptance drops no longer does.
 - signoff's DRC deck runs on 36 of the full die's 169 windows; the router's
   own checker covers the whole die.
 - `fakeram7_256x32.lib` carries leakage (about 129 uW each at FF). The
