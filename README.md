@@ -119,12 +119,16 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   `undo_cone.screening_stops_once_passing`), not yet traced.
 - Five unit cases are listed misses in `tests/unit/misses.tsv`, each with its
   reason; the runner reports them as MISS and fails if one of them passes.
-  Three are cases of the start repair and of mending slew by a Vt step whose
-  planted slew limit no longer behaves as on the earlier reduced start, not
-  yet traced. Two are removal cases: one expects M6 and M7 as the promotion
-  pair, but the new reduced start has no wire on M7; in the other the
-  merged-net estimate on the highest layer RC fails the chosen repeater for
-  slew (-68 ps at div_slow), not yet traced.
+  Two are cases of the start repair whose planted slew limit no longer
+  behaves as on the earlier reduced start, not yet traced. Two are removal
+  cases: one expects M6 and M7 as the promotion pair, but the new reduced
+  start has no wire on M7; in the other the merged-net estimate on the
+  highest layer RC fails the chosen repeater for slew (-68 ps at div_slow),
+  not yet traced. The fifth shows that a Vt step's delay share, measured on
+  one sample per master pair, does not bound every instance: 50 of 4,133
+  candidates on the reduced start add more than their estimate plus
+  `vt_min_slack` (at worst 23.28 ps against 18.84 ps on a BUFx2), and
+  screening has to undo what that lets through.
 - A round holds the protected nets, the near-critical nets and the nets of
   the start's slew and capacitance violations, each on a copy of its wire
   whose first path is FIXED, which the detailed router never rips up. Every
