@@ -452,8 +452,12 @@ with no other check, on the worst predicted slack over every open slew and
 capacitance violation of the driver's net, so that one size serves all the
 pins of the net. The sizes that clear the net are then screened smallest
 first, followed by the others in the order of the figure they reach, and
-the first size that passes screening ends the row. The later rows of the
-same net find the driver repaired and record ``shared``. A full screening costs several timing updates of the block,
+the first size that passes screening ends the row. Once a size has broken
+setup or hold elsewhere, the larger sizes are not screened, because a larger
+driver loads its own input net more. The later rows of the same net share
+the first row's outcome and record ``shared``. Repair rows stop with removal
+screening at ``screen_budget_share`` of the time budget, because a row can
+cost a dozen screenings of the block. A full screening costs several timing updates of the block,
 which is why the probe comes first.
 
 A repair edit's nets leave the held set for its round, and their endpoints
@@ -490,7 +494,14 @@ its outcome is one of these:
      - it passed screening, but the whole row left the violation open with
        no promotion to decide it, so the row's resizes were given back
    * - ``shared``
-     - another violation's repair already edited that cell or net
+     - another violation's repair already edited that cell or net, or
+       already sized the driver of the same net
+   * - ``larger``
+     - a size not screened, because a smaller size of the same driver
+       broke setup or hold elsewhere
+   * - ``budget``
+     - no edit was tried, because the repair rows had reached
+       ``screen_budget_share`` of the time budget
    * - ``clock``, ``protected``
      - no edit is legal, because the Vt phase found the violation on the
        clock network or on another protected object, or the net to promote

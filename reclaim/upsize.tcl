@@ -265,9 +265,17 @@ proc ::reclaim::repair_violations {batch routine targets} {
     # twice, as when several pins of one net fail.
     set repaired {}
     set net_targets [targets_by_net $targets]
+    set sized_nets [dict create]
     dict for {key target} $targets {
         lassign $key kind pin
         lassign $target start scene
+
+        # Each row can cost a dozen screenings of the block, so the rows stop
+        # with removal screening, and what is left is listed with the budget.
+        if {![budget_left [setting screen_budget_share]]} {
+            record_try $key none $pin "" budget
+            continue
+        }
 
         # The Vt phase found the pin, its net or its cells on the clock
         # network or otherwise protected, and no other edit may touch them.
@@ -303,14 +311,20 @@ proc ::reclaim::repair_violations {batch routine targets} {
         } else {
             set aim 0.0
         }
-        # A slew or capacitance row tries sizes of one driver, so its first
-        # kept size ends it.
+        # A slew or capacitance row tries sizes of one driver for every
+        # violation of its net, so its first kept size ends it and the later
+        # rows of the net share its outcome.
         set edits [upsize_candidates $pin $kind]
-        if {$kind ne "hold" && $figure < $aim && [llength $edits]
+        set net_name [expr {$kind eq "hold" || ![llength $edits] ? "" : [[pin_net $pin] getName]}]
+        if {$net_name ne "" && [dict exists $sized_nets $net_name]} {
+            record_try $key upsize [lindex $edits 0 1] "" shared
+            set edits {}
+        } elseif {$net_name ne "" && $figure < $aim
                 && [lindex $edits 0 1] ni $repaired && [lindex $edits 0 1] ni $routine_names} {
-            set group [dict get $net_targets [[pin_net $pin] getName]]
-            set edits [probe_sizes $key $group $edits $aim]
+            set edits [probe_sizes $key [dict get $net_targets $net_name] $edits $aim]
+            dict set sized_nets $net_name 1
         }
+        set broke_area ""
         foreach edit $edits {
             if {[lindex $edit 1] in $repaired} {
                 record_try $key upsize [lindex $edit 1] "" shared
@@ -319,11 +333,23 @@ proc ::reclaim::repair_violations {batch routine targets} {
             }
             if {$figure >= $aim} { break }
             if {[lindex $edit 1] in $routine_names} { continue }
+
+            # A size that broke setup or hold elsewhere loaded the driver's
+            # input net too much, and a larger size loads it more.
+            if {$kind ne "hold" && $broke_area ne "" && [master_area_um2 [lindex $edit 3]] > $broke_area} {
+                record_try $key [list upsize [lindex $edit 3]] [lindex $edit 1] "" larger
+                continue
+            }
             if {[try_resize $key $start $edit upsize $batch]} {
                 lappend repaired [lindex $edit 1]
                 set figure [repair_figure $key $start]
                 if {$kind ne "hold"} { break }
                 continue
+            }
+            set outcome [lindex [dict get $::reclaim::repair_tries $key] end 3]
+            if {$kind ne "hold" && $outcome in {setup hold}} {
+                set area [master_area_um2 [lindex $edit 3]]
+                if {$broke_area eq "" || $area < $broke_area} { set broke_area $area }
             }
             set figure [repair_figure $key $start]
         }
