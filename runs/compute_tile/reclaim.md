@@ -11,6 +11,45 @@ run. The machine had 15 cores and 47 GB. Run 2's result was judged from a
 second checkout, so its bars were collected again with the judge of commit
 7812a90, which compares the constraint files by content rather than by path.
 
+## Release attempts 1 and 2, stopped
+
+Both attempts ran `make -j2 release` in a clean clone, with the start that
+`make start-compute_tile` had rebuilt from an empty build folder (see
+`runs/compute_tile/start.md`). Each was stopped by hand once its log showed
+a fault, and neither reached the judge.
+
+Attempt 1 (commit 7b99a0b) sent each Vt candidate to the highest flavour
+whose cost its slack covered, so SLVT cells with ample slack went straight
+to RVT. Its batches 5 to 17 kept 3 to 193 of 400 swaps, against 300 to 380
+in run 5, because two-step swaps spent the path slack that first steps of
+other cells needed. A review of the change worked the same case from the
+ASAP7 tables (ten SLVT inverters in series end with six of them back at
+SLVT and 7.3 times the leakage of ten single steps) and showed that one
+sample instance per master pair set every cell's cost whatever its load.
+The fix went back to one step a pass, costed by each cell's own worst arc
+delay times the step's delay share (commit 5fb948e).
+
+Attempt 2 (commit 5fb948e) kept 378, 787 and 1,390 swaps in its first
+three batches as the batch size doubled, and its Vt phase stopped at its
+budget share after 2,316 s and 37 batches, with 4,700 candidates of the
+first pass not tried. The Vt acceptance passed at once. The footprint phase
+then spent its time on the repair rows of the reset net: every size of its
+INVx1 driver failed screening on setup, from 41.19 ps at INVx2 down to
+-0.17 ps at CKINVDCx20, and each of the 13 violating pins on that net
+(run 5's start repair lists them) began the same ten sizes again, about
+10 s a screening. The attempt was stopped after 19 of these screenings.
+
+```
+reclaim:   repair upsize of _68726_ to INVx2_ASAP7_75t_SL for slew at g_mem[3].ce_q$_DFF_PN0_/RESETN: setup 41.19
+reclaim:   repair upsize of _68726_ to CKINVDCx20_ASAP7_75t_SL for slew at g_mem[3].ce_q$_DFF_PN0_/RESETN: setup -0.17
+reclaim:   repair upsize of _68726_ to INVx2_ASAP7_75t_SL for slew at place9030/A: setup 41.19
+```
+
+The fix (commit 3421b02) lets the later rows of a net share its first
+row's sizing, stops the larger sizes of a driver once a size has broken
+setup or hold elsewhere, and stops the repair rows at the removal
+screening's budget share.
+
 ## Run 5, code of commit f6ec91c, new start
 
 Run 5 is the first with every part of the footprint phase merged (held nets
