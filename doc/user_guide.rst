@@ -205,11 +205,14 @@ Commands
      - Replays a change list on its start. With ``-no_edits`` it reroutes the
        same nets and edits nothing.
 
-With ``-time_budget``, no Vt batch and no reroute round is started once 80%
-of the budget has passed, so that acceptance and the outputs fit in the
-rest. The candidates that were not reached are listed as
-``not_considered``. The full compute tile is run with a budget of 90
-minutes.
+With ``-time_budget``, the Vt phase starts no batch once
+``vt_budget_share`` of the budget has passed, the repair rows and removal
+screening stop at ``screen_budget_share``, and no reroute round starts once
+80% has passed. The revert round starts only if a round as long as the
+first can end within the budget. This leaves the reroute round, acceptance
+and the outputs room in the rest. The candidates that were not reached are
+listed as ``not_considered``. The full compute tile is run with a budget of
+90 minutes.
 
 The package also has ``reclaim_measure -db DB -out DIR``, which times a
 database the way acceptance does and writes ``measure.json``. It is a
@@ -253,13 +256,24 @@ The settings in force are printed at the top of ``run.log`` and written to
        than ASAP7's (0.449 fF in RVT against 0.462 fF in LVT for DFFHQx4).
    * - ``vt_min_slack``
      - 2 ps
-     - Slack a cell needs above its floor, beyond the step's measured cost,
-       to be a Vt candidate. Lower it to try more cells at the price of more
-       undone swaps.
+     - Slack a cell needs above its floor, beyond the step's estimated cost
+       (its own worst arc delay times the step's delay share), to be a Vt
+       candidate. Lower it to try more cells at the price of more undone
+       swaps.
    * - ``vt_batch_size``
      - 400
-     - Swaps per Vt batch. Smaller batches lose less to a failed acceptance
-       but need more screening passes.
+     - Swaps in the first Vt batch. A batch that keeps 90% or more doubles
+       the next, up to four times this, and later passes start at a
+       quarter of it. Smaller batches lose less to a batch that cannot be
+       mended but need more timing updates.
+   * - ``vt_budget_share``
+     - 0.45
+     - Share of the time budget after which no Vt batch starts. Lower it
+       when the footprint round matters more than the last Vt batches.
+   * - ``screen_budget_share``
+     - 0.6
+     - Share of the time budget after which the repair rows and removal
+       screening stop. The reroute round then takes most of the rest.
    * - ``accept_retries``
      - 3
      - Acceptance failures before a Vt batch is undone whole.
@@ -492,7 +506,11 @@ in um2. All timing figures come from acceptance, not from screening.
      - every hold, slew or capacitance violation of the start that is still
        there at the end, with ``scene``, ``kind``, ``pin``, ``start`` and
        ``end`` slack, the ``reason`` that stopped it and the ``tries`` made
-       for it
+       for it. A try's outcome is one of those that the specification lists
+       under Repair upsizes (``kept``, ``probed``, ``no_gain``, ``area``, a
+       broken check such as ``setup``, ``short``, ``shared``, ``larger``,
+       ``budget``, ``clock``, ``protected``, ``acceptance``, ``unchecked``).
+       A ``probed`` try names the driver size in its edit field.
    * - ``result``
      - ``edited``, or ``start`` when nothing could be accepted
 
