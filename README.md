@@ -60,43 +60,64 @@ inputs, so a fresh checkout reuses finished stages.
 
 ## Status
 
-The compute tile has a new start, with the stock flow's power recovery on
-(`RECOVER_POWER = 10`, 740/708 ps, 62% with a committed SRAM placement),
-built from the sources of commit 75a3ac1 and judged by `tclsh flow/judge.tcl
-run start` (`runs/compute_tile/start.md`). It is the judge's baseline from
-now on. The tool's runs 1 to 4 were made on the earlier start (recovery off,
-700/670 ps), and their figures are kept in `runs/compute_tile/reclaim.md`
-but no longer count for the bars. The tool's run on the new start (run 5,
-code of commit f6ec91c, `make reclaim-compute_tile`) is recorded in the same
-file. The reduced tile's figures come from `.ci/run` in a fresh clone of
-commit 52c5236 (`runs/compute_tile_reduced/record.md`).
+The compute tile's start has the stock flow's power recovery on
+(`RECOVER_POWER = 10`, 740/708 ps, 62% with a committed SRAM placement) and
+is the judge's baseline (`runs/compute_tile/start.md`). The full-size
+figures below come from the release run, `make -j2 release` in a clean clone
+of commit 3421b02 (`runs/compute_tile/release.md`), unless the row names
+another run. The tool's earlier runs are kept in
+`runs/compute_tile/reclaim.md`; runs 1 to 4 were made on the earlier start
+with the recovery off and no longer count. The reduced tile's figures come
+from `.ci/run` in a fresh clone of commit 52c5236
+(`runs/compute_tile_reduced/record.md`).
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
-| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 72.407 uW, -43.9% (judge, run 5) | 129.097 to 72.407 uW, -43.9% (judge, run 5)_STATE |
-| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.13 to 41.45 ps, TNS 0 to 0 (run 5); reduced tile: func_SS 85.8 to 85.8 ps, div_SS 101.0 to 101.4 ps (CI) | func_SS and div_SS 41.13 to 41.45 ps, TNS 0 to 0 (run 5); reduced tile: func_SS 85.8 to 85.8 ps, div_SS 101.0 to 101.4 ps (CI)_STATE |
-| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 to 0, capacitance 0 to 0, slew 78 (SS) and 36 (FF) in each mode to the same 78 and 36, the start's own: the round that repairs them was not reached (run 5) | hold 0 to 0, capacitance 0 to 0, slew 78 (SS) and 36 (FF) in each mode to the same 78 and 36, the start's own: the round that repairs them was not reached (run 5)_STATE |
-| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,913.983 um2, no new markers, legal, proved equal, frozen pass (run 5) | 5,913.983 to 5,913.983 um2, no new markers, legal, proved equal, frozen pass (run 5)_STATE |
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 66.670 uW, -48.4% | met |
+| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.13 to 41.30 ps, TNS 0 to 0, rerun noise 0 (nothing rerouted) | met |
+| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 to 0 and capacitance 0 to 0; slew 78 (SS) and 36 (FF) in each mode to the same 78 and 36, the start's own, listed with their tries but not shown unfixable: the round that held their repairs was not kept | open |
+| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,913.983 um2, no new markers, legal, proved equal, frozen pass | met |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 41.13 ps (5.6% of 740 ps; the DMA domain 57.7 ps, 8.1% of 708 ps), div 41.13 ps (5.6%) | met |
 | Stock power recovery at its best value | stock start | 5, 10 and 25 routed from one tree; 10 has the lowest leakage in the band (144.79 uW by reclaim's measure, against 145.08 for 5; 25 reached 33.19 ps, 4.5%) | met |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 65.6% (cells, taps and SRAMs over the core) | met |
-| Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | not run for the new start (the earlier start did) | open |
-| Run time well under two hours per block | full tile | run 5: 73 minutes, 69 of them in the Vt phase, and the footprint round was not reached; 2.3 GB in the main session, 6.5 GB for all processes | run 5: 73 minutes, 69 of them in the Vt phase, and the footprint round was not reached; 2.3 GB in the main session, 6.5 GB for all processes_STATE |
-| Change list replays; no-edit replay | full tile | not run on the new start | open |
+| Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | DEF, Verilog and SPEF identical, content checksum `2f6e1730...` repeated (clean clone of 25371a9, 36 minutes); the `.odb` differs in the checkout path and object-id order | met, on the content checksum |
+| Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | reached and routed by default: 119 edits, 1,156 protected wires unchanged after each of three routes; not kept (4 new markers, 16 setup checks, worst 4.75 ps under its floor) | open |
+| Run time well under two hours per block | full tile | reclaim 82 minutes (Vt phase 38, footprint phase 39); the release target 94 minutes; 38.7 GB peak over all processes | met |
+| Change list replays; no-edit replay | full tile | no-edit replay ran and read the start's timing back exactly, with nothing to reroute; the replay with edits was not run on this result | open |
 | CI, with one reroute round | about 20 minutes | 33.5 minutes for `.ci/run` in a fresh clone of 52c5236 on a partly loaded machine: unit 227 passed with 4 listed misses, bench 32 of 32, faults 5 of 5 caught, two rounds routed with all 274 protected wires unchanged (neither kept), bars pass, leakage 17.540 to 12.568 uW (-28.3%, reported) | met, over the time aim |
-| Release run from a clean checkout (`make release`) | all of the above in one run | not run | open |
+| Release run from a clean checkout (`make release`) | all of the above in one run | run at 3421b02 with the start rebuilt from empty beforehand; BARS FAIL on the start's slew violations only | run, bars not all met |
 
 ## Known issues
 
-- On the new start the Vt phase used the whole 90-minute budget (run 5: 69
-  minutes over three passes of 26,167, 4,136 and 291 candidates, registers
-  included), so the footprint round, with its removals, repair upsizes and
-  promotion, was not reached at full size, and no full-size figure of it
-  exists yet. The start's 78 slow-corner and 36 fast-corner slew violations
-  therefore remain, and the slew bar is missed on the new start. On the
-  earlier start the fast-corner slew bar was missed by three attempts (runs 2
-  to 4, `runs/compute_tile/reclaim.md`).
+- The slew bar is missed on the new start. Its 78 slow-corner and 36
+  fast-corner slew violations are the start's own, and the only round that
+  carried their repairs at full size (the release run: upsizes of two
+  drivers predicted to clear their nets, promotion of the reset net and two
+  others) was not kept, because it left 4 new router markers and failed 16
+  setup checks at near-critical MAC product registers, by up to 4.75 ps. On
+  the earlier start the fast-corner slew bar was missed by three attempts
+  (runs 2 to 4, `runs/compute_tile/reclaim.md`). The new start has had one
+  full-size attempt with a round (the release run) and one without (run 5).
+- The full-size round was routed three times in 39 minutes: the first route
+  left 10 new markers, the second, which routes only the nets of the new
+  markers again, cleared one of them, and the third dropped the two edits
+  beside them and still left 4. In two trial runs on the reduced tile
+  (code of e5b9772 on the CI start, and of 44e34b8 on its start with the
+  recovery at 10, both with `footprint_batch_size 10`) that step cleared
+  none of 5 new markers, so it costs a detailed route for little.
+- The Vt phase stops at 45% of the budget. In the release run that fell in
+  its first pass, with 4,700 candidates not tried and no second steps, so
+  only 4 registers were swapped (run 5, with no share and three passes,
+  swapped 2,182). Batches took 65 s on average. A batch whose one failing
+  endpoint has no swap of the batch left in its cone is undone whole, as
+  batch 5 was with 1,600 swaps; a port budget counts from the tree's mean
+  arrival, which any register swap moves, so undoing the batch's register
+  swaps first would probably save the rest, but this was not tried.
+- Removal screening stops at 60% of the budget. In the release run it
+  screened 48 repeaters and left 4,910 buffers `not_considered`; screening
+  takes about 10 s a buffer at full size, because every trial retimes the
+  block.
 - The new start leaves 78 slow-corner and 36 fast-corner slew violations
   (the flow's recovery downsizes without a slew check, and no
   `repair_design` runs after it). The start repair by Vt steps mended none of
@@ -141,9 +162,6 @@ commit 52c5236 (`runs/compute_tile_reduced/record.md`).
   the second round (no round has failed that way), and `hold_nets 0`. A wire
   point with a property stops the held-wire copy with an error (none occur
   on the compute tile).
-- Removal screening takes about 2 s a buffer on the reduced tile, because
-  every trial retimes the block. On the full tile the time budget leaves the
-  rest as `not_considered`.
 - A buffer's role (repeater or hold fix) is read from the start acceptance's
   hold slack at the worst endpoint of its fan-out, with the main session's
   margin for the path through it. It labels the reasons and the summary, and

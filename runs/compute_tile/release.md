@@ -1,0 +1,111 @@
+# Release run, compute tile
+
+`make -j2 release` ran in a clean clone of commit 3421b02 on 15 cores. Its
+build folder held only the start, which `make start-compute_tile` had built
+there from an empty folder in a clean clone of commit 25371a9 (36 minutes,
+`runs/compute_tile/start.md`); the start's sources did not change between
+the two commits, so the release found it up to date by its content key. The
+release then judged the start, ran reclaim with its defaults and a 90-minute
+budget, judged the result, ran the no-edit replay and printed the bars. It
+took 94 minutes in all. Two earlier attempts were stopped on faults, and
+`runs/compute_tile/reclaim.md` records them with their fixes.
+
+## Bars
+
+From `build/judge/compute_tile/bars.md` (signoff 1.6d and a fresh OpenSTA
+per scene). The rerun noise is zero, because no footprint batch was kept,
+so the no-edit replay rerouted nothing and read the start's timing back to
+the last digit.
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 66.670 (-48.4%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.13 | 41.30 | PASS |
+| Setup TNS, func_SS and div_SS (ps) | 0 | 0 | PASS |
+| Hold violations, every scene | 0 | 0 | PASS |
+| Max slew violations, SS / FF, each mode | 78 / 36 | 78 / 36 | FAIL (the start's own) |
+| Max capacitance violations, every scene | 0 | 0 | PASS |
+| Standard-cell area (um2) | 5,913.983 | 5,913.983 | PASS |
+| DRC beyond stock rules, router markers | 0, 0 | 0, 0 | PASS |
+| Legal placement, logic equal, frozen | pass | pass | PASS |
+
+```
+| Max slew violations, func_SS | 78 | 78 | 0 | FAIL |
+judge: BARS FAIL compute_tile, table in build/judge/compute_tile/bars.md
+```
+
+signoff also times a typical corner, where the slew violations went from 55
+to 35 in each mode. The bars do not judge that corner.
+
+## What the tool did
+
+| Step | Seconds |
+|---|---|
+| Read, four scenes, extraction check | 114 |
+| Start acceptance | 93 |
+| Vt phase (start repair and 33 batches) | 2,257 |
+| Vt acceptance, passed at once | 55 |
+| Footprint phase (screening, one round of three routes, acceptance) | 2,327 |
+| Finish and outputs | 62 |
+| Total | 4,907 (82 minutes) |
+
+The Vt phase reached its budget share of 45% in its first pass, with 4,700
+candidates not tried, so no register reached its turn in the ranking except
+four. Batches took 65 s on average. Two batches (5, with 1,600 swaps, and
+15) were undone whole because one endpoint failed with no swap of the batch
+left in its cone.
+
+The footprint round held 1,195 nets (all 1,156 protected nets among them)
+and routed 119 edits: 88 downsizes, two repair upsizes (INVx1 to INVx2 and
+NOR2x1 to NOR2x2, each predicted to clear its net by 64 ps), 14 buffer
+removals, and 15 promotions, 12 of them for removals and 3 for the start's
+slew nets (the reset net among them). Every protected net's wire was
+unchanged after each of the three routes. The first route left 10 new
+markers, the second rerouted their four nets and left 9, and the third,
+without the two edits beside them, left 4 new markers (3 `Lef58EolKeepOut`
+and 1 `Corner Spacing`) and failed 16 setup checks, the worst at
+`g_row[1].g_col[6].u_pe.product[14]` by 4.75 ps under its floor.
+
+```
+reclaim: footprint35_0_pass2: 486 markers against 484 at the start, 4 new (Lef58EolKeepOut 3, Corner Spacing 1)
+reclaim: footprint35_0: 117 edits, 486 markers with 4 new and 2 gone, 16 failing checks
+reclaim:   func_slow {g_row[1].g_col[6].u_pe.product[14]$_DFFE_PP_/D} setup 37.384209 42.131542
+```
+
+A round with new markers is not mended and keeps none of its edits, and a
+second round would not have ended within the budget, so the result is the
+Vt acceptance's checkpoint.
+
+| Edit | Kept | Fast-corner Liberty leakage saved (uW) |
+|---|---|---|
+| Vt swaps of logic cells | 11,615 | 94.55 |
+| Vt swaps of registers | 4 | 0.08 |
+| Downsizes, removals, upsizes, promotions | 0 (routed, not kept) | 0 |
+| Undone in screening | 3,378 | |
+
+`reasons.tsv` lists 5,846 buffers: 4,910 `not_considered` (removal
+screening reached its budget share after 48 repeaters), 502 on SRAM
+interfaces, 263 on the clock network, 86 port buffers, 37 on held nets, 30
+kept for slew, 13 dropped with the round, 3 for a full round, one for setup
+and one for a marker. Of the cells left below their top Vt, 20,183 are
+listed for setup slack and 6,300 as `not_considered`.
+
+The start repair tried every larger size of the reset net's INVx1 driver.
+Probed alone they reached +58.75 to +114.61 ps on the net's worst pin, but
+the smallest, INVx2, broke setup elsewhere (40.95 ps against a floor of
+42.13 ps), so the larger ones were not screened and the net went to the
+round with a promotion only. The repair of the `place9036` buffer's net
+broke slew on its input net at every size. Every slew violation of the
+start stays listed in `summary.json` with its tries.
+
+## Memory
+
+The processes of the make target peaked at 38.7 GB together, 71 minutes
+into the run, during the round's second route and its marker check
+(sampled every 10 s over the whole run).
+
+## Not checked
+
+The change-list replay with edits was not run on this result, and the
+no-edit replay measured nothing, since there was no footprint batch to
+reroute.
