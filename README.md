@@ -103,7 +103,7 @@ from `.ci/run` in a fresh clone of commit 52c5236
   left 10 new markers, the second, which routes only the nets of the new
   markers again, cleared one of them, and the third dropped the two edits
   beside them and still left 4. In two trial runs on the reduced tile
-  (code of e5b9772 on the CI start, and of 44e34b8 on its start with the
+  (code of e5b9772 on the CI start, and of 7b99a0b on its start with the
   recovery at 10, both with `footprint_batch_size 10`) that step cleared
   none of 5 new markers, so it costs a detailed route for little.
 - The Vt phase stops at 45% of the budget. In the release run that fell in
@@ -128,8 +128,8 @@ from `.ci/run` in a fresh clone of commit 52c5236
   be the largest and can use up the area that other repairs need.
 - The reduced tile in CI keeps the flow's recovery off, unlike the full
   tile. At `RECOVER_POWER = 10` its start has 50 slew violations on three
-  nets, the reset net among them. A reclaim run on that start (commit
-  44e34b8, `footprint_batch_size 10`) screened one size step of each driver
+  nets, the reset net among them. A reclaim run on that start (code of
+  7b99a0b, `footprint_batch_size 10`) screened one size step of each driver
   as clearing them (INVx1 to INVx2 on the reset net, predicted +35.6 ps),
   but its first round failed 110 checks, among them setup by up to 6.2 ps
   at output ports and SRAM address registers, and its revert round, without
