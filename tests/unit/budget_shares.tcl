@@ -2,19 +2,11 @@
 
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
+source [file join $::unit::root tests unit lib fake_clock.tcl]
 
 namespace eval ::fake {
-    variable now 1700000000000
     variable step_ms 0
     variable screened {}
-}
-
-proc ::reclaim::clock {args} {
-    switch -- [lindex $args 0] {
-        milliseconds { return $::fake::now }
-        seconds { return [expr {$::fake::now / 1000}] }
-        default { return [::clock {*}$args] }
-    }
 }
 
 # A 10-minute budget started now, with the clock then moved to the given

@@ -224,10 +224,7 @@ proc inflated_layers {body} {
 set setup_error ""
 if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::start_file 6_final.spef]]} {
     if {[catch {
-        ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
-        ::reclaim::find_protected
-        reclaim_set threads 2
-        set ::reclaim::start_main [::reclaim::main_slacks]
+        read_start_session
 
         set hold_case [pick_hold_case]
         puts "hold case: $hold_case"

@@ -2,20 +2,12 @@
 
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
+source [file join $::unit::root tests unit lib fake_clock.tcl]
 
 namespace eval ::fake {
-    variable now 1700000000000
     variable screen_ms 0
     variable round_ms 0
     variable rounds {}
-}
-
-proc ::reclaim::clock {args} {
-    switch -- [lindex $args 0] {
-        milliseconds { return $::fake::now }
-        seconds { return [expr {$::fake::now / 1000}] }
-        default { return [::clock {*}$args] }
-    }
 }
 
 proc advance {milliseconds} {

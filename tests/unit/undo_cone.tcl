@@ -402,9 +402,7 @@ set screening ""
 set acceptance ""
 if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::start_file 6_final.spef]]} {
     if {[catch {
-        ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
-        ::reclaim::find_protected
-        reclaim_set threads 2
+        set wns [read_start_session]
         set registers [dict create]
         foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
 
@@ -412,11 +410,6 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
         # Each scene starts from the main session's slacks, except that the
         # chosen endpoint is put 3 ps above zero in func_slow. Its floor there
         # is its start slack, so any loss on it is a failure.
-        set ::reclaim::start_main [::reclaim::main_slacks]
-        set wns 1e9
-        dict for {pin slacks} $::reclaim::start_main {
-            if {[lindex $slacks 0] ne "inf"} { set wns [expr {min($wns, [lindex $slacks 0])}] }
-        }
         set summary [dict create setup_wns_ps $wns slew {} capacitance {}]
         set ::reclaim::start_accept [dict create]
         foreach scene {func_slow func_fast} {

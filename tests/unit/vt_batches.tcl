@@ -2,26 +2,18 @@
 
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
+source [file join $::unit::root tests unit lib fake_clock.tcl]
 
 # Each batch keeps what the case's rule gives and moves a made-up clock on,
 # so that no timing is needed. The second pass gets the later candidates,
 # none unless a case sets them, and the third none.
 namespace eval ::fake {
-    variable now 1700000000000
     variable step_ms 0
     variable candidates {}
     variable later {}
     variable calls 0
     variable chunks {}
     variable rule {}
-}
-
-proc ::reclaim::clock {args} {
-    switch -- [lindex $args 0] {
-        milliseconds { return $::fake::now }
-        seconds { return [expr {$::fake::now / 1000}] }
-        default { return [::clock {*}$args] }
-    }
 }
 
 proc ::reclaim::vt_candidates {} {

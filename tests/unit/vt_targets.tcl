@@ -135,16 +135,9 @@ proc start_with_wns {wns} {
 set setup_error ""
 if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::start_file 6_final.spef]]} {
     if {[catch {
-        ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
-        ::reclaim::find_protected
-        reclaim_set threads 2
+        set wns [read_start_session]
         set registers [dict create]
         foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
-        set ::reclaim::start_main [::reclaim::main_slacks]
-        set wns 1e9
-        dict for {pin slacks} $::reclaim::start_main {
-            if {[lindex $slacks 0] ne "inf"} { set wns [expr {min($wns, [lindex $slacks 0])}] }
-        }
         start_with_wns $wns
         set floor [expr {[::reclaim::slack_floor] + [::reclaim::setting vt_min_slack]}]
         set start_masters [all_masters]

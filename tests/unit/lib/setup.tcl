@@ -113,3 +113,17 @@ proc made_up_start {scenes entries} {
     }
     return $start
 }
+
+# The reduced start in the main session with its protected objects and its
+# endpoint slacks, returning the worst setup slack over the endpoints
+proc read_start_session {} {
+    ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
+    ::reclaim::find_protected
+    reclaim_set threads 2
+    set ::reclaim::start_main [::reclaim::main_slacks]
+    set wns 1e9
+    dict for {pin slacks} $::reclaim::start_main {
+        if {[lindex $slacks 0] ne "inf"} { set wns [expr {min($wns, [lindex $slacks 0])}] }
+    }
+    return $wns
+}
