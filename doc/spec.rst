@@ -972,8 +972,14 @@ the saving it allows are given in the run records.
 Run time
 ~~~~~~~~
 
-The budget for the compute tile on 15 cores is about 72 minutes in the usual
-case and 98 at worst: reading and the extraction check 6, the Vt phase with two
-acceptances 24, footprint screening 8, one reroute round 20, extraction and
-acceptance 6, mending by Vt 4, finish 4, and at worst a revert-only round of
-26.
+The compute tile runs with a 90-minute budget on 15 cores. Reading, the
+extraction check and the start acceptance take about 4 minutes. The Vt phase
+starts no batch after 40.5 minutes (``vt_budget_share``), and its
+acceptance takes about one more. Downsize screening, the repair rows and
+removal screening end by 54 minutes (``screen_budget_share``). One reroute
+round with its marker passes then takes 20 to 25 minutes, extraction and
+acceptance about 3, mending by Vt about 4, and the outputs 1. That gives
+about 85 minutes in the usual case. The revert round starts only if a round
+as long as the first ends within the 90 minutes, so the worst case stays
+near the budget. The release run took 82 minutes (run records, compute
+tile release).
