@@ -68,7 +68,7 @@ of commit 3421b02 (`runs/compute_tile/release.md`), unless the row names
 another run. The tool's earlier runs are kept in
 `runs/compute_tile/reclaim.md`; runs 1 to 4 were made on the earlier start
 with the recovery off and no longer count. The reduced tile's figures come
-from `.ci/run` in a fresh clone of commit 52c5236
+from `.ci/run` in a fresh clone of commit 53c2cd9
 (`runs/compute_tile_reduced/record.md`).
 
 | Requirement | Bar | Measured | State |
@@ -85,7 +85,7 @@ from `.ci/run` in a fresh clone of commit 52c5236
 | Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | reached and routed by default: 119 edits, 1,156 protected wires unchanged after each of three routes; not kept (4 new markers, 16 setup checks, worst 4.75 ps under its floor) | open |
 | Run time well under two hours per block | full tile | reclaim 82 minutes (Vt phase 38, footprint phase 39); the release target 94 minutes; 38.7 GB peak over all processes | met |
 | Change list replays; no-edit replay | full tile | no-edit replay ran and read the start's timing back exactly, with nothing to reroute; the replay with edits was not run on this result | open |
-| CI, with one reroute round | about 20 minutes | 33.5 minutes for `.ci/run` in a fresh clone of 52c5236 on a partly loaded machine: unit 227 passed with 4 listed misses, bench 32 of 32, faults 5 of 5 caught, two rounds routed with all 274 protected wires unchanged (neither kept), bars pass, leakage 17.540 to 12.568 uW (-28.3%, reported) | met, over the time aim |
+| CI, with one reroute round | about 20 minutes | 30.6 minutes for `.ci/run` in a fresh clone of 53c2cd9 (the release's code): unit 278 passed with 5 listed misses, bench 32 of 32, faults 5 of 5 caught, two rounds routed with all 274 protected wires unchanged (neither kept), bars pass, leakage 17.540 to 12.819 uW (-26.9%, reported) | met, over the time aim |
 | Release run from a clean checkout (`make release`) | all of the above in one run | run at 3421b02 with the start rebuilt from empty beforehand; BARS FAIL on the start's slew violations only | run, bars not all met |
 
 ## Known issues
@@ -200,19 +200,18 @@ from `.ci/run` in a fresh clone of commit 52c5236
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
-- CI took 33.5 minutes against its aim of 20 (fresh clone of 52c5236, with a
-  full-size judge beside it for its first ten minutes). The reduced tile's
-  stock flow took 9 minutes and the tool 17, of which the footprint step took
-  13: screening, two rounds of about 2 minutes of routing each, a marker pass
-  and their marker checks.
-- In CI neither round on the reduced tile was kept. The first failed three
-  setup checks that mending brought to one; the revert round failed one
-  output port (`res_data[5]`) by 0.09 ps, which no edit's cone holds. Port
-  budgets count from the tree's mean arrival, which any edit of a register's
-  clock pin load moves. For the same reason the Vt acceptance now undoes every
-  register swap when a failure has no swap in its cone: on the reduced tile
-  that undid all 796 register swaps, and the leakage cut fell from -36.9%
-  (earlier start, no register swaps) to -28.3%.
+- CI took 30.6 minutes against its aim of 20 (fresh clone of 53c2cd9). The
+  reduced tile's stock flow took 9 minutes and the tool 15, of which the
+  footprint step took 8: screening, two rounds of about 100 s of routing
+  each, and their marker checks.
+- In CI neither round on the reduced tile was kept (53c2cd9). The first
+  failed two setup checks that mending brought to one; the revert round
+  failed one output port (`res_data[5]`) by 0.1 ps, which no edit's cone
+  holds. Port budgets count from the tree's mean arrival, which any edit of
+  a register's clock pin load moves. For the same reason the Vt acceptance
+  undoes every register swap when a failure has no swap in its cone: on the
+  reduced tile that undid all 661 register swaps, and the leakage cut is
+  -26.9% against -36.9% on the earlier start with no register swaps.
 - Repair upsizes are screened before removals, so the area ledger counts
   only the downsizes' freed area, not the removals'.
 - signoff's DRC deck runs on 36 of the full die's 169 windows; the router's

@@ -3,14 +3,46 @@
 The reduced tile is the 2 x 2 array with two SRAMs (`reduced.mk`), built by the
 same stock flow, SDCs (740/708 ps), setup margin and committed SRAM placement
 as the full tile, but with the flow's power recovery off. At
-`RECOVER_POWER = 10` its start had 23 slow-corner slew violations on the
-reset net (237 ps against 160 ps), which the tool's one-step repair upsizes
-do not clear, so CI's judge would have failed on the start's own
-violations. At 0 it has none. The figures below come from `.ci/run` in a
+`RECOVER_POWER = 10` its start has 50 slew violations on three nets, the
+reset net among them, and the trial run that the README's known issues
+describe kept neither of its rounds, so CI's judge would have failed on the
+start's own violations. At 0 it has none. The figures below come from `.ci/run` in a
 fresh clone of commit 52c5236, with an empty HOME, on 15 cores shared for its
 first ten minutes with a full-size judge run.
 
-## Start and CI run
+## CI run on the release code
+
+`.ci/run` ran in a fresh clone of commit 53c2cd9 (the tool's code of the
+release, 3421b02) with an empty HOME, beside nothing else heavier than the
+end of the full-size release run's judge. It passed in 1,838 s (30.6
+minutes): unit 278 passed with 5 listed misses, bench 32 of 32, faults 5 of
+5 caught, two rounds routed with every protected wire unchanged, bars pass.
+The reduced start took 559 s to build and its `.odb` hashed to
+`1a22b8211ed26035...`, not the `012a10296a7405d6...` below, because Yosys
+keeps the checkout's path in each cell's source attribute.
+
+```
+reclaim: footprint23_0: 20 edits, 154 markers with 0 new and 0 gone, 2 failing checks
+reclaim: footprint23_0_mend: 1 failing checks
+reclaim: footprint23_1: 11 edits, 154 markers with 0 new and 0 gone, 1 failing checks
+reclaim:   func_slow {res_data[5]} setup 85.712662 85.811523
+check_round: 2 rounds routed, every protected wire unchanged
+```
+
+As before, the Vt acceptance failed two output ports with no swap in their
+cones and undid all 661 register swaps, and the revert round failed
+`res_data[5]` by 0.1 ps, so the Vt checkpoint is the result. Each route
+took about 100 s, against 260 to 420 s in trial runs on a loaded machine.
+
+| Figure | Start | Result |
+|---|---|---|
+| Fast-corner logic leakage, judge (uW) | 17.540 | 12.819 (-26.9%) |
+| Setup WNS, func_SS / div_SS (ps) | 85.8 / 101.0 | 85.8 / 101.6 |
+| Vt swaps kept | | 1,086 (1,414 undone in screening, 661 register swaps undone by acceptance) |
+| reclaim run time | | 892 s (Vt phase 302, footprint 488) |
+
+## Start and earlier CI run
+
 
 | Figure | Value |
 |---|---|
