@@ -95,7 +95,10 @@ from `.ci/run` in a fresh clone of commit 53c2cd9
   carried their repairs at full size (the release run: upsizes of two
   drivers predicted to clear their nets, promotion of the reset net and two
   others) was not kept, because it left 4 new router markers and failed 16
-  setup checks at near-critical MAC product registers, by up to 4.75 ps. On
+  setup checks at near-critical MAC product registers, by up to 4.75 ps.
+  Their cones hold the round's own edits (a downsize and the removal of two
+  BUFx5 repeaters on an activation broadcast net for the worst two), which
+  screening had passed on its wire estimates. On
   the earlier start the fast-corner slew bar was missed by three attempts
   (runs 2 to 4, `runs/compute_tile/reclaim.md`). The new start has had one
   full-size attempt with a round (the release run) and one without (run 5).

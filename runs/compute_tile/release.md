@@ -76,6 +76,15 @@ A round with new markers is not mended and keeps none of its edits, and a
 second round would not have ended within the budget, so the result is the
 Vt acceptance's checkpoint.
 
+The losses are the edits' own. A fan-in trace on the Vt checkpoint (a
+throwaway OpenSTA session with the func SDC) finds edits in the cone of
+every failing endpoint that was traced: the worst two product registers
+each hold a downsize (INVx2 to INVx1) and the removal of two BUFx5 repeaters
+on one activation broadcast net (`place9666` and `place9655`), and
+`g_mem[11].wd_q[3]` holds two buffer downsizes (BUFx6f to BUFx4f). Screening
+passed them on its wire estimates, so the estimate of a merged or resized
+net at full size is too optimistic for these nets.
+
 | Edit | Kept | Fast-corner Liberty leakage saved (uW) |
 |---|---|---|
 | Vt swaps of logic cells | 11,615 | 94.55 |
