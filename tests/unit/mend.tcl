@@ -15,18 +15,6 @@ layer_rc
 # register reads as a fault.
 reclaim_set swap_registers 0
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
-proc all_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
 proc ordinary {name} {
     return [expr {[::reclaim::protection $name] eq "" && ![dict exists $::registers $name]}]
 }

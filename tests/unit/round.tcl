@@ -16,10 +16,6 @@ layer_rc
 set slow_scene func_slow
 set fast_scene func_fast
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
 proc register_endpoints {} {
     set found {}
     dict for {pin slacks} $::reclaim::start_main {
@@ -259,21 +255,6 @@ proc pick_upsize_case {} {
         }
     }
     error "no unprotected buffer has a larger size"
-}
-
-# masters before and after a call
-proc all_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    return $masters
-}
-
-proc changed_masters {before} {
-    set changed {}
-    dict for {name master} [all_masters] {
-        if {$master ne [dict get $before $name]} { lappend changed "$name [dict get $before $name] -> $master" }
-    }
-    return $changed
 }
 
 set setup_error ""

@@ -16,24 +16,6 @@ layer_rc
 set slow_scene func_slow
 set fast_scene func_fast
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
-proc all_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    return $masters
-}
-
-proc changed_masters {before} {
-    set changed {}
-    dict for {name master} [all_masters] {
-        if {$master ne [dict get $before $name]} { lappend changed "$name [dict get $before $name] -> $master" }
-    }
-    return $changed
-}
-
 proc area_um2 {master} {
     set cell [[ord::get_db] findMaster $master]
     set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -38,10 +38,6 @@ proc db_iterm {sta_pin} {
     return [expr {$iterm eq "" ? "NULL" : $iterm}]
 }
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
 proc swap_to {name master} {
     replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
 }

@@ -30,10 +30,6 @@ proc db_iterm {pin_name} {
     return [expr {$iterm eq "" ? "NULL" : $iterm}]
 }
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
 proc instance_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {

@@ -23,16 +23,6 @@ proc flavour_of {master rank} {
     return $name
 }
 
-proc master_of {name} {
-    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
-}
-
-proc all_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-    return $masters
-}
-
 proc output_slack {name} {
     set pin [::reclaim::output_pin [[ord::get_db_block] findInst $name]]
     if {$pin eq ""} { return "" }

@@ -127,3 +127,24 @@ proc read_start_session {} {
     }
     return $wns
 }
+
+# masters by instance
+
+proc master_of {name} {
+    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
+proc all_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+
+# "NAME FROM -> TO" for every instance whose master differs from before
+proc changed_masters {before} {
+    set changed {}
+    dict for {name master} [all_masters] {
+        if {$master ne [dict get $before $name]} { lappend changed "$name [dict get $before $name] -> $master" }
+    }
+    return $changed
+}
