@@ -373,8 +373,20 @@ routes them in one reroute round, and judges the round like any batch. Each
 changed net gets a wire estimate from the session's layer RC: the highest
 resistance and capacitance among the routing layers for setup and slew, the
 lowest for hold. The screened edits are spread so that no two touch the same
-net, and no edit touches a held net (see Held nets) except a repair edit. The
-round runs in a child process on a copy of the last accepted checkpoint, so a
+net, and no edit touches a held net (see Held nets) except a repair edit.
+
+A downsize or removal is a candidate only where the worst setup slack
+through the cell, in the main session, is at least ``footprint_margin``
+above the slack floor, and a buffer below that is listed as ``setup`` with
+that slack. The wire estimates of a resized or merged net were off by up to
+4.75 ps on the full compute tile (16 endpoints of the release run's round
+fell under their floors, all with a downsize or removal in their cones that
+screening had passed), while Vt swaps change no wire. A margin of 15 ps
+keeps those edits off every path within three times that error of the floor.
+Repair edits take no margin, because their violations are often on such
+paths.
+
+The round runs in a child process on a copy of the last accepted checkpoint, so a
 failed round leaves that checkpoint as the result. A round fails when its
 child exits with an error or runs longer than ``reroute_timeout``, and the
 batch is then recorded as not accepted.
@@ -446,6 +458,12 @@ screened like any edit:
      - a downsize of a cell on the early path that has setup slack; then the
        next larger size of a load on the early path's last net, whose larger
        input pin slows that net
+
+Hold rows are tried first. Slew and capacitance rows follow with their nets
+upstream first: a net whose driver is fed by another violating net comes
+after that net, because an upsize loads its input net and would fail on
+that net's own violation until it is repaired. On the full compute tile a
+buffer fed by the reset net failed this way at every size.
 
 For slew and capacitance every larger size of the driver is first probed,
 with no other check, on the worst predicted slack over every open slew and
@@ -569,15 +587,26 @@ Held nets
 ^^^^^^^^^
 
 Every reroute round, its later marker passes and its pin-access retry hold
-two sets of nets in place while the router runs. The protected nets are held
+nets in place while the router runs. By default (``hold_nets`` 2) every net
+that the round's edits do not free is held, so the router can change only
+the freed nets and a new marker can only come from an edit. On the full
+compute tile a round that held only the protected and near-critical nets
+left new markers on two nets that no edit had freed, among them a corner
+spacing marker that came back after the router had cleared it once. Holding
+the block's 50,791 routed nets costs about a minute a route there (re-encoding
+17 s, two wire comparisons of 21 s each) against six minutes of detailed
+route.
+
+The edits themselves stay off two sets of nets. The protected nets are held
 always. The near-critical nets are the nets on the worst setup path of every
 endpoint whose slow-corner setup slack is within ``critical_margin`` of its
 scene's WNS, and on the early path of every endpoint whose hold slack is
 within ``critical_margin`` of its hold floor at either corner, in either
 mode, and the nets of the start's slew and capacitance violations, whose own
-figures are their floors. The margin is set from the no-edit reroute of the compute tile, whose
-worst endpoint loss was 3.425 ps, so a moved net off that set cannot take an
-endpoint below its floor.
+figures are their floors. The margin is set from the no-edit reroute of the
+compute tile, whose worst endpoint loss was 3.425 ps. A downsize or removal
+never touches either set, and with ``hold_nets`` 1 the router holds only
+these two sets.
 
 The nets that a round's edits change are freed, and a repair edit's nets are
 freed even when they are near-critical. A protected net is never freed. The
@@ -607,9 +636,9 @@ Reroute round
 #. compare every protected net's wire with its wire before the round
 #. ``global_connect``, write the checkpoint
 #. read the router's markers on the written checkpoint in a fresh process and
-   compare them with the start's by rule, layer and box; route the nets of
-   new markers again, at most twice, dropping the edit that freed a net
-   whose new marker touches a held net or came back after a pass
+   compare them with the start's by rule, layer and box; while new markers
+   remain, at most ``marker_passes`` times, drop the edits that they blame
+   and route the round again from its base
 
 The router rips up and reroutes any net with a plain wire near a marker in
 its later passes, so a plain round on the reduced tile moved about 20 clock
@@ -620,12 +649,19 @@ special, and wrote a wire on every held net.
 
 A marker is new when no marker of the start has the same rule, layer and
 box. A round that adds one marker and removes another therefore fails. A
-new marker on a freed net alone is first routed around. If the same marker
-is there after the pass, the net takes it however it is routed (on the
-reduced tile two freed nets got the same end-of-line and spacing markers at
-a load pin in every route), so the next pass drops the edit that freed the
-net. A pass that drops edits routes the round again from its base without
-them, so that their nets keep their own wires.
+new marker blames the edit that freed one of its nets. A marker on no freed
+net blames every resized or removed cell within ``access_sites`` sites of
+its box. The removal of a buffer and the promotion of its merged net are
+dropped together, and upsizes that the remaining edits no longer pay for go
+as in the revert round. The next pass routes the round again from its base
+without the blamed edits, so that their nets keep their own wires.
+
+Routing a new marker's nets again, which an earlier version did first, does
+not help. The router's own check passes what the checker on the written
+database flags, so the router sees nothing to repair. On the full compute
+tile a pass that rerouted the four nets of ten new markers left nine of them
+in exactly the same boxes, and two such passes on the reduced tile cleared
+none of five.
 
 The router's own checker does not check corner spacing to some fixed
 shapes, and a count in the routing process read fewer markers than one on
@@ -896,9 +932,16 @@ of every run.
      - 40
      - failing checks of a round that mending takes on; a round with more
        goes straight to the revert, because each check costs a screening pass
+   * - ``marker_passes``
+     - 2
+     - later routes of a round that drop the edits at its new markers
+   * - ``footprint_margin``
+     - 15 ps
+     - slack above the floor that a cell needs to be downsized or removed
    * - ``hold_nets``
-     - 1
-     - 0 routes a round with no held nets, for measurements only
+     - 2
+     - 2 holds every net that the round's edits do not free, 1 only the
+       protected and near-critical nets, 0 none (for measurements only)
    * - ``critical_margin``
      - 5 ps
      - an endpoint this close to its scene's WNS, or to its hold floor, has

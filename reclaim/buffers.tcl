@@ -35,6 +35,7 @@ proc ::reclaim::held_net_names {} {
 proc ::reclaim::removal_candidates {} {
     variable buffer_reasons
     set held [held_net_names]
+    set floor [expr {[slack_floor] + [setting footprint_margin]}]
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
@@ -61,6 +62,14 @@ proc ::reclaim::removal_candidates {} {
         }
         if {$reason ne ""} {
             dict set buffer_reasons $name [list $reason "" "" ""]
+            continue
+        }
+
+        # The merged net's wire estimate can be some picoseconds off, so a
+        # buffer on a path near the floor stays.
+        set slack [get_property [output_pin $inst] slack_max]
+        if {abs($slack) < 1e20 && $slack < $floor} {
+            dict set buffer_reasons $name [list setup [format %.2f $slack] ps ""]
             continue
         }
         lappend found [list $name [master_leakage $master]]

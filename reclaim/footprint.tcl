@@ -76,7 +76,7 @@ proc ::reclaim::downsize_candidates {} {
         if {$pin eq ""} { continue }
         set slack [get_property $pin slack_max]
         if {abs($slack) > 1e20} { set slack 1e6 }
-        if {$slack < [slack_floor] + 2 * [setting vt_min_slack]} { continue }
+        if {$slack < [slack_floor] + [setting footprint_margin]} { continue }
         set target [lindex $smaller 0]
         set saving [expr {[master_leakage $master] - [master_leakage $target]}]
         lappend candidates [list $name $master $target $saving $slack]
@@ -173,7 +173,7 @@ proc ::reclaim::reroute_child {base edits work tag {held ""}} {
     set steps [file join $work $tag.reroute.steps]
     set result [file join $work $tag.reroute.result]
     file delete -force $result
-    write_job $job_file [dict create mode route db $base edits $edits held_nets $held out $out \
+    write_job $job_file [dict create mode route db $base edits $edits held_nets $held hold_all [expr {[setting hold_nets] >= 2}] out $out \
         drc [file join $work $tag.drc.rpt] steps $steps result $result access_sites [setting access_sites] \
         protected_nets [dict keys $::reclaim::protected_nets] layer_rc $::reclaim::layer_rc_script \
         liberty [lsort -unique [concat {*}[lmap {name spec} $::reclaim::corners {dict get $spec liberty}]]]]
@@ -250,30 +250,46 @@ proc ::reclaim::with_held {held more freed} {
     return [lsort [dict keys $all]]
 }
 
-# A round and up to two later passes for the markers that it added. The
-# nets of a new marker are routed again from the round's checkpoint unless
-# they are held. A new marker between a freed net and a held one, or one
-# that a pass did not clear, drops the edit that freed the net, and the pass
-# then routes the round again from its base without that edit, so the
-# net's own wire comes back. Returns a dict: checkpoint, edits (those still
-# in the round), dropped, markers, new, gone, child (the first route's
-# result), compared, changed.
+# The edits that a new marker blames: the edit that freed one of its nets,
+# or, for a marker on no freed net, each resized or removed cell within
+# access_sites of its box.
+proc ::reclaim::marker_edits {marker freed edits} {
+    set blamed {}
+    foreach name [lindex $marker 3] {
+        if {[dict exists $freed $name]} { lappend blamed [dict get $freed $name] }
+    }
+    if {[llength $blamed]} { return [lsort -unique $blamed] }
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $marker 2] -> x0 y0 x1 y1]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}]
+    set reach [expr {[setting access_sites] * [site_width]}]
+    foreach edit $edits {
+        if {[lindex $edit 0] ni {resize remove_buffer}} { continue }
+        set inst [$block findInst [lindex $edit 1]]
+        if {$inst ne "NULL" && [boxes_within $box [inst_box $inst] $reach]} { lappend blamed $edit }
+    }
+    return $blamed
+}
+
+# A round and up to marker_passes later routes. Every net that no edit frees
+# is held, so a new marker comes from the edits, and the next pass routes
+# the round again from its base without the edits that the new markers
+# blame. Routing a marker's nets again does not help, because the router's
+# own check passes what the checker flags. Returns a dict: checkpoint, edits
+# (those still in the round), dropped, markers, new, gone, child (the first
+# route's result), compared, changed.
 proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
     set dropped {}
     set changed {}
-    set seen [dict create]
-    set from $base
-    set pass_edits $edits
-    for {set pass 0} {$pass <= 2} {incr pass} {
+    for {set pass 0} {1} {incr pass} {
         set pass_tag [expr {$pass ? "${tag}_pass$pass" : $tag}]
         set freed [dict keys [freed_nets $edits]]
-        if {$from eq $base} {
-            set held [with_held [held_nets $freed] $more_held $freed]
-        } else {
-            set held [with_held [held_nets [concat $freed [dict keys [freed_nets $pass_edits]]]] $more_held $freed]
-        }
-        note "$pass_tag: [llength $pass_edits] edits free [dict size [freed_nets $pass_edits]] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)"
-        set checkpoint [reroute_child $from $pass_edits $work $pass_tag $held]
+        set held [with_held [held_nets $freed] $more_held $freed]
+        note "$pass_tag: [llength $edits] edits free [llength $freed] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)[expr {[setting hold_nets] >= 2 ? " and every other net" : ""}]"
+        set checkpoint [reroute_child $base $edits $work $pass_tag $held]
         set child [reroute_result $work $pass_tag]
         if {![dict size $child]} { error "reclaim: $pass_tag left no result" }
         if {!$pass} {
@@ -290,49 +306,43 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
         set markers [read_markers $checkpoint $work $pass_tag]
         set new [new_markers $start_markers $markers]
         note "$pass_tag: [llength $markers] markers against [llength $start_markers] at the start, [llength $new] new ([rule_counts $new])"
-        if {![llength $new] || $pass == 2} { break }
+        if {![llength $new] || $pass >= [setting marker_passes]} { break }
 
         # the next pass
-        set freed [freed_nets $edits]
-        set held_set [dict create]
-        foreach name $held { dict set held_set $name 1 }
+        set freed_edits [freed_nets $edits]
         set drop {}
-        set again [dict create]
         foreach marker $new {
-            set nets [lindex $marker 3]
-            set touches_held [llength [lmap name $nets {expr {[dict exists $held_set $name] ? $name : [continue]}}]]
-
-            # A marker that a pass has already routed around and that came
-            # back stays with the net however it is routed, so the edit goes
-            # as it would beside a held net.
-            set key [lrange $marker 0 2]
-            set repeated [dict exists $seen $key]
-            dict set seen $key 1
-            foreach name $nets {
-                if {[dict exists $freed $name] && ($touches_held || $repeated)} {
-                    set edit [dict get $freed $name]
-                    if {$edit ni $drop} { lappend drop $edit }
-                } elseif {![dict exists $held_set $name]} {
-                    dict set again $name 1
-                }
+            foreach edit [marker_edits $marker $freed_edits $edits] {
+                if {$edit ni $drop} { lappend drop $edit }
             }
+        }
+        if {![llength $drop]} {
+            note "$tag: no edit lies at the new markers"
+            break
+        }
+
+        # a removal and the promotion of its merged net go together
+        set merged [dict create]
+        foreach edit $edits {
+            if {[lindex $edit 0] eq "remove_buffer"} { dict set merged [lindex $edit 3] $edit }
+        }
+        foreach edit $edits {
+            if {[lindex $edit 0] ne "promote" || ![dict exists $merged [lindex $edit 1]]} { continue }
+            set removal [dict get $merged [lindex $edit 1]]
+            if {($edit in $drop) != ($removal in $drop)} { lappend drop [expr {$edit in $drop ? $removal : $edit}] }
         }
         # A dropped downsize leaves the cell's Vt reason in reasons.tsv,
         # since that row explains its Vt, not its size.
-        if {[llength $drop]} {
-            set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
-            lappend dropped {*}$drop
-            note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at held nets or repeated markers and routes the round again without them"
-            if {![llength $edits]} { break }
-            set from $base
-            set pass_edits $edits
-        } elseif {[dict size $again]} {
-            note "$tag: pass [expr {$pass + 1}] routes [dict size $again] nets of new markers again"
-            set from $checkpoint
-            set pass_edits [lmap name [dict keys $again] {list reroute $name}]
-        } else {
-            break
+        set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
+        lappend dropped {*}$drop
+        foreach edit $drop {
+            if {[lindex $edit 0] eq "remove_buffer"} {
+                dict set ::reclaim::buffer_reasons [lindex $edit 1] [list marker "" "" ""]
+            }
         }
+        note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at new markers and routes the round again without them"
+        set edits [balance_area $edits]
+        if {![llength $edits]} { break }
     }
     set gone [llength [new_markers $markers $start_markers]]
     return [dict create checkpoint $checkpoint edits $edits dropped $dropped markers $markers new $new gone $gone \

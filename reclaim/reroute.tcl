@@ -272,6 +272,15 @@ set held_set [dict create]
 foreach name $held_names {
     if {![dict exists $dirty $name]} { dict set held_set $name 1 }
 }
+
+# every net the edits leave alone
+if {[dict get $job hold_all]} {
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $dirty $name]} { continue }
+        dict set held_set $name 1
+    }
+}
 dict set result held [dict size $held_set]
 puts "reclaim: routing [dict size $dirty] nets, holding [dict size $held_set] ([dict size $protected] protected)"
 lassign [route_held $drc_file [dict keys $held_set]] code message text moved

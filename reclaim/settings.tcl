@@ -15,7 +15,9 @@ namespace eval ::reclaim {
         footprint_phase      1 \
         footprint_batch_size 300 \
         mend_limit           40 \
-        hold_nets            1 \
+        marker_passes        2 \
+        footprint_margin     15.0 \
+        hold_nets            2 \
         critical_margin      5.0 \
         access_sites         10 \
         threads              15 \

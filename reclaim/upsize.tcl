@@ -162,7 +162,8 @@ proc ::reclaim::worst_failure {failing check} {
 }
 
 # Start violations that the Vt acceptance still shows, {kind pin} ->
-# {start scene}, with the worst start slack over the scenes.
+# {start scene}, with the worst start slack over the scenes. Hold rows come
+# first, then slew and capacitance rows with their nets upstream first.
 proc ::reclaim::repair_targets {current} {
     variable start_accept
     set targets [dict create]
@@ -173,7 +174,61 @@ proc ::reclaim::repair_targets {current} {
             dict set targets $key [list $start $scene]
         }
     }
-    return $targets
+    set depths [target_net_depths [dict keys $targets]]
+    set ordered [dict create]
+    foreach key [lsort -command [list compare_target_depth $depths] [dict keys $targets]] {
+        dict set ordered $key [dict get $targets $key]
+    }
+    return $ordered
+}
+
+# A driver's upsize loads its input net. When that net has violations of its
+# own, a size screened before the net's own repair fails on it, as a buffer
+# behind the reset net's inverter did. Each target net's depth is the length
+# of the chain of target nets that feed its driver.
+proc ::reclaim::target_net_depths {keys} {
+    set drivers [dict create]
+    foreach key $keys {
+        lassign $key kind pin
+        if {$kind eq "hold"} { continue }
+        set net [pin_net $pin]
+        if {$net eq ""} { continue }
+        dict set drivers [$net getName] [net_driver $net]
+    }
+    set depths [dict create]
+    foreach name [dict keys $drivers] { net_depth $name $drivers depths {} }
+    return $depths
+}
+
+proc ::reclaim::net_depth {name drivers depths_name path} {
+    upvar 1 $depths_name depths
+    if {[dict exists $depths $name]} { return [dict get $depths $name] }
+    set depth 0
+    set driver [dict get $drivers $name]
+    set inst [expr {$driver eq "" ? "NULL" : [[ord::get_db_block] findInst $driver]}]
+    if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] || $net eq "NULL"} { continue }
+            set input [$net getName]
+            if {![dict exists $drivers $input] || $input in $path || $input eq $name} { continue }
+            set depth [expr {max($depth, 1 + [net_depth $input $drivers depths [concat $path $name]])}]
+        }
+    }
+    dict set depths $name $depth
+    return $depth
+}
+
+proc ::reclaim::compare_target_depth {depths first second} {
+    return [expr {[target_depth $depths $first] - [target_depth $depths $second]}]
+}
+
+proc ::reclaim::target_depth {depths key} {
+    lassign $key kind pin
+    if {$kind eq "hold"} { return -1 }
+    set net [pin_net $pin]
+    if {$net eq "" || ![dict exists $depths [$net getName]]} { return 0 }
+    return [dict get $depths [$net getName]]
 }
 
 # Nets that the round's routine downsizes leave alone, so that no two edits
@@ -418,7 +473,7 @@ proc ::reclaim::set_try_outcome {entry outcome} {
     dict set repair_tries $key $tries
 }
 
-# When a revert drops edits that freed area, the upsizes that gained least
+# When a revert or a marker pass drops edits that freed area, the upsizes that gained least
 # go until the kept edits free at least what the kept upsizes add.
 proc ::reclaim::balance_area {edits} {
     variable repair_round
@@ -443,7 +498,7 @@ proc ::reclaim::balance_area {edits} {
         lappend dropped [dict get $entry edit]
         set_try_outcome $entry area
     }
-    note "revert: [llength $dropped] upsizes dropped to keep the area within what the kept edits free"
+    note "area: [llength $dropped] upsizes dropped to keep the area within what the kept edits free"
     set kept {}
     foreach edit $edits {
         if {$edit ni $dropped} { lappend kept $edit }
