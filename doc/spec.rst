@@ -377,12 +377,18 @@ net, and no edit touches a held net (see Held nets) except a repair edit.
 
 A downsize or removal is a candidate only where the worst setup slack
 through the cell, in the main session, is at least ``footprint_margin``
-above the slack floor, and a buffer below that is listed as ``setup`` with
-that slack. The wire estimates of a resized or merged net were off by up to
+above the slack floor. For a removal the worst slack through the driver of
+its input net counts too, because the merged net loads that driver for
+every path through it. A buffer below the margin is listed as ``setup``
+with that slack. The wire estimates of a resized or merged net were off by up to
 4.75 ps on the full compute tile (16 endpoints of the release run's round
 fell under their floors, all with a downsize or removal in their cones that
 screening had passed), while Vt swaps change no wire. A margin of 15 ps
 keeps those edits off every path within three times that error of the floor.
+On the reduced tile the first trial, which read only the slack through the
+removed buffer, let a removal through whose merged net (43 fF after the
+round) slowed a sibling repeater's path to the SRAM address registers by
+6.7 ps.
 Repair edits take no margin, because their violations are often on such
 paths.
 

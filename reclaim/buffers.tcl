@@ -65,9 +65,15 @@ proc ::reclaim::removal_candidates {} {
             continue
         }
 
-        # The merged net's wire estimate can be some picoseconds off, so a
-        # buffer on a path near the floor stays.
+        # The merged net's wire estimate can be some picoseconds off, and
+        # the merged net loads its driver, so a buffer stays where a path
+        # through it or through its input net's driver is near the floor.
         set slack [get_property [output_pin $inst] slack_max]
+        set driver [net_driver [$input getNet]]
+        if {$driver ne ""} {
+            set driver_pin [output_pin [[ord::get_db_block] findInst $driver]]
+            if {$driver_pin ne ""} { set slack [expr {min($slack, [get_property $driver_pin slack_max])}] }
+        }
         if {abs($slack) < 1e20 && $slack < $floor} {
             dict set buffer_reasons $name [list setup [format %.2f $slack] ps ""]
             continue
