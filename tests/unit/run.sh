@@ -36,6 +36,8 @@ tests=(
     "openroad cells.tcl"
     "openroad fingerprint.tcl"
     "openroad buffers.tcl"
+    "openroad marker_passes.tcl"
+    "openroad marker_blame.tcl"
     "tclsh floors.tcl"
     "tclsh rebase.tcl"
     "tclsh hold_scenes.tcl"
