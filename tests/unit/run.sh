@@ -29,6 +29,7 @@ tests=(
     "openroad protected_nets.tcl"
     "openroad round.tcl"
     "openroad removal.tcl"
+    "openroad footprint_margin.tcl"
     "openroad vt_targets.tcl"
     "openroad undo_cone.tcl"
     "openroad size_probe.tcl"
