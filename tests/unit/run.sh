@@ -14,6 +14,7 @@ file_timeout=${UNIT_FILE_TIMEOUT:-900}
 # test files and the interpreter of each, longest first
 tests=(
     "tclsh reroute_stop.tcl"
+    "openroad hold_all.tcl"
     "openroad start_repair.tcl"
     "openroad mend.tcl"
     "openroad promote.tcl"
@@ -28,6 +29,8 @@ tests=(
     "openroad protected_nets.tcl"
     "openroad round.tcl"
     "openroad removal.tcl"
+    "openroad footprint_margin.tcl"
+    "openroad repair_order.tcl"
     "openroad vt_targets.tcl"
     "openroad undo_cone.tcl"
     "openroad size_probe.tcl"
@@ -36,6 +39,8 @@ tests=(
     "openroad cells.tcl"
     "openroad fingerprint.tcl"
     "openroad buffers.tcl"
+    "openroad marker_passes.tcl"
+    "openroad marker_blame.tcl"
     "tclsh floors.tcl"
     "tclsh rebase.tcl"
     "tclsh hold_scenes.tcl"
