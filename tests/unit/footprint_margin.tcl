@@ -19,6 +19,23 @@ proc output_slack {inst} {
     return [expr {abs($slack) > 1e20 ? "inf" : $slack}]
 }
 
+# A removal's slack also counts the paths through the driver of the
+# buffer's input net, which the merged net loads.
+proc removal_slack {inst} {
+    set slack [output_slack $inst]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} { continue }
+            set driver [output_slack [$other getInst]]
+            if {$driver eq "" || $driver eq "inf"} { continue }
+            set slack [expr {$slack eq "inf" ? $driver : min($slack, $driver)}]
+        }
+    }
+    return $slack
+}
+
 proc buffers {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -158,7 +175,7 @@ proc report {problems} {
     if {![llength $names]} { ::unit::fail "no removal candidates" }
     set problems {}
     foreach name $names {
-        set slack [output_slack [$block findInst $name]]
+        set slack [removal_slack [$block findInst $name]]
         if {$slack ne "inf" && $slack < $limit} {
             lappend problems [format "%s at %.2f ps, under %.2f ps" $name $slack $limit]
         }
@@ -166,8 +183,8 @@ proc report {problems} {
     report $problems
 }
 
-# Each open buffer under the margin is listed as setup with its own slack,
-# in ps and with no scene.
+# Each open buffer under the margin is listed as setup with the worst slack
+# through it or its input net's driver, in ps and with no scene.
 ::unit::test buffers_under_margin_listed_setup {
     loaded
     set limit [expr {[::reclaim::slack_floor] + [::reclaim::setting footprint_margin]}]
@@ -177,7 +194,7 @@ proc report {problems} {
     foreach inst [buffers] {
         set name [$inst getName]
         if {![open_buffer $inst $held]} { continue }
-        set slack [output_slack $inst]
+        set slack [removal_slack $inst]
         if {$slack eq "inf" || $slack >= $limit} { continue }
         incr listed
         if {$name in $names} { lappend problems "$name at $slack ps is a candidate" }
@@ -215,7 +232,7 @@ proc report {problems} {
         set added [missing_from $narrow $wide]
         if {[llength $added]} { lappend problems "$kind candidates at 45 ps only: [lrange $added 0 4]" }
         foreach name [missing_from $wide $narrow] {
-            set slack [output_slack [$block findInst $name]]
+            set slack [[expr {$kind eq "removal" ? "removal_slack" : "output_slack"}] [$block findInst $name]]
             if {$slack eq "inf" || $slack < $line || $slack >= $line + 30.0} {
                 lappend problems "$kind of $name, at $slack ps, went with the larger margin"
             }
