@@ -289,9 +289,22 @@ The settings in force are printed at the top of ``run.log`` and written to
      - Failing checks of a round that mending takes on. A round with more
        goes straight to the revert round, because each check costs a
        screening pass.
+   * - ``marker_passes``
+     - 2
+     - Later routes of a round that leave out the edits at its new router
+       markers. Each costs a detailed route and a marker count (about 8
+       minutes on the full compute tile).
+   * - ``footprint_margin``
+     - 15 ps
+     - Setup slack above the floor that a path through a cell needs before
+       the cell is downsized or removed. Lower it only after a kept round
+       shows that the wire estimates of resized and merged nets are close
+       on your block.
    * - ``hold_nets``
-     - 1
-     - 0 routes a round without holding any net, for measurements only.
+     - 2
+     - 2 holds every net that the round's edits do not free, so the router
+       can change only the edited nets. 1 holds only the protected and
+       near-critical nets, and 0 none, for measurements only.
    * - ``critical_margin``
      - 5 ps
      - An endpoint this close to its scene's WNS, or to its hold floor, has
@@ -394,8 +407,10 @@ A cell that is both below its highest flavour and a buffer has two rows.
      - nothing, or remove a ``dont_touch`` you did not mean
    * - ``setup``
      - the next step or the removal would leave the figure, a slack below
-       its floor, at the scene given. With no scene the step was not tried, because the cell's worst setup slack (the figure) was not
-       above its floor by ``vt_min_slack`` plus the step's cost.
+       its floor, at the scene given. With no scene the edit was not
+       tried, because the cell's worst setup slack (the figure) was not
+       above its floor by ``vt_min_slack`` plus the step's cost, or, for a
+       buffer, by ``footprint_margin``.
      - nothing, unless many cells sit just under ``vt_min_slack``
    * - ``hold``
      - as ``setup``, for hold
@@ -411,8 +426,8 @@ A cell that is both below its highest flavour and a buffer has two rows.
      - a buffer on a near-critical net, which the round holds
      - nothing
    * - ``marker``
-     - the removal's merged net met a router marker and the edit was
-       dropped
+     - a new router marker lay on the removal's merged net or beside the
+       buffer, and the edit was dropped
      - nothing
    * - ``register``
      - a register, left at its Vt because ``swap_registers`` is 0
