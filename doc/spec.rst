@@ -643,8 +643,8 @@ Reroute round
 #. ``global_connect``, write the checkpoint
 #. read the router's markers on the written checkpoint in a fresh process and
    compare them with the start's by rule, layer and box; while new markers
-   remain, at most ``marker_passes`` times, drop the edits that they blame
-   and route the round again from its base
+   remain, at most ``marker_passes`` times, take back the edits that they
+   blame and route again
 
 The router rips up and reroutes any net with a plain wire near a marker in
 its later passes, so a plain round on the reduced tile moved about 20 clock
@@ -659,8 +659,16 @@ new marker blames the edit that freed one of its nets. A marker on no freed
 net blames every resized or removed cell within ``access_sites`` sites of
 its box. The removal of a buffer and the promotion of its merged net are
 dropped together, and upsizes that the remaining edits no longer pay for go
-as in the revert round. The next pass routes the round again from its base
-without the blamed edits, so that their nets keep their own wires.
+as in the revert round.
+
+The next pass starts from the pass's own checkpoint, so that every net that
+routed clean keeps its wire and is held. It resizes each dropped cell back
+to its master before the round and routes a dropped promotion's net again
+on its own guides, as a plain reroute. A removal cannot be taken back on
+the checkpoint, so a pass that drops one routes the round again from its
+base without the dropped edits. On the reduced tile, passes that routed
+again from the base found new markers on other freed nets in each of
+three routes, because a freed net's route differs from one run to the next.
 
 Routing a new marker's nets again, which an earlier version did first, does
 not help. The router's own check passes what the checker on the written

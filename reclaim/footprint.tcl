@@ -275,21 +275,23 @@ proc ::reclaim::marker_edits {marker freed edits} {
 }
 
 # A round and up to marker_passes later routes. Every net that no edit frees
-# is held, so a new marker comes from the edits, and the next pass routes
-# the round again from its base without the edits that the new markers
-# blame. Routing a marker's nets again does not help, because the router's
-# own check passes what the checker flags. Returns a dict: checkpoint, edits
-# (those still in the round), dropped, markers, new, gone, child (the first
-# route's result), compared, changed.
+# is held, so a new marker comes from the edits, and the next pass takes
+# back the edits that the new markers blame. Routing a marker's nets again
+# does not help, because the router's own check passes what the checker
+# flags. Returns a dict: checkpoint, edits (those still in the round),
+# dropped, markers, new, gone, child (the first route's result), compared,
+# changed.
 proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
     set dropped {}
     set changed {}
+    set from $base
+    set pass_edits $edits
     for {set pass 0} {1} {incr pass} {
         set pass_tag [expr {$pass ? "${tag}_pass$pass" : $tag}]
-        set freed [dict keys [freed_nets $edits]]
+        set freed [dict keys [freed_nets $pass_edits]]
         set held [with_held [held_nets $freed] $more_held $freed]
-        note "$pass_tag: [llength $edits] edits free [llength $freed] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)[expr {[setting hold_nets] >= 2 ? " and every other net" : ""}]"
-        set checkpoint [reroute_child $base $edits $work $pass_tag $held]
+        note "$pass_tag: [llength $pass_edits] edits free [llength $freed] nets; holding [llength $held] nets ([dict size $::reclaim::protected_nets] protected)[expr {[setting hold_nets] >= 2 ? " and every other net" : ""}]"
+        set checkpoint [reroute_child $from $pass_edits $work $pass_tag $held]
         set child [reroute_result $work $pass_tag]
         if {![dict size $child]} { error "reclaim: $pass_tag left no result" }
         if {!$pass} {
@@ -298,6 +300,9 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
         }
         lappend changed {*}[dict get $child protected_changed]
         set stopped [dict get $child dropped]
+        if {[llength $stopped] && $from ne $base} {
+            error "reclaim: $pass_tag stopped at a pin that it could not reach while taking back edits"
+        }
         if {[llength $stopped]} {
             note "$pass_tag: [llength $stopped] edits beside a held net's unreachable pin went back, [dict get $child fillers_back] fillers with them"
             set edits [lmap edit $edits {expr {$edit in $stopped ? [continue] : $edit}}]
@@ -331,18 +336,39 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
             set removal [dict get $merged [lindex $edit 1]]
             if {($edit in $drop) != ($removal in $drop)} { lappend drop [expr {$edit in $drop ? $removal : $edit}] }
         }
+
         # A dropped downsize leaves the cell's Vt reason in reasons.tsv,
         # since that row explains its Vt, not its size.
-        set edits [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]
+        set kept [balance_area [lmap edit $edits {expr {$edit in $drop ? [continue] : $edit}}]]
+        set drop [lmap edit $edits {expr {$edit in $kept ? [continue] : $edit}}]
+        set edits $kept
         lappend dropped {*}$drop
         foreach edit $drop {
             if {[lindex $edit 0] eq "remove_buffer"} {
                 dict set ::reclaim::buffer_reasons [lindex $edit 1] [list marker "" "" ""]
             }
         }
-        note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at new markers and routes the round again without them"
-        set edits [balance_area $edits]
-        if {![llength $edits]} { break }
+        if {![llength $edits]} {
+            note "$tag: pass [expr {$pass + 1}] would drop every edit"
+            break
+        }
+
+        # The clean nets keep their wires when the pass resizes the dropped
+        # cells back on this checkpoint and reroutes the promoted nets on
+        # their own guides. A removal cannot be taken back there, so a pass
+        # that drops one routes the round again from its base.
+        if {"remove_buffer" in [lmap edit $drop {lindex $edit 0}]} {
+            note "$tag: pass [expr {$pass + 1}] drops [llength $drop] edits at new markers and routes the round again from its base"
+            set from $base
+            set pass_edits $edits
+        } else {
+            note "$tag: pass [expr {$pass + 1}] takes back [llength $drop] edits at new markers on the round's checkpoint"
+            set from $checkpoint
+            set pass_edits [lmap edit $drop {
+                lassign $edit kind name before after
+                expr {$kind eq "resize" ? [list resize $name $after $before] : [list reroute $name]}
+            }]
+        }
     }
     set gone [llength [new_markers $markers $start_markers]]
     return [dict create checkpoint $checkpoint edits $edits dropped $dropped markers $markers new $new gone $gone \
