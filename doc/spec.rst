@@ -544,8 +544,14 @@ slew and capacitance violations keep what the Vt phase gained on them, so that
 a round cannot bring a repaired one back within the start's own figure. A
 hold endpoint that was negative at the start takes as its start slack the
 larger of its start slack and its slack at the Vt acceptance, capped at zero.
-Slew and capacitance are compared with the Vt acceptance's own violations, so
-a pin that the repair cleared fails on any new violation.
+Slew and capacitance are compared with the Vt acceptance's own list of
+violating pins, so a pin that the repair cleared fails on any new violation.
+A pin still on that list keeps the worse of its start and Vt figures as its
+floor. A held net's slew still moves with the coupling to rerouted
+neighbours: on the reduced tile the reset net, held in a revert round that
+had dropped its repair, read 0.07 ps worse than at the Vt acceptance and
+0.28 ps better than at the start, and under the Vt figure alone that failed
+30 checks and the round.
 
 When acceptance of a round fails, the failing checks are first mended by Vt
 changes, which need no routing, as long as no more than ``mend_limit`` checks
