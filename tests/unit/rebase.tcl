@@ -176,33 +176,93 @@ proc same_scene {expected actual what} {
 
 # slew and capacitance
 
-# u_1 is cleared by the Vt phase and u_2 is left at -5; u_1 and u_2 fail the
-# re-based start within the start's own figures.
-::unit::test electrical_compared_with_vt_result {
-    foreach kind {slew capacitance} other {capacitance slew} {
-        set start [dict create func_slow [dict create endpoints {a/D {50 20}} \
-            summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} \
-                $kind {{u_1/Y 320 330 -10} {u_2/Y 320 340 -20}}]]]
-        set current [dict create func_slow [dict create endpoints {a/D {50 20}} \
-            summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind {{u_2/Y 320 325 -5}}]]]
-        set baseline [::reclaim::rebased_start $start $current]
-        same_violations {{u_2/Y 320 325 -5}} [dict get $baseline func_slow summary $kind] \
-            "$kind violations of the re-based start"
+# A violation is {pin limit value slack}, with a limit of 320 for both kinds.
+proc violations {args} {
+    set list {}
+    foreach {pin slack} $args { lappend list [list $pin 320 [expr {320 - $slack}] $slack] }
+    return $list
+}
 
-        foreach list {{{u_1/Y 320 321 -1} {u_2/Y 320 325 -5}} {{u_2/Y 320 326 -6}}} pin {u_1/Y u_2/Y} {
-            set result [dict create func_slow [dict create endpoints {a/D {50 20}} \
-                summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind $list]]]
-            ::unit::equal {} [failing_checks [::reclaim::judge $start $result 1]] \
-                "failing checks of $kind $list against the start"
-            ::unit::equal [list [list func_slow $pin $kind]] [failing_checks [::reclaim::judge $baseline $result 1]] \
-                "failing checks of $kind $list against the re-based start"
+proc electrical_scene {kind list} {
+    set other [expr {$kind eq "slew" ? "capacitance" : "slew"}]
+    return [dict create func_slow [dict create endpoints {a/D {50 20}} \
+        summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind $list]]]
+}
+
+proc electrical_failures {start kind list} {
+    return [failing_checks [::reclaim::judge $start [electrical_scene $kind $list] 1]]
+}
+
+# u_1/Y is cleared by the Vt phase, so it fails on coming back even at its
+# start figure, which the plain start passes.
+::unit::test electrical_cleared_pin_fails_on_return {
+    foreach kind {slew capacitance} {
+        set start [electrical_scene $kind [violations u_1/Y -10 u_2/Y -20]]
+        set current [electrical_scene $kind [violations u_2/Y -5]]
+        set baseline [::reclaim::rebased_start $start $current]
+        foreach slack {-1 -10} {
+            set list [violations u_1/Y $slack u_2/Y -5]
+            ::unit::equal {} [electrical_failures $start $kind $list] \
+                "failing checks of $kind u_1/Y back at $slack against the start"
+            ::unit::equal [list [list func_slow u_1/Y $kind]] [electrical_failures $baseline $kind $list] \
+                "failing checks of $kind u_1/Y back at $slack against the re-based start"
         }
-        foreach list {{{u_2/Y 320 325 -5}} {{u_2/Y 320 324.5 -4.5}} {}} {
-            set result [dict create func_slow [dict create endpoints {a/D {50 20}} \
-                summary [dict create setup_wns_ps 10 area_um2 1000.0 $other {} $kind $list]]]
-            ::unit::equal {} [failing_checks [::reclaim::judge $baseline $result 1]] \
-                "failing checks of $kind '$list' against the re-based start"
+        ::unit::equal {} [electrical_failures $baseline $kind [violations u_2/Y -5]] \
+            "failing checks of $kind with u_1/Y still clear"
+        ::unit::equal {} [electrical_failures $baseline $kind {}] \
+            "failing checks of $kind with no violation"
+    }
+}
+
+# Each row is a start figure, a Vt figure and results at or between them.
+# The second row has the offsets of the reduced tile's held reset net (0.07
+# worse than at the Vt acceptance and 0.28 better than at the start), which
+# the Vt figure alone fails. In the third row the Vt figure is the worse one.
+::unit::test electrical_open_pin_passes_between_figures {
+    foreach kind {slew capacitance} {
+        foreach {start_slack vt_slack results} {
+            -20 -5 {-5 -12 -20}
+            -20 -19.65 {-19.65 -19.72 -20}
+            -5 -5.35 {-5 -5.2 -5.35}
+        } {
+            set start [electrical_scene $kind [violations u_2/Y $start_slack]]
+            set current [electrical_scene $kind [violations u_2/Y $vt_slack]]
+            set baseline [::reclaim::rebased_start $start $current]
+            foreach slack $results {
+                ::unit::equal {} [electrical_failures $baseline $kind [violations u_2/Y $slack]] \
+                    "failing checks of $kind u_2/Y at $slack (start $start_slack, Vt $vt_slack)"
+            }
         }
+    }
+}
+
+::unit::test electrical_open_pin_fails_worse_than_both {
+    foreach kind {slew capacitance} {
+        foreach {start_slack vt_slack results} {
+            -20 -5 {-20.05 -25}
+            -20 -19.65 {-20.07}
+            -5 -5.35 {-5.42 -6}
+        } {
+            set start [electrical_scene $kind [violations u_2/Y $start_slack]]
+            set current [electrical_scene $kind [violations u_2/Y $vt_slack]]
+            set baseline [::reclaim::rebased_start $start $current]
+            foreach slack $results {
+                ::unit::equal [list [list func_slow u_2/Y $kind]] \
+                    [electrical_failures $baseline $kind [violations u_2/Y $slack]] \
+                    "failing checks of $kind u_2/Y at $slack (start $start_slack, Vt $vt_slack)"
+            }
+        }
+    }
+}
+
+::unit::test electrical_new_pin_fails {
+    foreach kind {slew capacitance} {
+        set start [electrical_scene $kind [violations u_2/Y -20]]
+        set current [electrical_scene $kind [violations u_2/Y -5]]
+        set baseline [::reclaim::rebased_start $start $current]
+        set list [violations u_2/Y -5 u_3/Y -0.5]
+        ::unit::equal [list [list func_slow u_3/Y $kind]] [electrical_failures $baseline $kind $list] \
+            "failing checks of $kind u_3/Y at -0.5 against the re-based start"
     }
 }
 
