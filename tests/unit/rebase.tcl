@@ -266,6 +266,21 @@ proc electrical_failures {start kind list} {
     }
 }
 
+# Only the start's own violations are re-based, so a pin that the Vt result
+# lists and the start does not still fails at its Vt figure.
+::unit::test electrical_new_pin_on_vt_list_stays_new {
+    foreach kind {slew capacitance} {
+        set start [electrical_scene $kind [violations u_2/Y -20]]
+        set current [electrical_scene $kind [violations u_2/Y -5 u_3/Y -2]]
+        set baseline [::reclaim::rebased_start $start $current]
+        set list [violations u_2/Y -5 u_3/Y -2]
+        ::unit::equal [list [list func_slow u_3/Y $kind]] [electrical_failures $start $kind $list] \
+            "failing checks of $kind u_3/Y at -2 against the start"
+        ::unit::equal [list [list func_slow u_3/Y $kind]] [electrical_failures $baseline $kind $list] \
+            "failing checks of $kind u_3/Y at -2 against the re-based start"
+    }
+}
+
 # A scene that the Vt result does not have, or an endpoint that it does not
 # time, keeps the start's figures.
 ::unit::test missing_from_vt_result_keeps_start {
