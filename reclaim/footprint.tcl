@@ -433,9 +433,8 @@ proc ::reclaim::rebased_start {start current} {
             set entries {}
             foreach entry [dict get $current $scene summary $kind] {
                 set pin [lindex $entry 0]
-                if {[dict exists $before $pin]} {
-                    lset entry 3 [expr {min([lindex $entry 3], [dict get $before $pin])}]
-                }
+                if {![dict exists $before $pin]} { continue }
+                lset entry 3 [expr {min([lindex $entry 3], [dict get $before $pin])}]
                 lappend entries $entry
             }
             dict set rebased $scene summary $kind $entries
