@@ -5,22 +5,28 @@ source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
 source [file join $::unit::root tests unit lib round_edits.tcl]
 
-# The router, its result and the marker check are stubs. Each route records
-# what it was given, and the marker check of pass N returns entry N of the
-# plan, so no OpenROAD child runs.
+# The router, its result and the marker check are stubs, so no OpenROAD
+# child runs. Each route records what it was given. The child of route N
+# reports the edits in entry N of stops as dropped at an unreachable pin,
+# and the marker check of route N returns entry N of the plan.
 proc ::reclaim::reroute_child {base edits work tag {held ""}} {
-    lappend ::routes [dict create base $base edits $edits tag $tag]
-    return [file join $work $tag.odb]
+    set checkpoint [file join $work $tag.odb]
+    lappend ::routes [dict create base $base edits $edits tag $tag checkpoint $checkpoint held $held]
+    return $checkpoint
 }
 
 proc ::reclaim::reroute_result {work tag} {
-    return [dict create held 0 held_moved {} protected_compared 0 protected_changed {} dropped {} fillers_back 0]
+    set route [expr {[llength $::routes] - 1}]
+    set stopped [expr {[dict exists $::stops $route] ? [dict get $::stops $route] : {}}]
+    return [dict create held 0 held_moved {} protected_compared 0 protected_changed {} dropped $stopped fillers_back 0]
 }
 
 proc ::reclaim::read_markers {db_path work tag} {
-    set pass [expr {[llength $::routes] - 1}]
-    if {$pass >= [llength $::plan]} { error "no markers planned for pass $pass ($tag)" }
-    return [lindex $::plan $pass]
+    set route [expr {[llength $::routes] - 1}]
+    set written [dict get [lindex $::routes end] checkpoint]
+    if {$db_path ne $written} { error "markers of $tag read on $db_path, not on its checkpoint $written" }
+    if {$route >= [llength $::plan]} { error "no markers planned for route $route ($tag)" }
+    return [lindex $::plan $route]
 }
 
 # An upsize to the next larger size, which adds g um2, and three downsizes
@@ -99,10 +105,22 @@ proc loaded {} {
     ::unit::needs_start
     if {$::setup_error ne ""} { ::unit::fail $::setup_error }
     reclaim_set marker_passes 2
+    set ::reclaim::repair_tries [dict create]
+    set ::reclaim::repair_round {}
+    set ::reclaim::near_critical [dict create]
 }
 
 proc downsize {index} {
     return [resize_edit [lindex $::cells $index]]
+}
+
+# The edit that takes a dropped one back on a pass's checkpoint: a resize
+# back to the master that the main session still holds, or a plain reroute
+# of a promoted net.
+proc back {edit} {
+    lassign $edit kind name
+    if {$kind eq "promote"} { return [list reroute $name] }
+    return [list resize $name [lindex $edit 3] [master_of $name]]
 }
 
 # a marker on the output net of a cell, just above it
@@ -115,9 +133,10 @@ proc pass_markers {insts} {
     return [concat [list $::start_marker] [lmap inst $insts {cell_marker $inst}]]
 }
 
-proc route {edits plan} {
+proc route {edits plan {stops {}}} {
     set ::routes {}
     set ::plan $plan
+    set ::stops $stops
     set ::reclaim::buffer_reasons [dict create]
     return [::reclaim::route_round $::base $edits $::work round [list $::start_marker]]
 }
@@ -126,31 +145,67 @@ proc route_edits {} {
     return [lmap entry $::routes {dict get $entry edits}]
 }
 
-proc expect_routes {count} {
-    if {[llength $::routes] != $count} {
-        ::unit::fail "[llength $::routes] routes, expected $count: [route_edits]"
+# Each expected route is {from edits}, where from is "base" or the index of
+# the route on whose checkpoint it starts. The edits of a route are compared
+# as sets, since the round gives them no order.
+proc expect_passes {expected} {
+    if {[llength $::routes] != [llength $expected]} {
+        ::unit::fail "[llength $::routes] routes, expected [llength $expected]: [route_edits]"
     }
+    set problems {}
+    foreach entry $::routes pass $expected {
+        lassign $pass from edits
+        set tag [dict get $entry tag]
+        set start [expr {$from eq "base" ? $::base : [dict get [lindex $::routes $from] checkpoint]}]
+        if {[dict get $entry base] ne $start} { lappend problems "$tag starts on [dict get $entry base], expected $start" }
+        if {[lsort [dict get $entry edits]] ne [lsort $edits]} {
+            lappend problems "$tag has '[dict get $entry edits]', expected '$edits'"
+        }
+    }
+    if {[llength $problems]} { ::unit::fail [join $problems "; "] }
 }
 
-# new markers on freed nets
+proc expect_result {result edits dropped} {
+    ::unit::equal [lsort $edits] [lsort [dict get $result edits]] "edits left in the round"
+    ::unit::equal [lsort $dropped] [lsort [dict get $result dropped]] "dropped edits"
+}
 
-::unit::test next_pass_from_base_without_blamed_edit {
+proc last_checkpoint {} {
+    return [dict get [lindex $::routes end] checkpoint]
+}
+
+# take-back passes
+
+::unit::test take_back_on_checkpoint {
     loaded
     set edits [list [downsize 0] [downsize 1] [downsize 2]]
     set result [route $edits [list [pass_markers [lindex $cells 1]] [pass_markers {}]]]
-    expect_routes 2
-    foreach entry $::routes {
-        ::unit::equal $base [dict get $entry base] "base of [dict get $entry tag]"
-    }
-    ::unit::equal [list [downsize 0] [downsize 2]] [dict get [lindex $::routes 1] edits] "edits of the second route"
-    ::unit::equal [list [downsize 0] [downsize 2]] [dict get $result edits] "edits left in the round"
-    ::unit::equal [list [downsize 1]] [dict get $result dropped] "dropped edits"
+    expect_passes [list [list base $edits] [list 0 [list [back [downsize 1]]]]]
+    expect_result $result [list [downsize 0] [downsize 2]] [list [downsize 1]]
+    ::unit::equal [last_checkpoint] [dict get $result checkpoint] "checkpoint of the round"
     ::unit::equal {} [dict get $result new] "new markers after the second route"
+}
+
+# removals
+
+::unit::test removal_routes_from_base {
+    loaded
+    set removal [removal_edit $buffer]
+    set edits [list [downsize 0] $removal [downsize 1]]
+    set result [route $edits [list [pass_markers [list $buffer]] [pass_markers {}]]]
+    expect_passes [list [list base $edits] [list base [list [downsize 0] [downsize 1]]]]
+    expect_result $result [list [downsize 0] [downsize 1]] [list $removal]
+
+    # a downsize dropped with the removal is left out, not taken back
+    set result [route $edits [list [pass_markers [list $buffer [lindex $cells 1]]] [pass_markers {}]]]
+    expect_passes [list [list base $edits] [list base [list [downsize 0]]]]
+    expect_result $result [list [downsize 0]] [list $removal [downsize 1]]
 }
 
 # The removal and the promotion of its merged net go together whether the
 # marker lies on the removal's own output net, on the merged net in either
-# order of the two edits, or beside the removed cell.
+# order of the two edits, or beside the removed cell. Either way the next
+# route starts from the base.
 ::unit::test removal_and_promotion_together {
     loaded
     set removal [removal_edit $buffer]
@@ -166,12 +221,9 @@ proc expect_routes {count} {
     foreach {what edits nets box} $variants {
         set marker [checker_marker $box $nets]
         set result [route $edits [list [list $start_marker $marker] [pass_markers {}]]]
-        if {[llength $::routes] != 2} {
-            lappend problems "$what: [llength $::routes] routes"
-            continue
+        if {[catch {expect_passes [list [list base $edits] [list base [list [downsize 0]]]]} message]} {
+            lappend problems "$what: $message"
         }
-        set again [dict get [lindex $::routes 1] edits]
-        if {$again ne [list [downsize 0]]} { lappend problems "$what: the second route has '$again'" }
         foreach edit [list $removal $promotion] {
             if {$edit ni [dict get $result dropped]} { lappend problems "$what: '$edit' is not among the dropped edits" }
         }
@@ -194,6 +246,7 @@ proc expect_routes {count} {
     }
 }
 
+
 # stopping
 
 # Every route has a new marker on the next edit's net, so only the limit
@@ -210,12 +263,16 @@ proc endless_round {} {
     foreach passes {2 1 3 0} {
         reclaim_set marker_passes $passes
         set result [endless_round]
-        if {[llength $::routes] != $passes + 1} {
-            lappend problems "marker_passes $passes gave [llength $::routes] routes"
+        set expected [list [list base [lmap index {0 1 2 3 4} {downsize $index}]]]
+        for {set pass 1} {$pass <= $passes} {incr pass} {
+            lappend expected [list [expr {$pass - 1}] [list [back [downsize [expr {$pass - 1}]]]]]
+        }
+        if {[catch {expect_passes $expected} message]} {
+            lappend problems "marker_passes $passes: $message"
             continue
         }
-        set expected [lmap index [lrange {0 1 2 3 4} $passes end] {downsize $index}]
-        if {[dict get $result edits] ne $expected} {
+        set left [lmap index [lrange {0 1 2 3 4} $passes end] {downsize $index}]
+        if {[dict get $result edits] ne $left} {
             lappend problems "marker_passes $passes left '[dict get $result edits]'"
         }
         if {![llength [dict get $result new]]} {
@@ -233,9 +290,10 @@ proc endless_round {} {
     loaded
     set edits [list [downsize 0] [downsize 1]]
     set result [route $edits [list [pass_markers {}] [pass_markers {}]]]
-    expect_routes 1
-    ::unit::equal $edits [dict get $result edits] "edits of the round"
-    ::unit::equal {} [dict get $result dropped] "dropped edits"
+    expect_passes [list [list base $edits]]
+    expect_result $result $edits {}
+    ::unit::equal [last_checkpoint] [dict get $result checkpoint] "checkpoint of the round"
+    ::unit::equal {} [dict get $result new] "new markers"
 }
 
 # The new marker lies on a net that no edit frees, 100 sites or more from
@@ -245,9 +303,8 @@ proc endless_round {} {
     set edits [list [downsize 0] [downsize 1] [removal_edit $buffer]]
     set marker [checker_marker [box_beside $quiet 2 y] [list [$unfreed getName]]]
     set result [route $edits [list [list $start_marker $marker] [pass_markers {}]]]
-    expect_routes 1
-    ::unit::equal $edits [dict get $result edits] "edits of the round"
-    ::unit::equal {} [dict get $result dropped] "dropped edits"
+    expect_passes [list [list base $edits]]
+    expect_result $result $edits {}
     ::unit::equal [list $marker] [dict get $result new] "new markers"
 }
 
@@ -260,18 +317,25 @@ proc repair_entry {upsize} {
     return $key
 }
 
+proc try_of {key} {
+    return [lindex [dict get $::reclaim::repair_tries $key] 0]
+}
+
+proc area_marker {edit} {
+    return [list $::start_marker [cell_marker [[ord::get_db_block] findInst [lindex $edit 1]]]]
+}
+
 # The marker drops the downsize that covers the upsize. The other downsize
-# frees less than the upsize adds, so the upsize goes too and its try reads
-# area.
+# frees less than the upsize adds, so the upsize is taken back too and its
+# try reads area.
 ::unit::test unpaid_upsize_dropped {
     loaded
     dict with area {}
     set key [repair_entry $upsize]
-    set marker [cell_marker [[ord::get_db_block] findInst [lindex $covering 1]]]
-    set result [route [list $covering $short $upsize] [list [list $start_marker $marker] [pass_markers {}]]]
-    expect_routes 2
-    ::unit::equal [list $short] [dict get [lindex $::routes 1] edits] "edits of the second route"
-    ::unit::equal area [lindex [dict get $::reclaim::repair_tries $key] 0 3] "outcome of the upsize's try"
+    set result [route [list $covering $short $upsize] [list [area_marker $covering] [pass_markers {}]]]
+    expect_passes [list [list base [list $covering $short $upsize]] [list 0 [list [back $covering] [back $upsize]]]]
+    expect_result $result [list $short] [list $covering $upsize]
+    ::unit::equal area [lindex [try_of $key] 3] "outcome of the upsize's try"
 }
 
 # With a downsize left that frees as much as the upsize adds, it stays.
@@ -279,11 +343,10 @@ proc repair_entry {upsize} {
     loaded
     dict with area {}
     set key [repair_entry $upsize]
-    set marker [cell_marker [[ord::get_db_block] findInst [lindex $covering 1]]]
-    set result [route [list $covering $paying $upsize] [list [list $start_marker $marker] [pass_markers {}]]]
-    expect_routes 2
-    ::unit::equal [list $paying $upsize] [dict get [lindex $::routes 1] edits] "edits of the second route"
-    ::unit::equal kept [lindex [dict get $::reclaim::repair_tries $key] 0 3] "outcome of the upsize's try"
+    set result [route [list $covering $paying $upsize] [list [area_marker $covering] [pass_markers {}]]]
+    expect_passes [list [list base [list $covering $paying $upsize]] [list 0 [list [back $covering]]]]
+    expect_result $result [list $paying $upsize] [list $covering]
+    ::unit::equal kept [lindex [try_of $key] 3] "outcome of the upsize's try"
 }
 
 ::unit::finish
