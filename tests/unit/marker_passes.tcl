@@ -186,6 +186,35 @@ proc last_checkpoint {} {
     ::unit::equal {} [dict get $result new] "new markers after the second route"
 }
 
+# The promoted net is the output net of a cell that no edit resizes. The
+# take-back edits are written out here rather than through back.
+::unit::test take_back_form {
+    loaded
+    set inst [lindex $cells 1]
+    set original [[$inst getMaster] getName]
+    set smaller [lindex [::reclaim::smaller_sizes $original] 0]
+    set net [[output_net [lindex $cells 3]] getName]
+    set promotion [list promote $net M5 M6]
+    set edits [list [downsize 0] [list resize [$inst getName] $original $smaller] $promotion]
+    set plan [list [pass_markers [list $inst [lindex $cells 3]]] [pass_markers {}]]
+    set result [route $edits $plan]
+    set expected [list [list resize [$inst getName] $smaller $original] [list reroute $net]]
+    expect_passes [list [list base $edits] [list 0 $expected]]
+    expect_result $result [list [downsize 0]] [lrange $edits 1 2]
+}
+
+# Three routes, each later one taking back one downsize on the checkpoint
+# of the route before it.
+::unit::test later_take_back_on_previous_checkpoint {
+    loaded
+    set edits [list [downsize 0] [downsize 1] [downsize 2]]
+    set plan [list [pass_markers [lindex $cells 1]] [pass_markers [lindex $cells 2]] [pass_markers {}]]
+    set result [route $edits $plan]
+    expect_passes [list [list base $edits] [list 0 [list [back [downsize 1]]]] [list 1 [list [back [downsize 2]]]]]
+    expect_result $result [list [downsize 0]] [list [downsize 1] [downsize 2]]
+    ::unit::equal [last_checkpoint] [dict get $result checkpoint] "checkpoint of the round"
+}
+
 # removals
 
 ::unit::test removal_routes_from_base {
@@ -199,6 +228,28 @@ proc last_checkpoint {} {
     # a downsize dropped with the removal is left out, not taken back
     set result [route $edits [list [pass_markers [list $buffer [lindex $cells 1]]] [pass_markers {}]]]
     expect_passes [list [list base $edits] [list base [list [downsize 0]]]]
+    expect_result $result [list [downsize 0]] [list $removal [downsize 1]]
+}
+
+# The base route after a take-back pass leaves out the downsize taken back
+# before.
+::unit::test removal_after_take_back_routes_from_base {
+    loaded
+    set removal [removal_edit $buffer]
+    set edits [list [downsize 0] [downsize 1] $removal]
+    set plan [list [pass_markers [lindex $cells 1]] [pass_markers [list $buffer]] [pass_markers {}]]
+    set result [route $edits $plan]
+    expect_passes [list [list base $edits] [list 0 [list [back [downsize 1]]]] [list base [list [downsize 0]]]]
+    expect_result $result [list [downsize 0]] [list [downsize 1] $removal]
+}
+
+::unit::test take_back_after_removal_pass {
+    loaded
+    set removal [removal_edit $buffer]
+    set edits [list [downsize 0] $removal [downsize 1]]
+    set plan [list [pass_markers [list $buffer]] [pass_markers [lindex $cells 1]] [pass_markers {}]]
+    set result [route $edits $plan]
+    expect_passes [list [list base $edits] [list base [list [downsize 0] [downsize 1]]] [list 1 [list [back [downsize 1]]]]]
     expect_result $result [list [downsize 0]] [list $removal [downsize 1]]
 }
 
@@ -244,8 +295,41 @@ proc last_checkpoint {} {
     if {[dict exists $::reclaim::buffer_reasons $name]} {
         ::unit::fail "$name, whose removal stayed, is listed as '[dict get $::reclaim::buffer_reasons $name]'"
     }
+
+    # nor does one that the router stopped at an unreachable pin
+    route [list [downsize 0] $removal] [list [pass_markers {}]] [dict create 0 [list $removal]]
+    if {[dict exists $::reclaim::buffer_reasons $name] && [lindex [dict get $::reclaim::buffer_reasons $name] 0] eq "marker"} {
+        ::unit::fail "$name, whose removal met no marker, is listed as 'marker'"
+    }
 }
 
+# unreachable pins
+
+# A route from the base, the first or one after a dropped removal, may drop
+# the edits beside a held net's unreachable pin.
+::unit::test pin_stop_from_base_drops_edits {
+    loaded
+    set edits [list [downsize 0] [downsize 1] [downsize 2]]
+    set result [route $edits [list [pass_markers {}]] [dict create 0 [list [downsize 1]]]]
+    expect_passes [list [list base $edits]]
+    expect_result $result [list [downsize 0] [downsize 2]] [list [downsize 1]]
+
+    set removal [removal_edit $buffer]
+    set edits [list [downsize 0] [downsize 1] $removal]
+    set plan [list [pass_markers [list $buffer]] [pass_markers {}]]
+    set result [route $edits $plan [dict create 1 [list [downsize 1]]]]
+    expect_passes [list [list base $edits] [list base [list [downsize 0] [downsize 1]]]]
+    expect_result $result [list [downsize 0]] [list $removal [downsize 1]]
+}
+
+::unit::test pin_stop_while_taking_back_fails {
+    loaded
+    set edits [list [downsize 0] [downsize 1] [downsize 2]]
+    set plan [list [pass_markers [lindex $cells 1]] [pass_markers {}]]
+    lassign [::unit::raises {route $edits $plan [dict create 1 [list [back [downsize 1]]]]} "a take-back pass stopped at a pin"] message
+    ::unit::matches {round_pass1\M.*\mpin\M} $message "error"
+    ::unit::equal 2 [llength $::routes] "routes before the error"
+}
 
 # stopping
 
@@ -308,6 +392,16 @@ proc endless_round {} {
     ::unit::equal [list $marker] [dict get $result new] "new markers"
 }
 
+# The new markers stay in the result, so the round cannot pass as clean.
+::unit::test every_edit_dropped_stops {
+    loaded
+    set edits [list [downsize 0] [downsize 1]]
+    set result [route $edits [list [pass_markers [lrange $cells 0 1]] [pass_markers {}]]]
+    expect_passes [list [list base $edits]]
+    expect_result $result {} $edits
+    ::unit::equal 2 [llength [dict get $result new]] "new markers"
+}
+
 # area
 
 proc repair_entry {upsize} {
@@ -338,6 +432,16 @@ proc area_marker {edit} {
     ::unit::equal area [lindex [try_of $key] 3] "outcome of the upsize's try"
 }
 
+::unit::test unpaid_upsize_figure_is_shortfall {
+    loaded
+    dict with area {}
+    set key [repair_entry $upsize]
+    set shortfall [expr {[::reclaim::edit_area $upsize] + [::reclaim::edit_area $short]}]
+    route [list $covering $short $upsize] [list [area_marker $covering] [pass_markers {}]]
+    ::unit::equal area [lindex [try_of $key] 3] "outcome of the upsize's try"
+    ::unit::near $shortfall [lindex [try_of $key] 2] 1e-4 "figure of the upsize's try in um2"
+}
+
 # With a downsize left that frees as much as the upsize adds, it stays.
 ::unit::test paid_upsize_stays {
     loaded
@@ -347,6 +451,52 @@ proc area_marker {edit} {
     expect_passes [list [list base [list $covering $paying $upsize]] [list 0 [list [back $covering]]]]
     expect_result $result [list $paying $upsize] [list $covering]
     ::unit::equal kept [lindex [try_of $key] 3] "outcome of the upsize's try"
+}
+
+# A repair upsize frees its near-critical output net in the first route.
+# Once the covering downsize is taken back, that net has routed clean and
+# is held again.
+::unit::test take_back_holds_clean_nets {
+    loaded
+    dict with area {}
+    repair_entry $upsize
+    set net [[output_net [[ord::get_db_block] findInst [lindex $upsize 1]]] getName]
+    set ::reclaim::near_critical [dict create $net slew]
+    set edits [list $covering $paying $upsize]
+    route $edits [list [area_marker $covering] [pass_markers {}]]
+    expect_passes [list [list base $edits] [list 0 [list [back $covering]]]]
+    ::unit::true {$net ni [dict get [lindex $::routes 0] held]} "$net is held in the first route, which frees it"
+    ::unit::true {$net in [dict get [lindex $::routes 1] held]} "$net, which routed clean, is not held in round_pass1"
+}
+
+# The removal pays for the upsize along with the short downsize. Once the
+# removal is dropped, the next route from the base leaves the upsize out.
+::unit::test unpaid_upsize_goes_with_removal {
+    loaded
+    dict with area {}
+    set removal [removal_edit $buffer]
+    set freed [expr {-[::reclaim::edit_area $removal] - [::reclaim::edit_area $short]}]
+    if {$freed < [::reclaim::edit_area $upsize]} {
+        ::unit::fail "[$buffer getName] and [lindex $short 1] free $freed um2, less than the upsize adds"
+    }
+    set key [repair_entry $upsize]
+    set edits [list $short $removal $upsize]
+    set result [route $edits [list [pass_markers [list $buffer]] [pass_markers {}]]]
+    expect_passes [list [list base $edits] [list base [list $short]]]
+    expect_result $result [list $short] [list $removal $upsize]
+    ::unit::equal area [lindex [try_of $key] 3] "outcome of the upsize's try"
+}
+
+# A marker pass that leaves only the upsize drops it too, and that ends the
+# passes.
+::unit::test unpaid_upsize_alone_stops {
+    loaded
+    dict with area {}
+    set key [repair_entry $upsize]
+    set result [route [list $covering $upsize] [list [area_marker $covering] [pass_markers {}]]]
+    expect_passes [list [list base [list $covering $upsize]]]
+    expect_result $result {} [list $covering $upsize]
+    ::unit::equal area [lindex [try_of $key] 3] "outcome of the upsize's try"
 }
 
 ::unit::finish
