@@ -6,11 +6,13 @@ it and saw only the requirements and the plan. Each of them worked concrete
 cases through it and reported only the faults they could show. A second round
 of cases was raised later against the plan and the requirements, a third
 against the built reroute round and its mending, a fourth against the
-plan for release 1.0 (held nets, registers, repair upsizes), and a fifth
-against the faster Vt phase, the budget shares and the sized slew repair.
-The tables
-below keep each case with its severity, what was changed, and the test or run
-that covers it. A row whose test does not exist yet says so.
+plan for release 1.0 (held nets, registers, repair upsizes), a fifth
+against the faster Vt phase, the budget shares and the sized slew repair,
+and a sixth against the revised reroute round (every unfreed net held,
+edits dropped at new markers), the footprint margin and the order of the
+repair rows. The tables below keep each case with its severity, what was
+changed, and the test or run that covers it. A row whose test does not
+exist yet says so.
 
 First round
 -----------
@@ -453,3 +455,202 @@ One reviewer who had no part in it worked cases from the ASAP7 tables.
      - None yet. The promotion is decided by the router, and the probe
        does not estimate it. Listed in the known issues.
      - none
+
+Sixth round
+-----------
+
+The release round left new markers on two nets that no edit had freed, and
+it failed 16 setup checks by up to 4.75 ps through its own downsizes and
+removals. The change holds every net that a round's edits do not free,
+drops the edits that new markers blame and routes the round again from its
+base, asks ``footprint_margin`` of setup slack through every downsized or
+removed cell, and runs the hold repair rows first and the slew and
+capacitance rows upstream first. The cases below were worked through these
+rules with figures from the compute tile's release record and from the
+reduced start, timed in read-only sessions with its start acceptance and
+routed once with every unfreed net held. The fixes are proposals, and no
+row has a test yet.
+
+Holding every net costs what the plan says. On the reduced start the
+signatures of its 9,471 routed nets took 4.1 s, the FIXED copies 3.4 s and
+the comparison 3.6 s, which scales to about a minute a route for the full
+tile's 50,791 nets. The signatures stay in memory through the route, 192 MB
+here and about 1 GB at full size. The held round of the reduced start
+(``footprint_batch_size`` 60, 113 edits, 166 nets routed, 9,252 held,
+4 threads) routed in 364 s with a
+router peak of 5.7 GB. The router reported no violation at its end, and the
+checker on the written database found 4 new ``Lef58EolKeepOut`` markers on
+the merged nets of two removals, one of them promoted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 6
+     - The margin is read on the main session's absolute slack, which on
+       the reduced start lies more than 50 ps above acceptance at 382 of its
+       1,261 endpoints (375 of them in ``u_cmd_fifo``). The buffer
+       ``place816`` (BUFx6f to BUFx4f, 26 pins) reads 215.33 ps through the
+       cell and passes the bar of 117.03 ps, while the worst path through it
+       ends at ``u_cmd_fifo.store[2][32]`` only 11.41 ps above its func_slow
+       floor as screening predicts it. The downsize costs 9.15 ps and
+       screening passes it at 2.26 ps. In the batch of 48 downsizes that
+       screening passed on that start, two such buffers left five endpoints
+       between 2.26 and 4.66 ps above their floors, inside the 4.75 ps error
+       that the margin was set for. The held round above routed the other
+       one, ``place823``.
+     - high
+     - Read the margin as screening reads slack. For every endpoint in the
+       cell's fan-out, take acceptance's start slack plus the main session's
+       change less the endpoint's floor, in each scene, and require the
+       least of these to reach the margin. The removal bar needs the same
+       change.
+     - no test yet
+   * - 7
+     - Even when it is read as screening reads slack, the margin is checked
+       before any edit, and screening then lets the edit take its endpoints
+       down to the floor. At the slow corner a downsize on the reduced start
+       can cost tens of picoseconds through the cell (49.34 ps for
+       ``_11296_``, AOI21x1 to AOI21xp33). Of 271 candidates tried whose
+       fan-out endpoints were all at least 15 ps above their floors, 21
+       leave one between 0 and 4.75 ps above it when downsized alone, and
+       each passes screening's setup check. For example ``_12001_`` (NAND2x1
+       to NAND2xp33) takes ``g_row[1].g_col[0].u_pe.product[15]`` from
+       17.94 ps to 0.07 ps above its div_slow floor. The errors of several edits in one cone add up
+       besides, as with the downsize and two removals behind the release
+       round's worst endpoints.
+     - high
+     - Screening judges every endpoint whose cone holds a resized or merged
+       net against its floor plus a wire guard of 5 ps (the 4.75 ps error
+       rounded up). The margin can stay as a first filter.
+     - no test yet
+   * - 8
+     - Repair edits take no margin, but a hold row's edits slow their paths
+       on purpose. A hold row downsizes a cell on the early path of an
+       endpoint at -1.5 ps of hold. The same cell lies on a setup path
+       1.2 ps above its floor, and screening costs the downsize 1.0 ps
+       there and passes it at 0.2 ps. The downsized cell's nets are judged
+       as a routine downsize's are, with the error of up to 4.75 ps that the
+       margin covers, and the setup path can reach acceptance 4.5 ps under
+       its floor. A routine downsize of the same cell would never have been
+       a candidate.
+     - medium
+     - A hold row's downsizes, and its upsizes of a load, keep
+       ``footprint_margin`` of setup slack through the cell and through the
+       driver of the net that they load, read as in row 6. A slew or
+       capacitance upsize speeds its own net and needs none there.
+     - no test yet
+   * - 9
+     - Ordering the rows upstream first does not help when the upstream row
+       ends in a promotion, because a promotion is not estimated in the main
+       session. In
+       the release run the reset net's INVx1 driver broke setup elsewhere at
+       INVx2 (40.95 ps against a floor of 42.13 ps), so the larger sizes were
+       skipped and the row ended with the promotion of the net. The row of
+       ``place9036``, which the reset net feeds, now runs after it, but
+       every size of that buffer still worsens the reset net's own slew
+       violations in screening and is refused for slew, as in the release
+       run. The order changes nothing in the case that it was made for. A
+       slew refusal does not stop the larger sizes either, and each of them
+       still costs a screening of about 10 s.
+     - high
+     - Once a row ends in a promotion, the promoted net is estimated on the
+       promotion pair's RC in the main session, as a removal's merged net
+       already is, so that the rows downstream are screened against the
+       promoted net.
+     - no test yet
+   * - 10
+     - Screening floors stay the start's for the whole round, so a later row
+       can take back what a hold row gained. An endpoint starts at -2.0 ps
+       of hold at func_fast, which the Vt phase could not mend. Its hold row
+       downsizes a cell on its early path and reaches +3.0 ps. The slew row
+       that follows upsizes the INVx1 driver of a net on the same early
+       path, whose faster transition takes 4.0 ps off that path. The
+       endpoint falls to -1.0 ps, which is above its screening floor of
+       -2.0 ps and above the round's re-based floor, and screening and
+       acceptance both pass. The violation stays open while its try is
+       recorded as ``kept`` at +3.00.
+     - medium
+     - Once a row is kept, its violation's predicted figure, capped at the
+       row's aim, becomes that violation's floor for the rest of the round's
+       screening. Slew and capacitance rows are already protected this way
+       by the electrical check.
+     - no test yet
+   * - 11
+     - A marker pass drops the blamed edits and routes the rest without
+       screening them again, although removals were screened with the
+       round's downsizes in place. An endpoint has +6.0 ps of hold at
+       func_fast. A downsize two stages up its early path adds 2.5 ps, and
+       the removal of a buffer on the same path takes 5.0 ps off. Screening
+       passes the pair at +3.5 ps against a floor of 3.0 ps. A new
+       marker at the downsize drops it, the next route keeps the removal,
+       and the endpoint reaches acceptance at +1.0 ps, under its floor.
+       Once a marker pass has run, a revert round no longer fits in the
+       budget (row 15), and only mending can keep the round.
+     - medium
+     - Before the next pass, screen the remaining edits once more in the
+       main session and drop the ones that now fail, each removal with its
+       promotion.
+     - no test yet
+   * - 12
+     - New markers that are left after the last pass have no failing cone.
+       The revert round as the specification gives it drops only the
+       failing cones' edits, so it would route the same edits into the same
+       markers, and the code keeps none of the round's edits instead. In the
+       release run 4 new markers after the third route cost all 117 edits
+       of the round.
+     - medium
+     - When new markers remain after the last pass, the revert round drops
+       the edits that those markers blame together with the failing cones'
+       edits and keeps the others. It still starts only where its budget
+       check allows.
+     - no test yet
+   * - 13
+     - Marker blame keeps one edit per freed net, but a slew row can keep a
+       driver size that does not clear its net and then promote the same
+       net as well. Two edits then free that net. A new marker on that net drops the
+       promotion only. The next pass routes the net again for the upsize,
+       and a second marker there uses up the last pass.
+     - low
+     - Map each freed net to every edit that frees it and drop them all.
+     - no test yet
+   * - 14
+     - With ``hold_nets`` 2 every net is either held or freed, and every
+       freed net's wire is destroyed before the route. A pin-access stop
+       (DRT-1231) at a freed net's pin therefore finds no wire to destroy,
+       the child fails with nothing left to free, and the footprint phase
+       routes the whole round again without the edits on that net, once and
+       with no budget check. On the reduced tile ``_11322_/B`` had no access
+       point in every route that computed access afresh, and any edit that
+       frees its net would stop the round this way.
+     - medium
+     - Detach the freed nets' wires instead of destroying them. At a stop on
+       a freed net's pin, the child drops the resize that freed the net,
+       gives the cell its master and origin back and the net its own wire,
+       holds that net and routes once more. A removal still goes to the
+       phase's second try.
+     - no test yet
+   * - 15
+     - After removal screening ended at 54 minutes, the release run spent
+       1,606 s on the start's markers, three routes with their marker reads,
+       extraction and acceptance, which leaves about 390 s a route once the
+       77 s marker reads and about 120 s of extraction and acceptance are
+       taken out. With about 60 s a route for holding every net, a round with
+       its two marker passes takes about 28 minutes rather than 20 to 25, and
+       the usual run ends at about 90 minutes with 3 minutes for extraction
+       and acceptance, 4 for mending and 1 for the outputs. Neither a marker
+       pass nor the second try after a pin-access stop (row 14) checks the
+       budget. A stop in the first route ends the run at about 97 minutes,
+       and one in the last pass at about 114.
+     - medium
+     - Start a marker pass, or a round after a pin-access stop, only if a
+       route as long as the round's last one, with extraction, acceptance
+       and the outputs, ends within the budget, and otherwise keep the last
+       accepted checkpoint. The specification's Run time section should give
+       28 minutes for a round with its passes.
+     - no test yet
