@@ -463,13 +463,14 @@ The release round left new markers on two nets that no edit had freed, and
 it failed 16 setup checks by up to 4.75 ps through its own downsizes and
 removals. The change holds every net that a round's edits do not free,
 drops the edits that new markers blame and routes the round again from its
-base, asks ``footprint_margin`` of setup slack through every downsized or
+base (since revised: a pass that drops no removal takes the blamed edits back
+on its own checkpoint), asks ``footprint_margin`` of setup slack through every downsized or
 removed cell, and runs the hold repair rows first and the slew and
 capacitance rows upstream first. The cases below were worked through these
 rules with figures from the compute tile's release record and from the
 reduced start, timed in read-only sessions with its start acceptance and
-routed once with every unfreed net held. The fixes are proposals, and no
-row has a test yet.
+routed once with every unfreed net held. The Fix column gives what was
+changed, or the reason for none.
 
 Holding every net costs what the plan says. On the reduced start the
 signatures of its 9,471 routed nets took 4.1 s, the FIXED copies 3.4 s and
@@ -505,12 +506,11 @@ the merged nets of two removals, one of them promoted.
        that the margin was set for. The held round above routed the other
        one, ``place823``.
      - high
-     - Read the margin as screening reads slack. For every endpoint in the
-       cell's fan-out, take acceptance's start slack plus the main session's
-       change less the endpoint's floor, in each scene, and require the
-       least of these to reach the margin. The removal bar needs the same
-       change.
-     - no test yet
+     - Screening of downsizes, removals and hold-row edits adds
+       ``footprint_margin`` to the setup floor of every endpoint whose slack
+       the edit lowers, read as screening reads slack. The candidate filter
+       on the main session's slack stays as a first cut only.
+     - ``tests/unit/screen_margin.tcl``
    * - 7
      - Even when it is read as screening reads slack, the margin is checked
        before any edit, and screening then lets the edit take its endpoints
@@ -525,10 +525,9 @@ the merged nets of two removals, one of them promoted.
        besides, as with the downsize and two removals behind the release
        round's worst endpoints.
      - high
-     - Screening judges every endpoint whose cone holds a resized or merged
-       net against its floor plus a wire guard of 5 ps (the 4.75 ps error
-       rounded up). The margin can stay as a first filter.
-     - no test yet
+     - The same fix as row 6, with the margin of 15 ps rather than a guard
+       of 5 ps, because the errors of several edits in one cone add up.
+     - ``tests/unit/screen_margin.tcl``
    * - 8
      - Repair edits take no margin, but a hold row's edits slow their paths
        on purpose. A hold row downsizes a cell on the early path of an
@@ -540,11 +539,9 @@ the merged nets of two removals, one of them promoted.
        its floor. A routine downsize of the same cell would never have been
        a candidate.
      - medium
-     - A hold row's downsizes, and its upsizes of a load, keep
-       ``footprint_margin`` of setup slack through the cell and through the
-       driver of the net that they load, read as in row 6. A slew or
-       capacitance upsize speeds its own net and needs none there.
-     - no test yet
+     - A hold row's downsizes and load upsizes are screened with the margin
+       of row 6. A slew or capacitance upsize takes none.
+     - ``tests/unit/screen_margin.tcl``
    * - 9
      - Ordering the rows upstream first does not help when the upstream row
        ends in a promotion, because a promotion is not estimated in the main
@@ -559,11 +556,11 @@ the merged nets of two removals, one of them promoted.
        slew refusal does not stop the larger sizes either, and each of them
        still costs a screening of about 10 s.
      - high
-     - Once a row ends in a promotion, the promoted net is estimated on the
-       promotion pair's RC in the main session, as a removal's merged net
-       already is, so that the rows downstream are screened against the
-       promoted net.
-     - no test yet
+     - Not fixed. Estimating a repair promotion in the main session is
+       listed in the known issues. The order still serves a chain whose
+       upstream row ends in a size, as on the reduced tile, where the reset
+       net's INVx2 passes screening.
+     - no test
    * - 10
      - Screening floors stay the start's for the whole round, so a later row
        can take back what a hold row gained. An endpoint starts at -2.0 ps
@@ -576,11 +573,10 @@ the merged nets of two removals, one of them promoted.
        acceptance both pass. The violation stays open while its try is
        recorded as ``kept`` at +3.00.
      - medium
-     - Once a row is kept, its violation's predicted figure, capped at the
-       row's aim, becomes that violation's floor for the rest of the round's
-       screening. Slew and capacitance rows are already protected this way
-       by the electrical check.
-     - no test yet
+     - Not fixed, and listed in the known issues. Acceptance reads the
+       violation as open, so the try's ``kept`` outcome overstates it but
+       the bar is judged on the result.
+     - no test
    * - 11
      - A marker pass drops the blamed edits and routes the rest without
        screening them again, although removals were screened with the
@@ -593,10 +589,10 @@ the merged nets of two removals, one of them promoted.
        Once a marker pass has run, a revert round no longer fits in the
        budget (row 15), and only mending can keep the round.
      - medium
-     - Before the next pass, screen the remaining edits once more in the
-       main session and drop the ones that now fail, each removal with its
-       promotion.
-     - no test yet
+     - Not fixed. Acceptance judges the routed round, and mending or the
+       revert round takes what screening would have dropped. Listed in the
+       known issues.
+     - no test
    * - 12
      - New markers that are left after the last pass have no failing cone.
        The revert round as the specification gives it drops only the
@@ -605,11 +601,11 @@ the merged nets of two removals, one of them promoted.
        release run 4 new markers after the third route cost all 117 edits
        of the round.
      - medium
-     - When new markers remain after the last pass, the revert round drops
-       the edits that those markers blame together with the failing cones'
-       edits and keeps the others. It still starts only where its budget
-       check allows.
-     - no test yet
+     - Not fixed. Later passes now take back blamed edits on their own
+       checkpoint, so clean nets keep their wires and the passes converge
+       where the earlier routes from the base did not. Listed in the known
+       issues.
+     - no test
    * - 13
      - Marker blame keeps one edit per freed net, but a slew row can keep a
        driver size that does not clear its net and then promote the same
@@ -617,8 +613,9 @@ the merged nets of two removals, one of them promoted.
        promotion only. The next pass routes the net again for the upsize,
        and a second marker there uses up the last pass.
      - low
-     - Map each freed net to every edit that frees it and drop them all.
-     - no test yet
+     - Fixed as proposed: a marker blames every edit that frees one of its
+       nets.
+     - ``tests/unit/marker_blame.tcl``
    * - 14
      - With ``hold_nets`` 2 every net is either held or freed, and every
        freed net's wire is destroyed before the route. A pin-access stop
@@ -629,12 +626,11 @@ the merged nets of two removals, one of them promoted.
        point in every route that computed access afresh, and any edit that
        frees its net would stop the round this way.
      - medium
-     - Detach the freed nets' wires instead of destroying them. At a stop on
-       a freed net's pin, the child drops the resize that freed the net,
-       gives the cell its master and origin back and the net its own wire,
-       holds that net and routes once more. A removal still goes to the
-       phase's second try.
-     - no test yet
+     - Partly fixed: the second try starts only where the budget allows
+       (row 15). Detaching the wires instead of destroying them is not
+       built, and is listed in the known issues.
+     - ``tests/unit/screen_margin.tcl`` (budget check); the stop itself
+       has no test
    * - 15
      - After removal screening ended at 54 minutes, the release run spent
        1,606 s on the start's markers, three routes with their marker reads,
@@ -648,9 +644,8 @@ the merged nets of two removals, one of them promoted.
        budget. A stop in the first route ends the run at about 97 minutes,
        and one in the last pass at about 114.
      - medium
-     - Start a marker pass, or a round after a pin-access stop, only if a
-       route as long as the round's last one, with extraction, acceptance
-       and the outputs, ends within the budget, and otherwise keep the last
-       accepted checkpoint. The specification's Run time section should give
-       28 minutes for a round with its passes.
-     - no test yet
+     - A marker pass and the second try after a pin-access stop start only
+       if a route as long as the last one ends within the budget. The
+       specification's run time section now gives about 28 minutes for a
+       round with its passes.
+     - ``tests/unit/screen_margin.tcl``

@@ -375,9 +375,16 @@ resistance and capacitance among the routing layers for setup and slew, the
 lowest for hold. The screened edits are spread so that no two touch the same
 net, and no edit touches a held net (see Held nets) except a repair edit.
 
-A downsize or removal is a candidate only where the worst setup slack
-through the cell, in the main session, is at least ``footprint_margin``
-above the slack floor. For a removal the worst slack through the driver of
+Screening of downsizes, removals and the edits of hold repair rows takes
+``footprint_margin`` on top of the setup floor of every endpoint whose
+setup slack the edit lowers, read as screening reads slack (acceptance's
+start slack plus the main session's change since the Vt phase ended). An
+endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
+slew or capacitance upsize speeds its own net and takes no margin.
+
+As a first filter, a downsize or removal is a candidate only where the
+worst setup slack through the cell, in the main session, is at least
+``footprint_margin`` above the slack floor. For a removal the worst slack through the driver of
 its input net counts too, because the merged net loads that driver for
 every path through it. A buffer below the margin is listed as ``setup``
 with that slack. The wire estimates of a resized or merged net were off by up to
@@ -385,6 +392,11 @@ with that slack. The wire estimates of a resized or merged net were off by up to
 fell under their floors, all with a downsize or removal in their cones that
 screening had passed), while Vt swaps change no wire. A margin of 15 ps
 keeps those edits off every path within three times that error of the floor.
+The filter alone is not enough. The main session's absolute slack lies more
+than 50 ps above acceptance at 382 of the reduced start's 1,261 endpoints,
+and a downsize can cost tens of picoseconds (49.34 ps for an AOI21x1 to
+AOI21xp33 there), so 21 of 271 downsizes whose endpoints all started 15 ps
+above their floors ended within 4.75 ps of them.
 On the reduced tile the first trial, which read only the slack through the
 removed buffer, let a removal through whose merged net (43 fF after the
 round) slowed a sibling repeater's path to the SRAM address registers by
@@ -661,11 +673,16 @@ special, and wrote a wire on every held net.
 
 A marker is new when no marker of the start has the same rule, layer and
 box. A round that adds one marker and removes another therefore fails. A
-new marker blames the edit that freed one of its nets. A marker on no freed
+new marker blames every edit that freed one of its nets (a slew row can both
+upsize a driver and promote its net). A marker on no freed
 net blames every resized or removed cell within ``access_sites`` sites of
 its box. The removal of a buffer and the promotion of its merged net are
 dropped together, and upsizes that the remaining edits no longer pay for go
 as in the revert round.
+
+A later pass starts only if a route as long as the last one ends within
+the time budget, and so does the second try of a round that stopped on a
+pin it could not reach.
 
 The next pass starts from the pass's own checkpoint, so that every net that
 routed clean keeps its wire and is held. It resizes each dropped cell back
@@ -1039,10 +1056,12 @@ The compute tile runs with a 90-minute budget on 15 cores. Reading, the
 extraction check and the start acceptance take about 4 minutes. The Vt phase
 starts no batch after 40.5 minutes (``vt_budget_share``), and its
 acceptance takes about one more. Downsize screening, the repair rows and
-removal screening end by 54 minutes (``screen_budget_share``). One reroute
-round with its marker passes then takes 20 to 25 minutes, extraction and
-acceptance about 3, mending by Vt about 4, and the outputs 1. That gives
-about 85 minutes in the usual case. The revert round starts only if a round
-as long as the first ends within the 90 minutes, so the worst case stays
-near the budget. The release run took 82 minutes (run records, compute
+removal screening end by 54 minutes (``screen_budget_share``). A route of
+the round takes about 8 minutes (6.5 of detailed route, one of holding every
+other net, and the marker count), so a round with its two marker passes
+takes about 28 minutes, extraction and acceptance about 3, mending by Vt
+about 4, and the outputs 1. That gives about 90 minutes in the usual case.
+A marker pass, the second try after a pin-access stop and the revert round
+each start only if a route as long as the last one ends within the
+90 minutes, so the worst case stays near the budget. The release run took 82 minutes (run records, compute
 tile release).

@@ -256,9 +256,14 @@ proc ::reclaim::with_held {held more freed} {
 proc ::reclaim::marker_edits {marker freed edits} {
     set blamed {}
     foreach name [lindex $marker 3] {
-        if {[dict exists $freed $name]} { lappend blamed [dict get $freed $name] }
+        if {![dict exists $freed $name]} { continue }
+
+        # an upsize and a promotion can free the same net
+        foreach edit $edits {
+            if {[dict exists [freed_nets [list $edit]] $name] && $edit ni $blamed} { lappend blamed $edit }
+        }
     }
-    if {[llength $blamed]} { return [lsort -unique $blamed] }
+    if {[llength $blamed]} { return $blamed }
     if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [lindex $marker 2] -> x0 y0 x1 y1]} {
         return {}
     }
@@ -287,6 +292,7 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
     set from $base
     set pass_edits $edits
     for {set pass 0} {1} {incr pass} {
+        set pass_started [clock milliseconds]
         set pass_tag [expr {$pass ? "${tag}_pass$pass" : $tag}]
         set freed [dict keys [freed_nets $pass_edits]]
         set held [with_held [held_nets $freed] $more_held $freed]
@@ -312,6 +318,10 @@ proc ::reclaim::route_round {base edits work tag start_markers {more_held {}}} {
         set new [new_markers $start_markers $markers]
         note "$pass_tag: [llength $markers] markers against [llength $start_markers] at the start, [llength $new] new ([rule_counts $new])"
         if {![llength $new] || $pass >= [setting marker_passes]} { break }
+        if {![round_fits [expr {[clock milliseconds] - $pass_started}]]} {
+            note "$tag: another pass would end past the time budget"
+            break
+        }
 
         # the next pass
         set freed_edits [freed_nets $edits]
@@ -478,12 +488,18 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set batch $first_batch
     set started [clock milliseconds]
     set targets [repair_targets $current]
-    set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
-    lappend edits {*}[repair_violations $batch $edits $targets]
+    variable screen_reference [main_slacks]
+    variable screen_margin [setting footprint_margin]
+    try {
+        set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
+        lappend edits {*}[repair_violations $batch $edits $targets]
 
-    # buffer and hold-cell removals, screened with the downsizes and repair
-    # edits in place
-    lappend edits {*}[screen_removals $batch $edits]
+        # buffer and hold-cell removals, screened with the downsizes and
+        # repair edits in place
+        lappend edits {*}[screen_removals $batch $edits]
+    } finally {
+        set screen_margin 0.0
+    }
     if {![llength $edits]} { return [list $base $current {}] }
     set tried [llength $edits]
 
@@ -504,7 +520,8 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
             note "$tag: reroute failed ($routed)"
             record_round $tag $edits [llength $start_markers] [reroute_result $work $tag] {} "" 0
             set kept [edits_clear_of_stops $edits [file join $work $tag.reroute.log]]
-            if {!$dropped && [llength $kept] && [llength $kept] < [llength $edits]} {
+            if {!$dropped && [llength $kept] && [llength $kept] < [llength $edits]
+                    && [round_fits [expr {[clock milliseconds] - $round_started}]]} {
                 note "$tag: dropping [expr {[llength $edits] - [llength $kept]}] edits on the nets of pins that the router could not reach"
                 set edits [balance_area $kept]
                 set dropped 1

@@ -279,7 +279,16 @@ proc ::reclaim::try_resize {key start edit label batch} {
     lassign $edit - name from to
     set before [repair_figure $key $start]
     set ledger $area_ledger
-    lassign [screen_upsize $name $to $batch] outcome figure
+
+    # A slew or capacitance upsize speeds its own net, and its violation is
+    # often on a near-critical path, so it takes no screening margin.
+    set margin $::reclaim::screen_margin
+    if {[lindex $key 0] ne "hold"} { set ::reclaim::screen_margin 0.0 }
+    try {
+        lassign [screen_upsize $name $to $batch] outcome figure
+    } finally {
+        set ::reclaim::screen_margin $margin
+    }
     if {$outcome eq "kept"} {
         set figure [repair_figure $key $start]
         if {$figure <= $before + 0.001} {
@@ -465,11 +474,12 @@ proc ::reclaim::repair_freed_nets {} {
     return [dict keys $nets]
 }
 
-proc ::reclaim::set_try_outcome {entry outcome} {
+proc ::reclaim::set_try_outcome {entry outcome {figure ""}} {
     variable repair_tries
     set key [dict get $entry key]
     set tries [dict get $repair_tries $key]
     lset tries [dict get $entry index] 3 $outcome
+    if {$figure ne ""} { lset tries [dict get $entry index] 2 $figure }
     dict set repair_tries $key $tries
 }
 
@@ -494,9 +504,9 @@ proc ::reclaim::balance_area {edits} {
     foreach item [lsort -real -index 1 $ranked] {
         if {$added <= $freed + 1e-9} { break }
         set entry [lindex $item 0]
+        set_try_outcome $entry area [format %.5f [expr {$added - $freed}]]
         set added [expr {$added - [edit_area [dict get $entry edit]]}]
         lappend dropped [dict get $entry edit]
-        set_try_outcome $entry area
     }
     note "area: [llength $dropped] upsizes dropped to keep the area within what the kept edits free"
     set kept {}

@@ -1,6 +1,8 @@
 # Vt phase: ranked up-swaps, screening, undo on failing paths
 
 namespace eval ::reclaim {
+    variable screen_margin 0.0
+    variable screen_reference [dict create]
     variable swaps [dict create]
     variable start_main [dict create]
     variable start_accept [dict create]
@@ -54,9 +56,21 @@ proc ::reclaim::pin_slacks {pin_name} {
 proc ::reclaim::screen_endpoint {pin_name now} {
     variable start_main
     variable start_accept
+    variable screen_margin
+    variable screen_reference
     if {![dict exists $start_main $pin_name]} { return {} }
     lassign [dict get $start_main $pin_name] main_setup main_hold
     lassign $now setup hold
+
+    # Footprint edits must stay screen_margin above the floor wherever they
+    # take setup slack, since their wire estimates can be ps off.
+    set margin 0.0
+    if {$screen_margin > 0 && [dict exists $screen_reference $pin_name]} {
+        set reference [lindex [dict get $screen_reference $pin_name] 0]
+        if {$reference ne "inf" && ($setup eq "inf" ? 0 : $setup < $reference - $::reclaim::slack_epsilon)} {
+            set margin $screen_margin
+        }
+    }
     set failures {}
     dict for {scene data} $start_accept {
         set points [dict get $data endpoints]
@@ -65,7 +79,7 @@ proc ::reclaim::screen_endpoint {pin_name now} {
         set wns [scene_wns_for_floor $scene [dict get $data summary]]
         if {$start_setup ne "inf" && $main_setup ne "inf"} {
             set predicted [expr {$setup eq "inf" ? -1e9 : $start_setup + ($setup - $main_setup)}]
-            set floor [setup_floor $start_setup $wns 1 0]
+            set floor [expr {[setup_floor $start_setup $wns 1 0] + $margin}]
             if {$predicted < $floor - $::reclaim::slack_epsilon} { lappend failures [list $scene setup $predicted $floor] }
         }
         if {$start_hold ne "inf" && $main_hold ne "inf"} {

@@ -64,6 +64,7 @@ proc ::fake_block {method args} { return [lindex $args 0] }
 proc ::reclaim::instance_nets {inst} { return [list net_$inst] }
 proc ::reclaim::rebased_start {start current} { return {} }
 proc ::reclaim::repair_targets {current} { return {} }
+proc ::reclaim::main_slacks {} { return {} }
 proc ::reclaim::repair_reserved_nets {targets} { return {} }
 proc ::reclaim::screen_downsizes {batch reserved} {
     advance $::fake::screen_ms
