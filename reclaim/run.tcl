@@ -119,6 +119,7 @@ proc ::reclaim::run_body {db_path out work} {
     step_begin start_acceptance
     variable start_accept [accept_scenes $db_path [given_spefs] $work start]
     variable start_main [main_slacks]
+    variable start_electrical [electrical_slacks]
     foreach scene [dict keys $start_accept] {
         set summary [dict get $start_accept $scene summary]
         note [format "start %s: setup WNS %.2f TNS %.2f hold WNS %.2f slew %d cap %d" $scene \
