@@ -30,6 +30,7 @@ tests=(
     "openroad round.tcl"
     "openroad removal.tcl"
     "openroad footprint_margin.tcl"
+    "openroad screen_margin.tcl"
     "openroad repair_order.tcl"
     "openroad vt_targets.tcl"
     "openroad undo_cone.tcl"
