@@ -69,6 +69,27 @@ proc expect_blamed {expected marker edits what} {
     expect_blamed [list [promotion_edit $net]] $marker $edits "a marker on [$net getName] and [$unfreed getName]"
 }
 
+proc has_larger {inst} {
+    return [llength [::reclaim::larger_sizes [[$inst getMaster] getName]]]
+}
+
+# A slew row can upsize a driver and promote its net as well. A marker on
+# that net blames both edits, whichever comes first in the round, and the
+# marker lies beside a cell that no edit moves.
+::unit::test shared_net_blames_upsize_and_promotion {
+    loaded
+    set sized [lindex [spread_cells 1 150 [list $near_cell $far_cell $driver $buffer] has_larger] 0]
+    set net [output_net $sized]
+    set upsize [resize_edit $sized [lindex [::reclaim::larger_sizes [[$sized getMaster] getName]] 0]]
+    set promotion [promotion_edit $net]
+    set others [list [resize_edit $near_cell] [removal_edit $buffer]]
+    set marker [checker_marker [box_beside $far_cell 3 x] [list [$net getName] [$unfreed getName]]]
+    expect_blamed [list $upsize $promotion] $marker [concat $others [list $upsize $promotion]] \
+        "a marker on [$net getName], upsize first"
+    expect_blamed [list $upsize $promotion] $marker [concat [list $promotion] $others [list $upsize]] \
+        "a marker on [$net getName], promotion first"
+}
+
 # markers on no freed net
 
 ::unit::test cell_within_reach_blamed {
