@@ -377,8 +377,9 @@ net, and no edit touches a held net (see Held nets) except a repair edit.
 
 Screening of downsizes, removals and the edits of hold repair rows takes
 ``footprint_margin`` on top of the setup floor of every endpoint whose
-setup slack the edit lowers, read as screening reads slack (acceptance's
-start slack plus the main session's change since the Vt phase ended). An
+setup slack has fallen since the footprint phase began. The prediction is
+read as everywhere in screening, from acceptance's start slack plus the
+main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
 slew or capacitance upsize speeds its own net and takes no margin.
 
