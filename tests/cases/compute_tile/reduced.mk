@@ -5,11 +5,10 @@ export BLOCK_TOP = compute_tile
 export DESIGN_NICKNAME ?= compute_tile_reduced
 export VERILOG_TOP_PARAMS = ROWS 2 COLS 2 ROWS_PER_WMEM 2 COLS_PER_AMEM 2
 export CORE_UTILIZATION ?= 35
-# The flow's recovery at 10 left the reduced start with 23 slow-corner slew
-# violations on its reset net (237 ps against 160), which one size step of
-# the driver does not clear, so CI's judge would fail on the start's own
-# violations. The reduced tile therefore keeps the recovery off.
-export RECOVER_POWER ?= 0
+# The flow's recovery at 10, as on the full tile. It leaves 50 slow-corner
+# slew violations on three nets, the reset net among them, which the tool's
+# repair upsizes clear in its reroute round.
+export RECOVER_POWER ?= 10
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 
 export SETUP_SLACK_MARGIN = 75
