@@ -1,8 +1,8 @@
 # Compute tile, reclaim at full size
 
-Run 5 starts from the new start of `start.md` (the flow's power recovery at
-10, SHA-256 `c3644482...`), and it is the only run that counts for the bars
-from now on. Runs 1 to 4 start from the earlier start with the recovery off
+Runs 5 and 6 start from the new start of `start.md` (the flow's power
+recovery at 10, SHA-256 `c3644482...`), and only runs on that start count
+for the bars from now on. Runs 1 to 4 start from the earlier start with the recovery off
 (SHA-256 `884d5210...`), keep registers at their Vt, and are kept as the
 record of how the tool got here. Every run uses `make reclaim-compute_tile`
 with its 90-minute budget and 15 threads, and is judged by
@@ -10,6 +10,75 @@ with its 90-minute budget and 15 threads, and is judged by
 run. The machine had 15 cores and 47 GB. Run 2's result was judged from a
 second checkout, so its bars were collected again with the judge of commit
 7812a90, which compares the constraint files by content rather than by path.
+
+## Run 6, the held round kept, main session on the code of commit b5f1343
+
+`make -j2 release` in the working checkout, started on the code of commit
+b5f1343: the reroute round holds every net that its edits do not free,
+drops the edits that new markers blame, and downsizes or removes a cell
+only with 15 ps of setup slack through it (and through the driver of a
+removal's input net). The main session read the package at its start. The
+children (reroute, marker count, mending, acceptance) read it when each
+started, by which time the checkout held later commits that changed the
+main session's footprint procedures but none of the children's own. The
+machine was shared with reduced-tile runs and unit tests, and the release
+run of the next section started while its judge ran.
+
+The round was kept. Its first route (245 edits, 515 nets freed, 50,276
+held) left 15 new markers on the nets of five edits. The second route from
+the base without them was clean, with 19 of the start's markers gone. 26
+setup checks failed, by 0.9 ps at worst, all at MAC product registers, and
+39 Vt steps mended them at 284 nW of leakage against the 621 nW that the
+round's edits save.
+
+```
+reclaim: footprint36_0: 480 markers against 484 at the start, 15 new (Metal Spacing 3, Lef58EolKeepOut 10, Min Width 1, Corner Spacing 1)
+reclaim: footprint36_0_pass1: 465 markers against 484 at the start, 0 new ()
+reclaim: footprint36_0: 240 edits, 465 markers with 0 new and 19 gone, 26 failing checks
+reclaim: footprint36_0_mend: 0 failing checks
+reclaim: footprint36_0_mend: the steps add 283755.0 pW of leakage, the edits save 621413.9 pW
+```
+
+| Bar (judge, fresh processes) | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 66.080 (-48.8%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.1 | 42.1 | PASS |
+| Setup TNS (ps) | 0 | 0 | PASS |
+| Hold, capacitance, every scene | 0 | 0 | PASS |
+| Max slew violations, SS / FF / TT, each mode | 78 / 36 / 55 | 26 / 18 / 4 | FAIL |
+| Standard-cell area (um2) | 5,913.983 | 5,905.512 | PASS |
+| DRC beyond stock rules, router markers | 0, 0 | 0, 0 | PASS |
+| Legal, logic equal, frozen | pass | pass | PASS |
+
+The round kept 192 downsizes, 38 buffer removals, 8 promotions and two
+repair upsizes (`_68860_` INVx1 to INVx2 and `_68865_` NOR2x1 to NOR2x2,
+which cleared their nets' 10 slow-corner pins). The promotion of `net7737`,
+whose BUFx24 SLVT driver has no larger size or lower Vt, cleared its 34
+slow-corner pins and 18 of its 36 fast-corner ones. The 26 slow-corner pins
+left are the reset net `core_rst_n` (13), whose INVx2 broke setup elsewhere
+at 41.19 ps against a floor of 42.13 ps, and the buffer `place9036` that it
+feeds (13), whose every size was refused because it made the reset net's
+own violation, mended by Vt from -109.38 to -29.40 ps, 0.05 ps worse. The
+second refusal is fixed in commit 423bb1d (a repair may take an open
+violation back to its start figure, as the round's judge allows).
+
+| Step | Seconds |
+|---|---|
+| Read, extraction check | 125 |
+| Start acceptance | 93 |
+| Vt phase | 2,224 |
+| Vt acceptance | 63 |
+| Footprint phase (screening, two routes, mending) | 2,674 |
+| Finish | 46 |
+| Total | 5,224 (87 minutes) |
+
+The detailed routes took 736 s and 447 s with the machine shared, against
+391 s for the earlier release round's 119 edits. The processes of the
+target peaked at 36.9 GiB, during the start checkpoint's marker count. The
+no-edit replay was stopped by the kernel's out-of-memory killer in its own
+marker count (32 GB), while the release run and a CI rehearsal shared the
+machine, so this run has no measured rerun noise; its WNS rose by 1.0 ps,
+so the bar holds at any noise up to that.
 
 ## Release attempts 1 and 2, stopped
 
