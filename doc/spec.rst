@@ -478,9 +478,10 @@ screened like any edit:
        next larger size of a load on the early path's last net, whose larger
        input pin slows that net
 
-A repair edit is screened like any edit, except that a slew or capacitance
-violation still open may go back as far as its start figure, as the round's
-judge allows (see Judging a round). At full size every size of the buffer
+A repair edit, like a Vt step of the start repair or of mending, is
+screened like any edit, except that a slew or capacitance violation still
+open may go back as far as its start figure, as the round's judge allows
+(see Judging a round). At full size every size of the buffer
 behind the reset net was refused for making the reset net's own violation,
 which the Vt phase had taken from -109.38 ps to -29.40 ps, 0.05 ps worse.
 

@@ -189,8 +189,9 @@ proc ::reclaim::repair_swap {name to batch} {
 # One screened step, {broken_check predicted}. Endpoints already under their
 # floor in baseline fail the step only if it makes them worse.
 proc ::reclaim::repair_step {name to batch {baseline {}}} {
+    variable electrical_targets
     set neighbours [electrical_neighbours $name]
-    set before_main [electrical_slacks]
+    set before_main [start_bounded [electrical_slacks]]
     set before [predicted_electrical $neighbours]
     set previous [repair_swap $name $to $batch]
 
@@ -200,11 +201,14 @@ proc ::reclaim::repair_step {name to batch {baseline {}}} {
     if {[llength $damage]} { set verdict [lindex $damage 0] }
     if {$verdict eq ""} {
         set after [predicted_electrical $neighbours]
-        # a figure the main session does not report fails the step
+        # A figure the main session does not report fails the step. An open
+        # violation may go back as far as its start figure.
         dict for {key scenes} $after {
             dict for {scene slack} $scenes {
                 set was [dict get $before $key $scene]
-                if {$slack eq "unknown" || $was eq "unknown" || $slack < $was - 0.001} { set verdict [lindex $key 0] }
+                if {$slack eq "unknown" || $was eq "unknown"} { set verdict [lindex $key 0]; continue }
+                set floor [expr {min($was, [dict get $electrical_targets $key accept $scene])}]
+                if {$slack < $floor - 0.001} { set verdict [lindex $key 0] }
             }
         }
     }
