@@ -185,9 +185,50 @@ proc find_hold_case {} {
     return [lindex $ranked 0]
 }
 
+# pins over their max slew or capacitance, {scene kind pin} -> slack
+proc electrical_violators {} {
+    set found [dict create]
+    foreach kind {slew capacitance} {
+        set pins [dict create]
+        foreach scene [::reclaim::scene_names] {
+            utl::redirectStringBegin
+            report_check_types -max_$kind -scenes $scene -violators
+            set text [utl::redirectStringEnd]
+            foreach line [split $text "\n"] {
+                if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+                    dict set found [list $scene $kind $pin] $slack
+                    dict set pins $pin 1
+                }
+            }
+        }
+        set count [expr {$kind eq "slew" ? [sta::max_slew_violation_count] : [sta::max_capacitance_violation_count]}]
+        if {[dict size $pins] != $count} {
+            error "the max $kind reports name [dict size $pins] violating pins, the timer counts $count"
+        }
+    }
+    return $found
+}
+
+# violations that a step of name to master opens or worsens, in any scene
+proc worsened_violations {name master} {
+    set before [electrical_violators]
+    set from [master_of $name]
+    ::reclaim::swap_master $name $master
+    set after [electrical_violators]
+    ::reclaim::swap_master $name $from
+    set worse {}
+    dict for {key slack} $after {
+        if {![dict exists $before $key] || $slack < [dict get $before $key] - 1e-6} { lappend worse $key }
+    }
+    return $worse
+}
+
 # The slew case is the pin with the highest slow-corner slew whose net's
 # driver gains 1 ps or more there from one step down, a step that screening
-# keeps.
+# keeps. The step must also leave every slew and capacitance violation of the
+# start as it was or better, because mending refuses a step that takes one
+# past its start figure. A buffer fed by a violating reset net fails this,
+# since the lower flavour's larger input pin slows the reset net further.
 proc find_slew_case {} {
     set scene [scene_of_role slow]
     utl::redirectStringBegin
@@ -212,13 +253,18 @@ proc find_slew_case {} {
         ::reclaim::swap_master $driver $master
         set gain [expr {$after - $slack}]
         if {$gain < 1.0 || ![passes_screening $driver down]} { continue }
+        set worse [worsened_violations $driver $lower]
+        if {[llength $worse]} {
+            puts "slew case: $driver to $lower passed over, it worsens [llength $worse] violations, first [lindex $worse 0]"
+            continue
+        }
         set output ""
         foreach iterm [[[ord::get_db_block] findInst $driver] getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set output [get_full_name [sta::find_pin [$iterm getName]]] }
         }
         return [dict create pin $pin scene $scene driver $driver master $master lower $lower gain $gain output $output]
     }
-    error "no data net in the start has a driver whose one step down gains 1 ps of slew"
+    error "no data net in the start has a driver whose one step down gains 1 ps of slew and worsens no other violation"
 }
 
 # The missing case is a register endpoint whose data net is driven by a cell
