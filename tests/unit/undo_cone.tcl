@@ -289,7 +289,7 @@ proc stopping_case {pin_name path_swaps} {
         if {![llength $worst] || $loss > [lindex $worst 1]} { set worst [list $entry $loss] }
     }
     lassign $worst hurting loss
-    if {$loss < 0.05} { error "no path swap costs $pin_name 0.05 ps or more" }
+    if {$loss < 1.0} { error "no path swap costs $pin_name 1 ps or more" }
 
     set path [worst_path $pin_name]
     set on_path [dict create]
@@ -518,6 +518,10 @@ proc loaded {} {
 }
 
 # Undoing stops once the endpoint passes, so the dearer sibling swaps stay.
+# The endpoint's start slack is set so that the batch misses the floor by
+# 0.1 ps at most. A larger miss can exceed the path swap's estimated loss,
+# which leaves out the slew its step adds downstream, and the next swap is
+# then undone before the first check, as the grouping rule allows.
 ::unit::test screening_stops_once_passing {
     loaded
     restore_all
@@ -532,11 +536,23 @@ proc loaded {} {
         lappend candidates [list $name $from $to $saving]
         set saving [expr {$saving + 1.0}]
     }
-    ::reclaim::vt_batch 3 $candidates
 
-    set problems [check_undone [list [dict get $case hurting]] "path cell"]
-    lappend problems {*}[check_kept [dict get $case helping] "sibling load"]
-    restore_all
+    set change [expr {[slack_with $endpoint [concat [list [dict get $case hurting]] [dict get $case helping]]]
+        - [lindex [dict get $::reclaim::start_main $endpoint] 0]}]
+    set wns [dict get $::reclaim::start_accept func_slow summary setup_wns_ps]
+    set start [expr {max($wns, 0.0) + [::reclaim::setting setup_guard] - 0.1 - $change}]
+    set saved [dict get $::reclaim::start_accept func_slow endpoints $endpoint]
+    try {
+        dict set ::reclaim::start_accept func_slow endpoints $endpoint [lreplace $saved 0 0 $start]
+        ::reclaim::vt_batch 3 $candidates
+        set problems [check_undone [list [dict get $case hurting]] "path cell"]
+        lappend problems {*}[check_kept [dict get $case helping] "sibling load"]
+        set failures [::reclaim::screen_endpoint $endpoint [::reclaim::pin_slacks $endpoint]]
+        if {[llength $failures]} { lappend problems "the endpoint still fails: $failures" }
+    } finally {
+        dict set ::reclaim::start_accept func_slow endpoints $endpoint $saved
+        restore_all
+    }
     if {[llength $problems]} { ::unit::fail "endpoint $endpoint: [join $problems {; }]" }
 }
 
