@@ -507,7 +507,7 @@ the merged nets of two removals, one of them promoted.
        one, ``place823``.
      - high
      - Screening of downsizes, removals and hold-row edits adds
-       ``footprint_margin`` to the setup floor of every endpoint whose slack
+       ``wire_guard`` (2 ps) to the setup floor of every endpoint whose slack
        the edit lowers, read as screening reads slack. The candidate filter
        on the main session's slack stays as a first cut only.
      - ``tests/unit/screen_margin.tcl``
@@ -525,8 +525,9 @@ the merged nets of two removals, one of them promoted.
        besides, as with the downsize and two removals behind the release
        round's worst endpoints.
      - high
-     - The same fix as row 6, with the margin of 15 ps rather than a guard
-       of 5 ps, because the errors of several edits in one cone add up.
+     - The same fix as row 6. A guard of 15 ps refused every downsize on
+       the reduced tile, and 2 ps is twice the worst miss of the first round
+       that held every unfreed net (0.9 ps, full tile, run 6).
      - ``tests/unit/screen_margin.tcl``
    * - 8
      - Repair edits take no margin, but a hold row's edits slow their paths
@@ -539,7 +540,7 @@ the merged nets of two removals, one of them promoted.
        its floor. A routine downsize of the same cell would never have been
        a candidate.
      - medium
-     - A hold row's downsizes and load upsizes are screened with the margin
+     - A hold row's downsizes and load upsizes are screened with the guard
        of row 6. A slew or capacitance upsize takes none.
      - ``tests/unit/screen_margin.tcl``
    * - 9

@@ -376,12 +376,20 @@ lowest for hold. The screened edits are spread so that no two touch the same
 net, and no edit touches a held net (see Held nets) except a repair edit.
 
 Screening of downsizes, removals and the edits of hold repair rows takes
-``footprint_margin`` on top of the setup floor of every endpoint whose
-setup slack has fallen since the footprint phase began. The prediction is
+``wire_guard`` on top of the setup floor of every endpoint whose setup
+slack has fallen since the footprint phase began. The prediction is
 read as everywhere in screening, from acceptance's start slack plus the
 main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
 slew or capacitance upsize speeds its own net and takes no margin.
+
+The guard covers the wire estimates of resized and merged nets. In run 6
+on the full compute tile, the first to hold every unfreed net, the round's
+26 failing checks were at most 0.9 ps under their floors, and ``wire_guard``
+is twice that, rounded up. At 15 ps the guard refused every downsize on the
+reduced tile (0 of 10, at 5 ps 1 of 10, at 2 ps 2 of 10), because the Vt
+phase leaves many endpoints within a few picoseconds of their floors, and
+the repair upsizes then had no freed area to spend.
 
 As a first filter, a downsize or removal is a candidate only where the
 worst setup slack through the cell, in the main session, is at least
@@ -983,6 +991,10 @@ of every run.
    * - ``footprint_margin``
      - 15 ps
      - slack above the floor that a cell needs to be downsized or removed
+   * - ``wire_guard``
+     - 2 ps
+     - slack above the floor that a downsize, removal or hold-row edit must
+       leave at every endpoint whose slack it lowers
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, 1 only the

@@ -489,7 +489,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set started [clock milliseconds]
     set targets [repair_targets $current]
     variable screen_reference [main_slacks]
-    variable screen_margin [setting footprint_margin]
+    variable screen_margin [setting wire_guard]
     try {
         set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
         lappend edits {*}[repair_violations $batch $edits $targets]

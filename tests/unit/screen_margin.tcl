@@ -260,7 +260,7 @@ proc screening_step {name} {
 
 ::unit::test margin_during_screening_only {
     fresh_settings
-    reclaim_set footprint_margin 12.5
+    reclaim_set wire_guard 12.5
     set reference {r0/D {100.0 50.0}}
     set expected [lmap step {downsizes repairs removals} {list $step 12.5 $reference}]
     ::unit::equal $expected [screening_steps ""] "margin and reference of each screening step"
@@ -514,7 +514,7 @@ proc find_downsize {limit} {
     set ::reclaim::screen_reference $reference
     set ::reclaim::screen_margin 0.0
     set electrical [::reclaim::electrical_slacks]
-    set margin [::reclaim::setting footprint_margin]
+    set margin [::reclaim::setting wire_guard]
     set tried 0
     foreach candidate [lsort -real -index 4 [::reclaim::downsize_candidates]] {
         lassign $candidate name from to
@@ -605,7 +605,7 @@ proc screened_downsizes {} {
 ::unit::test margin_refuses_downsize {
     loaded
     lassign [screened_downsizes] margin edits
-    ::unit::number 15.0 $margin "margin during removal screening"
+    ::unit::number [::reclaim::setting wire_guard] $margin "margin during removal screening"
     ::unit::equal {} $edits "downsizes that passed screening"
     set name [lindex [dict get $found candidate] 0]
     set refusals [lsearch -all -inline -index 0 $::fake::undone $name]
@@ -613,13 +613,13 @@ proc screened_downsizes {} {
     lassign [lindex $refusals 0] - reason figure scene
     ::unit::equal setup $reason "reason of the undo"
     set floor [::reclaim::slack_floor]
-    ::unit::true {[string is double -strict $figure] && $figure >= $floor - 0.005 && $figure < $floor + 15.0} \
+    ::unit::true {[string is double -strict $figure] && $figure >= $floor - 0.005 && $figure < $floor + [::reclaim::setting wire_guard]} \
         "figure '$figure' of the undo lies outside the margin above the floor of $floor ps"
 }
 
 ::unit::test zero_margin_passes_downsize {
     loaded
-    reclaim_set footprint_margin 0
+    reclaim_set wire_guard 0
     lassign [screened_downsizes] margin edits
     ::unit::number 0.0 $margin "margin during removal screening"
     lassign [dict get $found candidate] name from to
