@@ -2,13 +2,61 @@
 
 The reduced tile is the 2 x 2 array with two SRAMs (`reduced.mk`), built by the
 same stock flow, SDCs (740/708 ps), setup margin and committed SRAM placement
-as the full tile, but with the flow's power recovery off. At
-`RECOVER_POWER = 10` its start has 50 slew violations on three nets, the
-reset net among them, and the trial run that the README's known issues
-describe kept neither of its rounds, so CI's judge would have failed on the
-start's own violations. At 0 it has none. The figures below come from `.ci/run` in a
-fresh clone of commit 52c5236, with an empty HOME, on 15 cores shared for its
-first ten minutes with a full-size judge run.
+as the full tile. Since commit 044069d it also takes the flow's power
+recovery at 10, as the full tile does. That start has 50 slow-corner slew
+violations on three nets, the reset net among them, and the tool's round
+now clears them. The sections below the first come from the earlier start
+with the recovery off.
+
+## Trial on the start with the recovery at 10
+
+`bin/reclaim` with `footprint_batch_size 10 threads 4` on the start
+`compute_tile_reduced-e589d17a0a04`, main session on the code of commit
+9834a8c (every unfreed net held, edits at new markers dropped, the 15 ps
+candidate filter, repair rows upstream first, open slew violations judged
+against the worse of their start and Vt figures). The machine was shared
+with the full-size run 6. The judge ran `tclsh flow/judge.tcl run` on the
+start and the result and `bars ... -leakage report`.
+
+The round screened 6 of 10 downsizes, three repair upsizes (INVx1 to INVx2
+on the reset net's driver `_15915_` and on `_08006_`, BUFx2 to BUFx3 on
+`place921`) and 10 removals. Its first route left two new markers. The
+second, from the base without the two edits they blamed, was clean. Ten
+setup checks at MAC product registers failed by up to 0.29 ps, and 12 Vt
+steps mended them at 54 nW against the 70 nW that the edits save, so the
+round was kept.
+
+```
+reclaim: footprint23_0: 152 markers against 154 at the start, 2 new (Min Width 1, Lef58EolKeepOut 1)
+reclaim: footprint23_0_pass1: 150 markers against 154 at the start, 0 new ()
+reclaim: footprint23_0: 21 edits, 150 markers with 0 new and 4 gone, 10 failing checks
+reclaim: footprint23_0_mend: 0 failing checks
+judge: BARS PASS compute_tile_reduced, table in build/judge/compute_tile_reduced/bars.md
+```
+
+| Bar (judge) | Start | Result |
+|---|---|---|
+| Fast-corner logic leakage (uW) | 17.470 | 8.529 (-51.2%) |
+| Setup WNS, func_SS / div_SS (ps) | 79.1 / 79.1 | 79.1 / 79.1 |
+| Max slew violations, func_SS / div_SS | 50 / 50 | 0 / 0 |
+| Hold, capacitance, every scene | 0 | 0 |
+| Standard-cell area (um2) | 1,232.331 | 1,231.529 |
+| DRC, router markers, legal, equal, frozen | pass | pass |
+
+An earlier trial of the same day (code of commit 58cc47e, before the
+removal filter read the input net's driver) failed its first round by up
+to 6.7 ps at the SRAM address registers. The removal of `place949` had
+merged its loads onto the INVx8-driven `_01512_`, which reached 43 fF after
+the route and slowed a sibling repeater's path. Its revert round, without
+the reset net's repair, failed 30 slew checks of the held reset net by
+0.07 ps against the Vt figure while 0.28 ps better than the start. Both
+faults were fixed before this trial.
+
+A screening guard of 15 ps on every endpoint whose slack a downsize lowers
+(commit 8ad002e) then refused every downsize of the round in a CI rehearsal,
+so the repair upsizes had no freed area. Trials with the guard at 5 and 2 ps
+passed 1 and 2 of 10 downsizes, and the guard became the setting
+`wire_guard` at 2 ps (commit 9dfbb5e).
 
 ## CI run on the release code
 
