@@ -506,10 +506,13 @@ the merged nets of two removals, one of them promoted.
        that the margin was set for. The held round above routed the other
        one, ``place823``.
      - high
-     - Screening of downsizes, removals and hold-row edits adds
-       ``wire_guard`` (2 ps) to the setup floor of every endpoint whose slack
-       the edit lowers, read as screening reads slack. The candidate filter
-       on the main session's slack stays as a first cut only.
+     - Built but off by default: screening of downsizes, removals and
+       hold-row edits can add ``wire_guard`` to the setup floor of every
+       endpoint whose slack the edit lowers, read as screening reads slack.
+       At 2 ps it passed no downsize at full size (release attempt of
+       9dfbb5e), because any loss counts. The round relies on the 15 ps
+       candidate filter, mending and the revert round. Listed in the known
+       issues.
      - ``tests/unit/screen_margin.tcl``
    * - 7
      - Even when it is read as screening reads slack, the margin is checked

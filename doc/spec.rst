@@ -375,9 +375,10 @@ resistance and capacitance among the routing layers for setup and slew, the
 lowest for hold. The screened edits are spread so that no two touch the same
 net, and no edit touches a held net (see Held nets) except a repair edit.
 
-Screening of downsizes, removals and the edits of hold repair rows takes
-``wire_guard`` on top of the setup floor of every endpoint whose setup
-slack has fallen since the footprint phase began. The prediction is
+Screening of downsizes, removals and the edits of hold repair rows can
+take ``wire_guard`` on top of the setup floor of every endpoint whose setup
+slack has fallen since the footprint phase began. The guard is off by
+default, because at full size it refused every downsize (see below). The prediction is
 read as everywhere in screening, from acceptance's start slack plus the
 main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
@@ -389,7 +390,14 @@ on the full compute tile, the first to hold every unfreed net, the round's
 is twice that, rounded up. At 15 ps the guard refused every downsize on the
 reduced tile (0 of 10, at 5 ps 1 of 10, at 2 ps 2 of 10), because the Vt
 phase leaves many endpoints within a few picoseconds of their floors, and
-the repair upsizes then had no freed area to spend.
+the repair upsizes then had no freed area to spend. At 2 ps the full
+compute tile's release attempt of commit 9dfbb5e passed none of 300
+downsizes either, its round had no area for repair upsizes, and its
+removals failed 174 checks. An endpoint counts as fallen at any loss, so an
+endpoint left by the Vt phase within the guard of its floor fails on the
+smallest change in its cone. Until the guard is limited to real losses,
+the round relies on ``footprint_margin``, the mending by Vt steps and the
+revert round, as in run 6, whose 26 misses of at most 0.9 ps were mended.
 
 As a first filter, a downsize or removal is a candidate only where the
 worst setup slack through the cell, in the main session, is at least
@@ -992,9 +1000,9 @@ of every run.
      - 15 ps
      - slack above the floor that a cell needs to be downsized or removed
    * - ``wire_guard``
-     - 2 ps
+     - 0 ps
      - slack above the floor that a downsize, removal or hold-row edit must
-       leave at every endpoint whose slack it lowers
+       leave at every endpoint whose slack it lowers; off by default
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, 1 only the

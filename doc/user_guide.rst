@@ -301,11 +301,11 @@ The settings in force are printed at the top of ``run.log`` and written to
        shows that the wire estimates of resized and merged nets are close
        on your block.
    * - ``wire_guard``
-     - 2 ps
+     - 0 ps
      - Slack above the floor that a downsize or removal must leave at every
        endpoint whose slack it lowers, for the error of the wire estimates.
-       Raising it quickly leaves no downsize, and with them no area for
-       repair upsizes.
+       Leave it off: at 2 ps it left no downsize on the compute tile, and
+       with them no area for repair upsizes.
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, so the router

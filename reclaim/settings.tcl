@@ -17,7 +17,7 @@ namespace eval ::reclaim {
         mend_limit           40 \
         marker_passes        2 \
         footprint_margin     15.0 \
-        wire_guard           2.0 \
+        wire_guard           0.0 \
         hold_nets            2 \
         critical_margin      5.0 \
         access_sites         10 \

@@ -38,8 +38,11 @@ proc with_procs {stubs body} {
     }
 }
 
+# The guard is off by default, so the cases set it to the 2 ps that the
+# reduced tile was measured with.
 proc fresh_settings {} {
     set ::reclaim::settings $::reclaim::defaults
+    reclaim_set wire_guard 2
     set ::reclaim::deadline ""
     set ::reclaim::screen_margin 0.0
     set ::reclaim::screen_reference [dict create]
