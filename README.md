@@ -33,7 +33,7 @@ is the setup used on the test blocks (environment `START`, `OUT`, `BLOCK_DIR`).
 ## Tests
 
 `make test` is the test command. It builds the reduced compute tile (a 2 x 2
-array with two SRAMs) through the stock flow, and runs the unit suite, the
+array with two SRAMs, with the flow's power recovery at 10 as on the full tile) through the stock flow, and runs the unit suite, the
 block's smoke-test bench, reclaim on the reduced tile with one reroute round
 (at most 10 downsizes and 10 removals, checked by `flow/check_round.tcl` to
 have routed with every protected wire unchanged), the judge on its start and
@@ -62,53 +62,61 @@ inputs, so a fresh checkout reuses finished stages.
 
 The compute tile's start has the stock flow's power recovery on
 (`RECOVER_POWER = 10`, 740/708 ps, 62% with a committed SRAM placement) and
-is the judge's baseline (`runs/compute_tile/start.md`). The full-size
-figures below come from the release run, `make -j2 release` in a clean clone
-of commit 3421b02 (`runs/compute_tile/release.md`), unless the row names
-another run. The tool's earlier runs are kept in
-`runs/compute_tile/reclaim.md`; runs 1 to 4 were made on the earlier start
-with the recovery off and no longer count. The reduced tile's figures come
-from `.ci/run` in a fresh clone of commit 53c2cd9
+is the judge's baseline (`runs/compute_tile/start.md`). The tool's
+full-size figures below come from run 6 (`runs/compute_tile/reclaim.md`),
+`make -j2 release` in the working checkout with the main session on the
+code of commit b5f1343, the first run whose footprint round was kept,
+unless the row names another run. Two clean-checkout release runs
+(commits 3421b02 and 9dfbb5e, `runs/compute_tile/release.md`) kept no
+round. The code has changed since run 6 (marker passes on their own
+checkpoint, repairs allowed to take an open violation back to its start
+figure, budget checks on the passes), and no full-size run of the current
+code has been made. The reduced tile's figures come from a CI rehearsal,
+`.ci/run` in a fresh clone of commit 9dfbb5e, and its trial record
 (`runs/compute_tile_reduced/record.md`).
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
-| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 66.670 uW, -48.4% | met |
-| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.13 to 41.30 ps, TNS 0 to 0, rerun noise 0 (nothing rerouted) | met |
-| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 to 0 and capacitance 0 to 0; slew 78 (SS) and 36 (FF) in each mode to the same 78 and 36, the start's own, listed with their tries but not shown unfixable: the round that held their repairs was not kept | open |
-| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,913.983 um2, no new markers, legal, proved equal, frozen pass | met |
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 66.080 uW, -48.8% (run 6); -48.9% in the release attempt of 9dfbb5e | met |
+| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.1 to 42.1 ps, TNS 0 to 0 (run 6); its no-edit replay was stopped by the out-of-memory killer, so the noise is unmeasured, but WNS rose | met |
+| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 and capacitance 0 throughout; slew 78 (SS) and 36 (FF) in each mode to 26 and 18 (run 6). Left: the reset net (13 pins, its INVx2 breaks setup elsewhere by 0.94 ps), the buffer behind it (13, refused for a 0.05 ps change on the reset net, fixed in 423bb1d but not run at full size) and `net7737` at FF (18, BUFx24 SLVT driver, promoted) | open |
+| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,905.512 um2, no new markers, legal, proved equal, frozen pass (run 6) | met |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 41.13 ps (5.6% of 740 ps; the DMA domain 57.7 ps, 8.1% of 708 ps), div 41.13 ps (5.6%) | met |
 | Stock power recovery at its best value | stock start | 5, 10 and 25 routed from one tree; 10 has the lowest leakage in the band (144.79 uW by reclaim's measure, against 145.08 for 5; 25 reached 33.19 ps, 4.5%) | met |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 65.6% (cells, taps and SRAMs over the core) | met |
 | Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | DEF, Verilog and SPEF identical, content checksum `2f6e1730...` repeated (clean clone of 25371a9, 36 minutes); the `.odb` differs in the checkout path and object-id order | met, on the content checksum |
-| Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | reached and routed by default: 119 edits, 1,156 protected wires unchanged after each of three routes; not kept (4 new markers, 16 setup checks, worst 4.75 ps under its floor) | open |
-| Run time well under two hours per block | full tile | reclaim 82 minutes (Vt phase 38, footprint phase 39); the release target 94 minutes; 38.7 GB peak over all processes | met |
-| Change list replays; no-edit replay | full tile | no-edit replay ran and read the start's timing back exactly, with nothing to reroute; the replay with edits was not run on this result | open |
-| CI, with one reroute round | about 20 minutes | 30.6 minutes for `.ci/run` in a fresh clone of 53c2cd9 (the release's code): unit 278 passed with 5 listed misses, bench 32 of 32, faults 5 of 5 caught, two rounds routed with all 274 protected wires unchanged (neither kept), bars pass, leakage 17.540 to 12.819 uW (-26.9%, reported) | met, over the time aim |
-| Release run from a clean checkout (`make release`) | all of the above in one run | run at 3421b02 with the start rebuilt from empty beforehand; BARS FAIL on the start's slew violations only | run, bars not all met |
+| Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in run 6: 240 edits (192 downsizes, 38 removals, 8 promotions, 2 repair upsizes), every unfreed net held, 1,156 protected wires unchanged, 0 new markers after the second route, 26 setup misses of at most 0.9 ps mended by 39 Vt steps | met in run 6 |
+| Run time well under two hours per block | full tile | reclaim 87 minutes in run 6 (Vt phase 37, footprint phase 45), 74 in the release attempt of 9dfbb5e; 36.9 GiB peak over all processes | met |
+| Change list replays; no-edit replay | full tile | run 6's no-edit replay was stopped by the out-of-memory killer in its marker count while other runs shared the machine; the replay with edits was not run | open |
+| CI, with one reroute round | about 20 minutes | 34 minutes for `.ci/run` in a fresh clone of 9dfbb5e, on the reduced start with the flow's recovery at 10: unit 345 passed with 5 listed misses, bench 32 of 32, faults 5 of 5 caught, one round routed with every protected wire unchanged, bars pass | met, over the time aim |
+| Release run from a clean checkout (`make release`) | all of the above in one run | attempts at 3421b02 and 9dfbb5e, both BARS FAIL on slew with no round kept; none of the current code | open |
 
 ## Known issues
 
-- The slew bar is missed on the new start. Its 78 slow-corner and 36
-  fast-corner slew violations are the start's own, and the only round that
-  carried their repairs at full size (the release run: upsizes of two
-  drivers predicted to clear their nets, promotion of the reset net and two
-  others) was not kept, because it left 4 new router markers and failed 16
-  setup checks at near-critical MAC product registers, by up to 4.75 ps.
-  Their cones hold the round's own edits (a downsize and the removal of two
-  BUFx5 repeaters on an activation broadcast net for the worst two), which
-  screening had passed on its wire estimates. On
-  the earlier start the fast-corner slew bar was missed by three attempts
-  (runs 2 to 4, `runs/compute_tile/reclaim.md`). The new start has had one
-  full-size attempt with a round (the release run) and one without (run 5).
-- The full-size round was routed three times in 39 minutes: the first route
-  left 10 new markers, the second, which routes only the nets of the new
-  markers again, cleared one of them, and the third dropped the two edits
-  beside them and still left 4. In two trial runs on the reduced tile
-  (code of e5b9772 on the CI start, and of 7b99a0b on its start with the
-  recovery at 10, both with `footprint_batch_size 10`) that step cleared
-  none of 5 new markers, so it costs a detailed route for little.
+- The slew bar is missed. Run 6 cleared 52 of the start's 78 slow-corner
+  and 18 of its 36 fast-corner slew violations in each mode. Left are the
+  reset net `core_rst_n` (13 pins), whose INVx1 driver at INVx2 breaks setup
+  elsewhere (41.19 ps against a floor of 42.13 ps, through the load on its
+  input net), the 13 pins behind the buffer `place9036` that it feeds, and
+  18 fast-corner pins of `net7737`, whose BUFx24 SLVT driver has no larger
+  size or lower Vt and whose promotion cleared only its slow-corner pins.
+  The buffer's upsizes were refused for making the reset net's open
+  violation 0.05 ps worse, which commit 423bb1d allows back to the start
+  figure, but that code has not run at full size. Splitting a net or
+  sizing two cells of a path together is not in the tool's edit set. The
+  new start has had three full-size attempts with a round (the releases of
+  3421b02 and 9dfbb5e, and run 6), and run 6's 26 and 18 are the best
+  figures.
+- A reroute round holds every net that its edits do not free, so a new
+  marker comes from an edit, and later passes take the blamed edits back.
+  In run 6 the first route left 15 new markers on the nets of five edits
+  and the second was clean. A route of the full tile took 447 to 736 s of
+  detailed routing on a shared machine, and holding every net adds about a
+  minute. New markers left after the last pass still cost the whole round
+  (design review, sixth round, row 12), and a pin-access stop on a freed
+  net's pin reroutes the whole round without the edits on that net
+  (row 14).
 - The Vt phase stops at 45% of the budget. In the release run that fell in
   its first pass, with 4,700 candidates not tried and no second steps, so
   only 4 registers were swapped (run 5, with no share and three passes,
@@ -117,30 +125,26 @@ from `.ci/run` in a fresh clone of commit 53c2cd9
   batch 5 was with 1,600 swaps; a port budget counts from the tree's mean
   arrival, which any register swap moves, so undoing the batch's register
   swaps first would probably save the rest, but this was not tried.
-- Removal screening stops at 60% of the budget. In the release run it
-  screened 48 repeaters and left 4,910 buffers `not_considered`; screening
-  takes about 10 s a buffer at full size, because every trial retimes the
-  block.
-- The new start leaves 78 slow-corner and 36 fast-corner slew violations
-  (the flow's recovery downsizes without a slew check, and no
-  `repair_design` runs after it). The start repair by Vt steps mended none of
-  them on the full tile (run 5: 0 of 80 start violations). Repair upsizes
-  probe every larger size of the net's driver in its flavour and then
-  promote the net, and they run only in the footprint round. When no size
-  clears a net, the size with the best figure is screened first, which can
-  be the largest and can use up the area that other repairs need.
-- The reduced tile in CI keeps the flow's recovery off, unlike the full
-  tile. At `RECOVER_POWER = 10` its start has 50 slew violations on three
-  nets, the reset net among them. A reclaim run on that start (code of
-  7b99a0b, `footprint_batch_size 10`) screened one size step of each driver
-  as clearing them (INVx1 to INVx2 on the reset net, predicted +35.6 ps),
-  but its first round failed 110 checks, among them setup by up to 6.2 ps
-  at output ports and SRAM address registers, and its revert round, without
-  the repairs, failed 30 slew checks of the reset net by 0.03 ps. Neither round was kept, so
-  CI's judge would fail on the start's own violations. The unit suite on
-  that start fails two cases besides the listed ones
-  (`mend.slew_steps_the_driver_down`,
-  `undo_cone.screening_stops_once_passing`), not yet traced.
+- Removal screening stops at 60% of the budget. In run 6 it screened 90
+  repeaters and left 3,330 buffers `not_considered`; screening takes about
+  10 s a buffer at full size, because every trial retimes the block.
+- The screening guard `wire_guard` is off by default. At 2 ps it passed
+  none of 300 downsizes at full size (release attempt of 9dfbb5e) and 1 or
+  2 of 10 on the reduced tile, because an endpoint counts as lowered at any
+  loss and the Vt phase leaves many endpoints within a few picoseconds of
+  their floors. Without downsizes the repair upsizes have no freed area. The
+  round relies on the 15 ps candidate filter, which reads the main
+  session's absolute slack (more than 50 ps above acceptance at 382 of the
+  reduced start's endpoints), and on mending and the revert round (design
+  review, sixth round, rows 6 to 8).
+- Open rows of the sixth design review: a repair promotion is not estimated
+  in the main session, so the rows downstream of it are screened against
+  the unpromoted net (row 9); a later repair row can take back a hold row's
+  gain (row 10); a marker pass routes the remaining edits without screening
+  them again (row 11).
+- The mend of a round is kept only if its Vt steps cost less leakage than
+  the round's edits save. A round whose repairs clear start violations is
+  lost with them when its mend costs more.
 - Five unit cases are listed misses in `tests/unit/misses.tsv`, each with its
   reason; the runner reports them as MISS and fails if one of them passes.
   Two are cases of the start repair whose planted slew limit no longer
@@ -153,13 +157,12 @@ from `.ci/run` in a fresh clone of commit 53c2cd9
   candidates on the reduced start add more than their estimate plus
   `vt_min_slack` (at worst 23.28 ps against 18.84 ps on a BUFx2), and
   screening has to undo what that lets through.
-- A round holds the protected nets, the near-critical nets and the nets of
-  the start's slew and capacitance violations, each on a copy of its wire
-  whose first path is FIXED, which the detailed router never rips up. Every
-  other net may still move, and on the reduced tile the router moved 5
-  unedited nets besides those that the edits freed, none of them on a clock.
-  The near-critical set is taken from the start's acceptance, not from the
-  Vt result.
+- Every unfreed net is held on a copy of its wire whose first path is
+  FIXED, which the detailed router never rips up. A held net's slew still
+  moves with the coupling to rerouted neighbours (0.07 ps on the reduced
+  tile's reset net), so an open start violation is judged against the worse
+  of its start and Vt figures. The near-critical set is taken from the
+  start's acceptance, not from the Vt result.
 - Untested paths of the round: putting fillers back after a DRT-1231 stop on
   a held pin (a forced stop removed none), holding a failing cone's nets in
   the second round (no round has failed that way), and `hold_nets 0`. A wire
@@ -203,18 +206,9 @@ from `.ci/run` in a fresh clone of commit 53c2cd9
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
-- CI took 30.6 minutes against its aim of 20 (fresh clone of 53c2cd9). The
-  reduced tile's stock flow took 9 minutes and the tool 15, of which the
-  footprint step took 8: screening, two rounds of about 100 s of routing
-  each, and their marker checks.
-- In CI neither round on the reduced tile was kept (53c2cd9). The first
-  failed two setup checks that mending brought to one; the revert round
-  failed one output port (`res_data[5]`) by 0.1 ps, which no edit's cone
-  holds. Port budgets count from the tree's mean arrival, which any edit of
-  a register's clock pin load moves. For the same reason the Vt acceptance
-  undoes every register swap when a failure has no swap in its cone: on the
-  reduced tile that undid all 661 register swaps, and the leakage cut is
-  -26.9% against -36.9% on the earlier start with no register swaps.
+- CI took 34 minutes against its aim of 20 (fresh clone of 9dfbb5e). The
+  reduced tile's stock flow took about 9 minutes, and each route of its
+  round about 100 s at 15 threads.
 - Repair upsizes are screened before removals, so the area ledger counts
   only the downsizes' freed area, not the removals'.
 - signoff's DRC deck runs on 36 of the full die's 169 windows; the router's

@@ -1,5 +1,43 @@
 # Release run, compute tile
 
+## Attempt of commit 9dfbb5e, round not kept
+
+`make -j2 release` in a clean clone of commit 9dfbb5e, with the build folder
+of the earlier release (the start built there from empty). It took 74
+minutes for reclaim (read 82 s, start acceptance 75, Vt phase 2,281, Vt
+acceptance 60, footprint 1,900, finish 61) and peaked at 36.9 GiB over all
+processes. The machine was shared with a CI rehearsal for its first 34
+minutes.
+
+Its screening guard (`wire_guard` 2 ps on every endpoint whose slack a
+downsize lowers) passed none of 300 downsizes, so the repair rows had no
+freed area and every upsize was refused for area. The round held 56
+removals and promotions, routed clean on its second pass, and failed 174
+checks (setup by up to 1.1 ps and new slew violations behind a removal),
+too many to mend, and a revert round would not have ended within the
+budget. The result is the Vt checkpoint.
+
+```
+reclaim: footprint batch 39: 0 of 300 downsizes pass screening
+reclaim: footprint39_0: 56 edits, 482 markers with 0 new and 2 gone, 174 failing checks
+reclaim: footprint39_0: a second round would end past the time budget; keeping the last accepted checkpoint
+judge: BARS FAIL compute_tile, table in build/judge/compute_tile/bars.md
+```
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 66.001 (-48.9%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.1 | 41.3 | PASS |
+| Max slew violations, SS / FF | 78 / 36 | 74 / 36 | FAIL |
+| Hold, capacitance, area, DRC, legal, equal, frozen | | | PASS |
+
+The guard is off by default since commit 1ef5496, which returns the round
+to run 6's behaviour (`runs/compute_tile/reclaim.md`), where the round was
+kept and the slew violations fell to 26 and 18. No clean-checkout release
+of that code has been run.
+
+## Attempt of commit 3421b02
+
 `make -j2 release` ran in a clean clone of commit 3421b02 on 15 cores. Its
 build folder held only the start, which `make start-compute_tile` had built
 there from an empty folder in a clean clone of commit 25371a9 (36 minutes,
@@ -10,7 +48,7 @@ budget, judged the result, ran the no-edit replay and printed the bars. It
 took 94 minutes in all. Two earlier attempts were stopped on faults, and
 `runs/compute_tile/reclaim.md` records them with their fixes.
 
-## Bars
+### Bars
 
 From `build/judge/compute_tile/bars.md` (signoff 1.6d and a fresh OpenSTA
 per scene). The rerun noise is zero, because no footprint batch was kept,
@@ -37,7 +75,7 @@ judge: BARS FAIL compute_tile, table in build/judge/compute_tile/bars.md
 signoff also times a typical corner, where the slew violations went from 55
 to 35 in each mode. The bars do not judge that corner.
 
-## What the tool did
+### What the tool did
 
 | Step | Seconds |
 |---|---|
@@ -107,13 +145,13 @@ round with a promotion only. The repair of the `place9036` buffer's net
 broke slew on its input net at every size. Every slew violation of the
 start stays listed in `summary.json` with its tries.
 
-## Memory
+### Memory
 
 The processes of the make target peaked at 38.7 GB together, 71 minutes
 into the run, during the round's second route and its marker check
 (sampled every 10 s over the whole run).
 
-## Not checked
+### Not checked
 
 The change-list replay with edits was not run on this result, and the
 no-edit replay measured nothing, since there was no footprint batch to
