@@ -72,7 +72,7 @@ round. The code has changed since run 6 (marker passes on their own
 checkpoint, repairs allowed to take an open violation back to its start
 figure, budget checks on the passes), and no full-size run of the current
 code has been made. The reduced tile's figures come from a CI rehearsal,
-`.ci/run` in a fresh clone of commit 9dfbb5e, and its trial record
+`.ci/run` in a fresh clone of commit 1ef5496, and its trial record
 (`runs/compute_tile_reduced/record.md`).
 
 | Requirement | Bar | Measured | State |
@@ -89,7 +89,7 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
 | Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in run 6: 240 edits (192 downsizes, 38 removals, 8 promotions, 2 repair upsizes), every unfreed net held, 1,156 protected wires unchanged, 0 new markers after the second route, 26 setup misses of at most 0.9 ps mended by 39 Vt steps | met in run 6 |
 | Run time well under two hours per block | full tile | reclaim 87 minutes in run 6 (Vt phase 37, footprint phase 45), 74 in the release attempt of 9dfbb5e; 36.9 GiB peak over all processes | met |
 | Change list replays; no-edit replay | full tile | run 6's no-edit replay was stopped by the out-of-memory killer in its marker count while other runs shared the machine; the replay with edits was not run | open |
-| CI, with one reroute round | about 20 minutes | 34 minutes for `.ci/run` in a fresh clone of 9dfbb5e, on the reduced start with the flow's recovery at 10: unit 345 passed with 5 listed misses, bench 32 of 32, faults 5 of 5 caught, one round routed with every protected wire unchanged, bars pass | met, over the time aim |
+| CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` in a fresh clone of 1ef5496 (the tool's current code), on the reduced start with the flow's recovery at 10: unit 345 passed with 5 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged and no new marker, slew 50 to 0, bars pass, leakage 17.470 to 8.529 uW (-51.2%, reported) | met, over the time aim |
 | Release run from a clean checkout (`make release`) | all of the above in one run | attempts at 3421b02 and 9dfbb5e, both BARS FAIL on slew with no round kept; none of the current code | open |
 
 ## Known issues
@@ -206,7 +206,7 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
-- CI took 34 minutes against its aim of 20 (fresh clone of 9dfbb5e). The
+- CI took 26.9 minutes against its aim of 20 (fresh clone of 1ef5496). The
   reduced tile's stock flow took about 9 minutes, and each route of its
   round about 100 s at 15 threads.
 - Repair upsizes are screened before removals, so the area ledger counts
