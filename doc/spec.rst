@@ -520,6 +520,25 @@ screening at ``screen_budget_share`` of the time budget, because a row can
 cost a dozen screenings of the block. A full screening costs several timing updates of the block,
 which is why the probe comes first.
 
+A driver size that breaks setup is tried once more with Vt steps down on
+the paths it broke. The larger driver loads its own input net, and the path
+through that net's other loads can lose a ps or less, where one step on the
+path wins it back for a few nW. At full size the reset net's inverter at
+INVx2 slowed the net of its hold buffer and broke a path beside it by
+0.94 ps, which left 13 slew violations open. With the size applied, the
+worst endpoint under its floor takes the cheapest step from its worst path,
+as mending chooses them (see below), until screening passes or
+``mend_limit`` steps have been tried. A step that opens a hold miss is
+taken back at once and its cell is passed over. The size is then screened
+as a whole with its steps, and the size and its steps are kept or given
+back together, in the round and in every later drop, such as a marker
+pass, the area balance or the revert round. A step keeps the cell's
+footprint, so it frees no net and the router leaves its wires as they are.
+In ``tries`` the size is recorded again with the figure it reached, and each
+step as ``step`` with the flavour it took. The change list writes a step as a
+``reclaim_resize`` line, and ``summary.json`` counts the steps as
+``repair_steps``.
+
 A repair edit's nets leave the held set for its round, and their endpoints
 are judged as touched. A protected net never leaves it, so an edit that would
 need to free one is not legal. An upsize is kept only while the round's
@@ -914,7 +933,7 @@ Summary
    * - ``edits``
      - ``vt_swaps`` (logic cells), ``register_swaps``, ``downsizes``,
        ``buffer_removals`` (repeaters), ``hold_removals`` (hold fixes),
-       ``promotions``, ``upsizes``, ``undone_screening``,
+       ``promotions``, ``upsizes``, ``repair_steps``, ``undone_screening``,
        ``undone_acceptance``
    * - ``leakage_saved_uw``
      - the fast-corner Liberty leakage saved by each kept edit kind, with the

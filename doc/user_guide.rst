@@ -507,7 +507,8 @@ in um2. All timing figures come from acceptance, not from screening.
    * - ``edits``
      - kept edits by kind: ``vt_swaps``, ``register_swaps``, ``downsizes``,
        ``buffer_removals`` (repeaters), ``hold_removals`` (hold fixes),
-       ``promotions``, ``upsizes``, and the swaps undone by
+       ``promotions``, ``upsizes``, ``repair_steps`` (Vt steps that let a
+       repair upsize pass), and the swaps undone by
        ``undone_screening`` and ``undone_acceptance``
    * - ``leakage_saved_uw``
      - the fast-corner leakage saved by each kind of kept edit

@@ -447,22 +447,31 @@ proc ::reclaim::scene_hold_failure {before after} {
     return {}
 }
 
-# The first screening failure in failing that baseline lacks or that is worse
-# there, {check scene predicted}, or empty.
-proc ::reclaim::new_failure_detail {baseline failing} {
+# Screening failures in failing that baseline lacks or that are worse there,
+# {pin check scene predicted floor} in the order screened.
+proc ::reclaim::new_failures {baseline failing {first 0}} {
+    set found {}
     dict for {pin failures} $failing {
         foreach failure $failures {
-            lassign $failure scene check predicted
+            lassign $failure scene check predicted floor
             set was ""
             if {[dict exists $baseline $pin]} {
                 foreach old [dict get $baseline $pin] {
                     if {[lrange $old 0 1] eq [list $scene $check]} { set was [lindex $old 2] }
                 }
             }
-            if {$was eq "" || $predicted < $was - $::reclaim::slack_epsilon} { return [list $check $scene $predicted] }
+            if {$was eq "" || $predicted < $was - $::reclaim::slack_epsilon} {
+                lappend found [list $pin $check $scene $predicted $floor]
+                if {$first} { return $found }
+            }
         }
     }
-    return {}
+    return $found
+}
+
+# The first of them as {check scene predicted}, or empty.
+proc ::reclaim::new_failure_detail {baseline failing} {
+    return [lrange [lindex [new_failures $baseline $failing 1] 0] 1 3]
 }
 
 # Judges the removal as it stands in the main session, {check scene slack}

@@ -192,6 +192,12 @@ proc ::reclaim::lower_flavours {master} {
     return $found
 }
 
+proc ::reclaim::same_footprint {first second} {
+    variable master_family
+    return [expr {$first ne $second && [dict exists $master_family $first] && [dict exists $master_family $second]
+        && [dict get $master_family $first] eq [dict get $master_family $second]}]
+}
+
 proc ::reclaim::master_leakage {master} {
     variable leakage_pw
     if {[dict exists $leakage_pw $master]} { return [dict get $leakage_pw $master] }

@@ -119,7 +119,13 @@ proc ::reclaim::replay::reclaim_resize {inst from to} {
     check_fingerprint
     set master [expected_master $inst $from]
     variable no_edits
-    lappend batch_edits [expr {$no_edits ? [list resize $inst $master $master] : [list resize $inst $from $to]}]
+    variable skipped_masters
+    if {$no_edits && [::reclaim::same_footprint $from $to]} {
+        # a Vt step routes nothing, so the rerun has nothing to route for it
+        dict set skipped_masters $inst $to
+    } else {
+        lappend batch_edits [expr {$no_edits ? [list resize $inst $master $master] : [list resize $inst $from $to]}]
+    }
     incr count
 }
 

@@ -168,6 +168,11 @@ proc ::reclaim::drc_markers {text} {
 # Without a held list the round holds what held_nets gives for its edits.
 proc ::reclaim::reroute_child {base edits work tag {held ""}} {
     if {$held eq ""} { set held [held_nets [dict keys [freed_nets $edits]]] }
+
+    # Vt steps go to the child as plain swaps, which leave every wire alone
+    set edits [lmap edit $edits {
+        expr {[lindex $edit 0] eq "resize" && [resize_kind $edit] eq "step" ? [lreplace $edit 0 0 swap] : $edit}
+    }]
     set out [file join $work $tag.odb]
     set job_file [file join $work $tag.reroute.job]
     set steps [file join $work $tag.reroute.steps]
@@ -272,7 +277,9 @@ proc ::reclaim::marker_edits {marker freed edits} {
     set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}]
     set reach [expr {[setting access_sites] * [site_width]}]
     foreach edit $edits {
-        if {[lindex $edit 0] ni {resize remove_buffer}} { continue }
+        if {[lindex $edit 0] ni {resize remove_buffer} || ([lindex $edit 0] eq "resize" && [resize_kind $edit] eq "step")} {
+            continue
+        }
         set inst [$block findInst [lindex $edit 1]]
         if {$inst ne "NULL" && [boxes_within $box [inst_box $inst] $reach]} { lappend blamed $edit }
     }

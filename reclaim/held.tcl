@@ -107,8 +107,9 @@ proc ::reclaim::freed_nets {edits} {
         lassign $edit kind name
         switch -- $kind {
             resize {
+                # a Vt step changes no pin shape, so its nets keep their wires
                 set inst [$block findInst $name]
-                if {$inst eq "NULL"} { continue }
+                if {$inst eq "NULL" || [resize_kind $edit] eq "step"} { continue }
                 foreach net [instance_nets $inst] { dict set freed $net $edit }
             }
             remove_buffer {

@@ -115,14 +115,14 @@ proc ::reclaim::area_um2 {} {
 # with the keys of the summary's edits.
 proc ::reclaim::kind_savings {} {
     variable swaps
-    set saved [dict create vt_swaps 0.0 register_swaps 0.0 downsizes 0.0 buffer_removals 0.0 hold_removals 0.0 promotions 0.0 upsizes 0.0]
+    set saved [dict create vt_swaps 0.0 register_swaps 0.0 downsizes 0.0 buffer_removals 0.0 hold_removals 0.0 promotions 0.0 upsizes 0.0 repair_steps 0.0]
     dict for {name entry} $swaps {
         set key [expr {[is_register_master [dict get $entry to]] ? "register_swaps" : "vt_swaps"}]
         dict set saved $key [expr {[dict get $saved $key] + [edit_saving [list swap $name [dict get $entry from] [dict get $entry to]]] * 1e-6}]
     }
     foreach edit $::reclaim::footprint_edits {
         switch [lindex $edit 0] {
-            resize { set key [expr {[resize_kind $edit] eq "upsize" ? "upsizes" : "downsizes"}] }
+            resize { set key [dict get {upsize upsizes downsize downsizes step repair_steps} [resize_kind $edit]] }
             remove_buffer {
                 set key [expr {[dict get $::reclaim::buffer_roles [lindex $edit 1]] eq "hold_fix" ? "hold_removals" : "buffer_removals"}]
             }

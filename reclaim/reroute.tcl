@@ -186,6 +186,12 @@ foreach edit $edits {
             $inst swapMaster [$db findMaster $to]
             foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
         }
+        swap {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "reclaim: no instance $name" }
+            if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
+            if {![$inst swapMaster [$db findMaster $to]]} { error "reclaim: $name does not take $to" }
+        }
         promote {
             set net [$block findNet $name]
             if {$net eq "NULL"} { error "reclaim: no net $name" }

@@ -211,6 +211,7 @@ proc ::reclaim::run_body {db_path out work} {
         hold_removals [removal_count hold_fix] \
         promotions [footprint_count promote] \
         upsizes [footprint_count upsize] \
+        repair_steps [footprint_count step] \
         undone_screening $::reclaim::undone_screening \
         undone_acceptance $::reclaim::undone_acceptance]
     step_end

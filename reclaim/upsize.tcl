@@ -23,7 +23,9 @@ proc ::reclaim::edit_area {edit} {
     }
 }
 
+# A resize within one footprint is a Vt step.
 proc ::reclaim::resize_kind {edit} {
+    if {[same_footprint [lindex $edit 2] [lindex $edit 3]]} { return step }
     return [expr {[edit_area $edit] > 0 ? "upsize" : "downsize"}]
 }
 
@@ -125,29 +127,100 @@ proc ::reclaim::screen_upsize {inst_name to_master batch} {
     set baseline [screen_all]
     set before [start_bounded [electrical_slacks]]
     swap_master $inst_name $to_master
-    set verdict ""
-    set figure ""
-    set damage [electrical_damage $before [electrical_slacks]]
-    if {[llength $damage]} { lassign $damage verdict - figure }
-    if {$verdict eq ""} {
-        set failing [screen_all]
-        set verdict [new_screen_failure $baseline $failing]
-        if {$verdict ne ""} { set figure [worst_failure $failing $verdict] }
-    }
-    if {$verdict eq ""} {
-        set leaf [leaf_refusal $inst_name [main_slacks] $baseline]
-        if {[llength $leaf]} { lassign $leaf figure - verdict }
-    }
+    lassign [resize_verdict $inst_name $baseline $before] verdict figure
     if {$verdict ne ""} {
         swap_master $inst_name $from
         return [list $verdict [expr {$figure eq "" ? "" : [format %.2f $figure]}]]
     }
+    book_area $growth
+    return [list kept ""]
+}
+
+proc ::reclaim::book_area {growth} {
+    variable area_ledger
     if {$growth > 0} {
         dict set area_ledger added [expr {[dict get $area_ledger added] + $growth}]
     } else {
         dict set area_ledger freed [expr {[dict get $area_ledger freed] - $growth}]
     }
-    return [list kept ""]
+}
+
+# The check that the main session's present state breaks against the
+# screening baseline and the electrical slacks before a resize of inst_name,
+# {check figure}, or empty when it passes.
+proc ::reclaim::resize_verdict {inst_name baseline before} {
+    set damage [electrical_damage $before [electrical_slacks]]
+    if {[llength $damage]} { return [list [lindex $damage 0] [lindex $damage 2]] }
+    set failing [screen_all]
+    set verdict [new_screen_failure $baseline $failing]
+    if {$verdict ne ""} { return [list $verdict [worst_failure $failing $verdict]] }
+    set leaf [leaf_refusal $inst_name [main_slacks] $baseline]
+    if {[llength $leaf]} { return [list [lindex $leaf 2] [lindex $leaf 0]] }
+    return {}
+}
+
+# A driver upsize that breaks setup through the heavier load on its own input
+# net is tried once more with Vt steps down on the broken paths, cheapest
+# first, because a few steps cost far less leakage than an open violation
+# (at full size the reset net's inverter broke one path by 0.94 ps). A step
+# that opens a hold miss is taken back at once. The upsize and its steps are
+# kept or given back together. Returns the cells edited, or empty.
+proc ::reclaim::try_resize_with_steps {key start edit batch skip} {
+    variable repair_round
+    lassign $edit - name from to
+    set block [ord::get_db_block]
+    set margin $::reclaim::screen_margin
+    set ::reclaim::screen_margin 0.0
+    try {
+        set before [repair_figure $key $start]
+        set baseline [screen_all]
+        set electrical [start_bounded [electrical_slacks]]
+        set passed [dict create $name 1]
+        foreach cell $skip { dict set passed $cell 1 }
+
+        swap_master $name $to
+        set steps {}
+        for {set tried 0} {$tried < [setting mend_limit]} {incr tried} {
+            set failing [new_failures $baseline [screen_all]]
+            if {![llength $failing]} { break }
+            set worst [lindex [lsort -real -decreasing -index 0 [lmap failure $failing {
+                lassign $failure pin check scene predicted floor
+                expr {$check eq "setup" ? [list [expr {$floor - $predicted}] $pin] : [continue]}
+            }]] 0 1]
+            if {$worst eq ""} { break }
+            set cell [lindex [setup_mend_cells $worst $passed] 0]
+            if {$cell eq ""} { break }
+            dict set passed $cell 1
+            set master [[[$block findInst $cell] getMaster] getName]
+            set lower [lindex [lower_flavours $master] 0]
+            swap_master $cell $lower
+            if {"hold" in [lmap failure [new_failures $baseline [screen_all]] {lindex $failure 1}]} {
+                swap_master $cell $master
+                continue
+            }
+            lappend steps [list resize $cell $master $lower]
+        }
+        lassign [resize_verdict $name $baseline $electrical] verdict figure
+        set gained [repair_figure $key $start]
+        if {$verdict eq "" && $gained <= $before + 0.001} { set verdict no_gain }
+    } finally {
+        set ::reclaim::screen_margin $margin
+    }
+    if {$verdict ne ""} {
+        foreach step [lreverse $steps] { swap_master [lindex $step 1] [lindex $step 2] }
+        swap_master $name $from
+        note "  repair upsize of $name to $to with [llength $steps] Vt steps for [lindex $key 0] at [lindex $key 1]: $verdict"
+        return {}
+    }
+    book_area [expr {[master_area_um2 $to] - [master_area_um2 $from]}]
+    set index [record_try $key [list upsize $to] $name [format %.2f $gained] kept]
+    lappend repair_round [dict create edit $edit key $key index $index gain [expr {$gained - $before}]]
+    foreach step $steps {
+        set index [record_try $key [list step [lindex $step 3]] [lindex $step 1] "" kept]
+        lappend repair_round [dict create edit $step key $key index $index gain 0.0 serves $edit]
+    }
+    note "  repair upsize of $name to $to with [llength $steps] Vt steps for [lindex $key 0] at [lindex $key 1]: kept [format %.2f $gained]"
+    return [concat $name [lmap step $steps {lindex $step 1}]]
 }
 
 # A violation still open may go back as far as its start figure, as the
@@ -428,6 +501,14 @@ proc ::reclaim::repair_violations {batch routine targets} {
                 continue
             }
             set outcome [lindex [dict get $::reclaim::repair_tries $key] end 3]
+            if {$kind ne "hold" && $outcome eq "setup"} {
+                set cells [try_resize_with_steps $key $start $edit $batch [concat $routine_names $repaired]]
+                if {[llength $cells]} {
+                    lappend repaired {*}$cells
+                    set figure [repair_figure $key $start]
+                    break
+                }
+            }
             if {$kind ne "hold" && $outcome in {setup hold}} {
                 set area [master_area_um2 [lindex $edit 3]]
                 if {$broke_area eq "" || $area < $broke_area} { set broke_area $area }
@@ -504,6 +585,7 @@ proc ::reclaim::set_try_outcome {entry outcome {figure ""}} {
 # go until the kept edits free at least what the kept upsizes add.
 proc ::reclaim::balance_area {edits} {
     variable repair_round
+    set edits [whole_repairs $edits]
     set added 0.0
     set freed 0.0
     foreach edit $edits {
@@ -530,7 +612,26 @@ proc ::reclaim::balance_area {edits} {
     foreach edit $edits {
         if {$edit ni $dropped} { lappend kept $edit }
     }
-    return $kept
+    return [whole_repairs $kept]
+}
+
+# An upsize and the Vt steps that serve it leave a round together.
+proc ::reclaim::whole_repairs {edits} {
+    variable repair_round
+    set missing [dict create]
+    foreach entry $repair_round {
+        if {![dict exists $entry serves]} { continue }
+        set served [dict get $entry serves]
+        if {[dict get $entry edit] ni $edits || $served ni $edits} { dict set missing $served 1 }
+    }
+    if {![dict size $missing]} { return $edits }
+    set gone [dict keys $missing]
+    foreach entry $repair_round {
+        if {[dict exists $entry serves] && [dict get $entry serves] in [dict keys $missing]} {
+            lappend gone [dict get $entry edit]
+        }
+    }
+    return [lmap edit $edits {expr {$edit in $gone ? [continue] : $edit}}]
 }
 
 # Tries whose edit did not stay in the round's kept edits were dropped by
