@@ -578,6 +578,9 @@ its outcome is one of these:
    * - ``larger``
      - a size not screened, because a smaller size of the same driver
        broke setup or hold elsewhere
+   * - ``largest``
+     - no size was tried, because the driver is already the largest of its
+       family
    * - ``budget``
      - no edit was tried, because the repair rows had reached
        ``screen_budget_share`` of the time budget

@@ -530,7 +530,7 @@ in um2. All timing figures come from acceptance, not from screening.
        ``end`` slack, the ``reason`` that stopped it and the ``tries`` made
        for it. A try's outcome is one of those that the specification lists
        under Repair upsizes (``kept``, ``probed``, ``no_gain``, ``area``, a
-       broken check such as ``setup``, ``short``, ``shared``, ``larger``,
+       broken check such as ``setup``, ``short``, ``shared``, ``larger``, ``largest``,
        ``budget``, ``clock``, ``protected``, ``acceptance``, ``unchecked``).
        A ``probed`` try names the driver size in its edit field.
    * - ``result``

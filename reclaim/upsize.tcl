@@ -469,6 +469,10 @@ proc ::reclaim::repair_violations {batch routine targets} {
         # violation of its net, so its first kept size ends it and the later
         # rows of the net share its outcome.
         set edits [upsize_candidates $pin $kind]
+        if {$kind ne "hold" && ![llength $edits]} {
+            set driver [expr {[pin_net $pin] eq "" ? "" : [net_driver [pin_net $pin]]}]
+            if {$driver ne "" && [protection $driver] eq ""} { record_try $key upsize $driver "" largest }
+        }
         set net_name [expr {$kind eq "hold" || ![llength $edits] ? "" : [[pin_net $pin] getName]}]
         if {$net_name ne "" && [dict exists $sized_nets $net_name]} {
             record_try $key upsize [lindex $edits 0 1] "" shared
