@@ -525,11 +525,18 @@ the paths it broke. The larger driver loads its own input net, and the path
 through that net's other loads can lose a ps or less, where one step on the
 path wins it back for a few nW. At full size the reset net's inverter at
 INVx2 slowed the net of its hold buffer and broke a path beside it by
-0.94 ps, which left 13 slew violations open. With the size applied, the
-worst endpoint under its floor takes the cheapest step from its worst path,
-as mending chooses them (see below), until screening passes or
-``mend_limit`` steps have been tried. A step that opens a hold miss is
-taken back at once and its cell is passed over. The size is then screened
+0.94 ps, which left 13 slew violations open. A size that breaks hold itself
+gets no steps, because a faster path cannot mend hold. With the size
+applied, each step takes the cell that lies on the most worst paths of the
+20 endpoints furthest under their floors, from the cells that mending would
+step for them (see below), and among equal counts the first in the worst
+endpoint's order. The loss of one net is often shared by hundreds of
+endpoints, and a step for one endpoint at a time would run out of steps. The
+steps go on until screening passes, ``mend_limit`` cells have been tried or
+the repair rows reach ``screen_budget_share`` of the time budget. Registers
+and the cells that the start repair stepped or kept are never stepped here.
+A step that opens a hold miss is taken back at once and its cell is passed
+over. Only the first size of a row that breaks setup takes steps. The size is then screened
 as a whole with its steps, and the size and its steps are kept or given
 back together, in the round and in every later drop, such as a marker
 pass, the area balance or the revert round. A step keeps the cell's
@@ -641,8 +648,10 @@ capacitance violation appears or worsens. The steps are applied to the
 round's checkpoint by a child process, which changes masters only, so the
 round's extraction stays valid and acceptance runs again on the same
 parasitics. If it passes, and the fast-corner leakage that the mending steps
-add is less than what the round's edits save, the round is kept with its
-mending steps, and both go into the batch's change list.
+add is less than what the round's downsizes and removals save, the round is
+kept with its mending steps, and both go into the batch's change list. The
+repair edits are left out of that balance, because they are made for the
+bars and their own cost would otherwise count against the mend.
 
 Otherwise the steps are undone in the main session and a second round, which
 makes no new edit and no mending, routes from the same checkpoint. It drops

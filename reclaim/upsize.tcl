@@ -160,47 +160,50 @@ proc ::reclaim::resize_verdict {inst_name baseline before} {
 }
 
 # A driver upsize that breaks setup through the heavier load on its own input
-# net is tried once more with Vt steps down on the broken paths, cheapest
-# first, because a few steps cost far less leakage than an open violation
-# (at full size the reset net's inverter broke one path by 0.94 ps). A step
-# that opens a hold miss is taken back at once. The upsize and its steps are
-# kept or given back together. Returns the cells edited, or empty.
+# net is tried once more with Vt steps down on the broken paths, because a
+# few steps cost far less leakage than an open violation (at full size the
+# reset net's inverter broke one path by 0.94 ps). A size that breaks hold
+# itself gets no steps, since a faster path cannot mend hold. The loss of
+# one net is often shared by hundreds of endpoints, so each step takes the
+# cell that lies on most of the broken paths. A step that opens a hold miss
+# is taken back at once. The upsize and its steps are kept or given back
+# together. Returns the cells edited, or empty.
 proc ::reclaim::try_resize_with_steps {key start edit batch skip} {
     variable repair_round
     lassign $edit - name from to
     set block [ord::get_db_block]
     set margin $::reclaim::screen_margin
     set ::reclaim::screen_margin 0.0
+    set steps {}
     try {
         set before [repair_figure $key $start]
         set baseline [screen_all]
         set electrical [start_bounded [electrical_slacks]]
         set passed [dict create $name 1]
-        foreach cell $skip { dict set passed $cell 1 }
+        foreach cell [concat $skip [dict keys $::reclaim::repair_cells]] { dict set passed $cell 1 }
 
         swap_master $name $to
-        set steps {}
-        for {set tried 0} {$tried < [setting mend_limit]} {incr tried} {
-            set failing [new_failures $baseline [screen_all]]
-            if {![llength $failing]} { break }
-            set worst [lindex [lsort -real -decreasing -index 0 [lmap failure $failing {
-                lassign $failure pin check scene predicted floor
-                expr {$check eq "setup" ? [list [expr {$floor - $predicted}] $pin] : [continue]}
-            }]] 0 1]
-            if {$worst eq ""} { break }
-            set cell [lindex [setup_mend_cells $worst $passed] 0]
+        set failing [new_failures $baseline [screen_all]]
+        set verdict [expr {"hold" in [lmap failure $failing {lindex $failure 1}] ? "hold" : ""}]
+        set tried 0
+        while {$verdict eq "" && $tried < [setting mend_limit] && [budget_left [setting screen_budget_share]]} {
+            set cell [shared_step_cell $failing $passed]
             if {$cell eq ""} { break }
             dict set passed $cell 1
+            incr tried
             set master [[[$block findInst $cell] getMaster] getName]
             set lower [lindex [lower_flavours $master] 0]
             swap_master $cell $lower
-            if {"hold" in [lmap failure [new_failures $baseline [screen_all]] {lindex $failure 1}]} {
+            set now [new_failures $baseline [screen_all]]
+            if {"hold" in [lmap failure $now {lindex $failure 1}]} {
                 swap_master $cell $master
                 continue
             }
             lappend steps [list resize $cell $master $lower]
+            set failing $now
+            if {![llength $failing]} { break }
         }
-        lassign [resize_verdict $name $baseline $electrical] verdict figure
+        if {$verdict eq ""} { lassign [resize_verdict $name $baseline $electrical] verdict figure }
         set gained [repair_figure $key $start]
         if {$verdict eq "" && $gained <= $before + 0.001} { set verdict no_gain }
     } finally {
@@ -221,6 +224,36 @@ proc ::reclaim::try_resize_with_steps {key start edit batch skip} {
     }
     note "  repair upsize of $name to $to with [llength $steps] Vt steps for [lindex $key 0] at [lindex $key 1]: kept [format %.2f $gained]"
     return [concat $name [lmap step $steps {lindex $step 1}]]
+}
+
+# The step cell for the setup failures of a size: among the steppable cells
+# on the worst paths of its 20 worst endpoints, the one on most of them, and
+# of those the first in the worst endpoint's mending order. Registers are
+# left out, because their leaf shift is not screened here.
+proc ::reclaim::shared_step_cell {failing passed} {
+    set ranked [lsort -real -decreasing -index 0 [lmap failure $failing {
+        lassign $failure pin check scene predicted floor
+        expr {$check eq "setup" ? [list [expr {$floor - $predicted}] $pin] : [continue]}
+    }]]
+    set counts [dict create]
+    set order {}
+    set seen [dict create]
+    foreach item $ranked {
+        set pin [lindex $item 1]
+        if {[dict exists $seen $pin]} { continue }
+        dict set seen $pin 1
+        if {[dict size $seen] > 20} { break }
+        foreach cell [setup_mend_cells $pin $passed] {
+            if {[is_register_master [[[[ord::get_db_block] findInst $cell] getMaster] getName]]} { continue }
+            if {![dict exists $counts $cell]} { lappend order $cell }
+            dict incr counts $cell
+        }
+    }
+    set best ""
+    foreach cell $order {
+        if {$best eq "" || [dict get $counts $cell] > [dict get $counts $best]} { set best $cell }
+    }
+    return $best
 }
 
 # A violation still open may go back as far as its start figure, as the
@@ -483,6 +516,7 @@ proc ::reclaim::repair_violations {batch routine targets} {
             dict set sized_nets $net_name 1
         }
         set broke_area ""
+        set stepped 0
         foreach edit $edits {
             if {[lindex $edit 1] in $repaired} {
                 record_try $key upsize [lindex $edit 1] "" shared
@@ -505,7 +539,9 @@ proc ::reclaim::repair_violations {batch routine targets} {
                 continue
             }
             set outcome [lindex [dict get $::reclaim::repair_tries $key] end 3]
-            if {$kind ne "hold" && $outcome eq "setup"} {
+            # one size a row takes steps, the first that broke setup
+            if {$kind ne "hold" && $outcome eq "setup" && !$stepped} {
+                set stepped 1
                 set cells [try_resize_with_steps $key $start $edit $batch [concat $routine_names $repaired]]
                 if {[llength $cells]} {
                     lappend repaired {*}$cells
@@ -672,10 +708,17 @@ proc ::reclaim::edit_saving {edit} {
 }
 
 # Leakage in pW that a round's mending steps {instance before after} add
-# and that its edits save, as {added saved}.
+# and that its edits save, as {added saved}. Repair edits are left out of
+# the saving, because they are made for the bars and not for leakage, and
+# their cost would otherwise count against the mend.
 proc ::reclaim::mending_balance {edits mends} {
+    variable repair_round
+    set repairs [lmap entry $repair_round {dict get $entry edit}]
     set saved 0.0
-    foreach edit $edits { set saved [expr {$saved + [edit_saving $edit]}] }
+    foreach edit $edits {
+        if {$edit in $repairs} { continue }
+        set saved [expr {$saved + [edit_saving $edit]}]
+    }
     set added 0.0
     foreach step $mends {
         lassign $step name before after
