@@ -8,11 +8,12 @@ of cases was raised later against the plan and the requirements, a third
 against the built reroute round and its mending, a fourth against the
 plan for release 1.0 (held nets, registers, repair upsizes), a fifth
 against the faster Vt phase, the budget shares and the sized slew repair,
-and a sixth against the revised reroute round (every unfreed net held,
-edits dropped at new markers), the footprint margin and the order of the
-repair rows. The tables below keep each case with its severity, what was
-changed, and the test or run that covers it. A row whose test does not
-exist yet says so.
+a sixth against the revised reroute round (every unfreed net held, edits
+dropped at new markers), the footprint margin and the order of the repair
+rows, and a seventh against the repair upsizes that take Vt steps down on
+the paths they break. The tables below keep each case with its severity,
+what was changed, and the test or run that covers it. A row whose test does
+not exist yet says so.
 
 First round
 -----------
@@ -653,3 +654,199 @@ the merged nets of two removals, one of them promoted.
        specification's run time section now gives about 28 minutes for a
        round with its passes.
      - ``tests/unit/screen_margin.tcl``
+
+Seventh round
+-------------
+
+At full size the reset net's INVx2 broke one setup path by 0.94 ps and left
+13 slew violations open. The change tries such a size once more with Vt
+steps down on the paths it broke, keeps or gives back the size and its steps
+together, sends the steps to the router as plain swaps, and records them in
+``tries``, the change list and ``summary.json``. A slew or capacitance row
+whose driver has no larger size now records ``largest``. The cases below
+were worked through these rules with figures from the run records and from
+read-only sessions on the reduced start, which loaded its four scenes in the
+main session with the package's own procedures on four threads and ran no
+acceptance. The Fix column gives the change proposed.
+
+On the reduced start the reset net's driver ``_15915_`` (INVx1 RVT) is fed
+by the net ``_00080_``, whose other loads are two OR3x1 cells. At INVx2 it
+slows 367 endpoints in the main session by up to 0.093 ps and takes up to
+19.96 ps of removal slack at 68 ``RESETN`` pins. At INVx8 the setup loss
+reaches 16.4 ps, and at CKINVDCx20 73.0 ps at 437 endpoints. A timing update
+with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
+0.7 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The steps mend one endpoint at a time, each with the first cell of
+       mending's order on that endpoint's own worst path. On the reduced
+       start the INVx2 size of ``_15915_`` slows 367 endpoints, 364 of them
+       through one load of its input net (the OR3x1 ``_09315_``, already
+       SLVT). On the start the first cells of mending's order on their
+       paths are 317 different instances. If more than about 40 of those
+       endpoints lie within 0.093 ps of their floors after the Vt phase,
+       the loop stops at ``mend_limit`` and gives the size back. One step
+       of the XNOR2x2 ``_09310_`` from RVT to LVT (1.1 nW) lies on 354 of
+       the paths, and tried in the same session it won back the loss at
+       those 354 (by up to 11.7 ps).
+     - medium
+     - Steps are ranked by the number of broken endpoints whose worst paths
+       hold the cell, and then by the leakage they add, so that a cell
+       shared by the broken paths goes first.
+     - no test yet
+   * - 17
+     - Each step costs about one screening of the block, a timing update
+       and two reads of every endpoint, which took about 10 s at full size
+       in the compute tile's second release attempt. A size that runs to
+       ``mend_limit`` therefore costs about 40 screenings, or seven minutes
+       at full size. Only the sizes larger than one that broke setup are
+       skipped, so each smaller size that breaks setup runs the loop again.
+       A BUFx2 driver has 11 larger sizes, and on a net that only BUFx12 and
+       larger clear, one row can run eight loops, about an hour. The budget
+       share is checked only before each row, so removal screening gets no
+       time and the round would start long after 72 minutes, when the plan
+       starts no round.
+     - high
+     - A row tries steps with one size at most, the first that breaks
+       setup, and the loop checks ``screen_budget_share`` before every step
+       as the rows do.
+     - no test yet
+   * - 18
+     - At INVx2 the reset net's driver on the reduced start takes up to
+       19.96 ps of removal slack at 68 ``RESETN`` pins. Where one of those
+       checks starts within that of its floor, the size breaks hold and
+       setup together, and the try records whichever failure comes first in
+       endpoint order. When that is setup, the loop compares the hold of
+       each step with the state before the size, so every step sees the
+       size's own hold miss, is taken back and has its cell passed over
+       until the cells or ``mend_limit`` run out. The size then goes back
+       as before, after about 40 screenings for nothing.
+     - medium
+     - The loop runs only when every new failure of the size is a setup
+       failure, and a step's hold check compares with the state just
+       before that step.
+     - no test yet
+   * - 19
+     - The steps' hold check uses the screening floors, which stay the
+       start's, while the round's judge re-bases a start hold violation on
+       the Vt acceptance. An endpoint H starts at -2.0 ps of hold and reads
+       +0.3 ps at the Vt acceptance because a ranked batch raised a cell D
+       on its early path. D also lies on the worst path of the endpoint
+       that a slew size broke by 0.94 ps, and as a raised cell it comes
+       first in mending's order. Its step takes H to -0.2 ps, which
+       screening passes against -2.0 ps and the round's judge fails against
+       0. Mending may not step D, an edit of the round, so the revert drops
+       D and the size with it. The code also steps the cells of the start
+       repair, which mending never does. Neither tile's start has a hold
+       violation, so the case waits for a block that has one.
+     - medium
+     - The steps' hold check uses the round's re-based floors, and the
+       steps pass over the start repair's cells as mending does.
+     - no test yet
+   * - 20
+     - The steps stop as soon as screening passes, so the rescued endpoint
+       ends within one step's surplus of its floor, on a path through the
+       size's input net, which the round reroutes. Run 6's held round
+       missed by up to 0.9 ps on rerouted nets. A register step is not
+       checked against ``leaf_shift`` either. A DFFHQx4 that a Vt batch
+       raised from LVT to RVT saved 2,268 pW, less than any logic master
+       of the reduced start raised from SLVT (3,023 pW at least, for
+       INVx1), so mending's order steps an
+       endpoint's own capture register before those cells, and the
+       register's clock pin (0.462 fF in LVT against 0.449 fF in RVT)
+       moves the leaf of an endpoint that is left 0.02 ps above its floor.
+       On the reduced tile the Vt acceptance failed two ports by 0.098 ps
+       whose budgets register swaps had moved.
+     - medium
+     - The steps aim at ``setup_guard`` above the floor, as mending does,
+       and a register step is refused where an endpoint on its leaf lies
+       within ``leaf_shift`` of its floor, as in the Vt batches.
+     - no test yet
+   * - 21
+     - A mend is kept only if its steps add less leakage than the round's
+       edits save, and those edits include the repair upsizes and their
+       steps, which add leakage. The reduced tile's kept trial round saved
+       70 nW, and its 12 mending steps added 54 nW. Had the reset net's
+       INVx2 taken four steps on the path it broke, at the 4.5 nW that a
+       mending step cost in that round, the edits would save 52 nW, the
+       mend of the ten product registers would fail on leakage, and the
+       round would go to the revert, which at full size does not fit the
+       budget. The same round with no failing check is kept whatever its
+       repairs cost.
+     - high
+     - The balance weighs the mending steps against the saving of the
+       round's downsizes and removals only. Repair upsizes and their steps
+       are kept for the violations they clear, as they are in a round that
+       passes unmended, so they count on neither side.
+     - no test yet
+   * - 22
+     - A pin of a held net within ``access_sites`` of the upsized driver
+       loses access (DRT-1231). The child puts back the edits near the pin,
+       the driver among them, but the steps came to it as plain swaps,
+       which are not edits there, so they stay on the checkpoint. The main
+       session drops only what the child names and runs neither the
+       pairing nor the area balance, so the round is judged with the steps
+       and without their size. If it passes, the steps are kept and counted
+       while the violation stays open. Without the size the broken paths
+       are faster than screening saw them, so a step can also fail hold
+       there.
+     - medium
+     - After a pin-access stop the main session runs the pairing and the
+       area balance on the kept edits, and the steps of a dropped size are
+       undone on the checkpoint as master changes, as mending applies its
+       steps.
+     - no test yet
+   * - 23
+     - The change list writes a step as a plain ``reclaim_resize`` line,
+       and nothing in it names the size that the step serves. A replay
+       routes a freed net differently from the run, and when its route
+       leaves a new marker on the size's input net, its marker pass drops
+       the size and keeps the steps, because the pairing lives only in the
+       run's memory.
+     - low
+     - A step line names the size it serves (for example as a trailing
+       argument), and the replay's drops keep the pairing.
+     - no test yet
+   * - 24
+     - Flavours are the members of a family with identical LEF, but ASAP7
+       gives four pairs of CKINVDC drive strengths one footprint (x5p33 and
+       x8, x6p67 and x10, x9p33 and x14, x11 and x12). CKINVDCx9p33 and x14
+       both measure 1.512 by 0.27 um, so their size holds six masters in
+       leakage order (x14 SLVT, x9p33 SLVT, x14 LVT, x9p33 LVT, x14 RVT,
+       x9p33 RVT). A slew row whose driver is CKINVDCx9p33 records
+       ``largest``, since no larger size of the family has six members,
+       although CKINVDCx16 and x20 are larger. A step down from CKINVDCx9p33
+       RVT gives CKINVDCx14 RVT, a stronger inverter with a 7.81 fF input
+       against 5.79 fF, which loads the size's input net more and is
+       written and counted as a Vt step. On the reduced start these masters
+       serve only as dummy loads of the clock tree, which are protected.
+     - low
+     - Members of one footprint are split by drive, which the output's
+       ``max_capacitance`` gives (368.64 fF for x9p33 and 737.28 fF for x14
+       at every Vt), so that a size holds one master per flavour, and
+       ``largest`` is recorded only where no member of the family has a
+       larger area.
+     - no test yet
+   * - 25
+     - A step can take back a Vt batch's swap (an INVx1 that a batch raised
+       from SLVT to LVT goes back to SLVT), but the steps bypass the Vt
+       record. ``summary.json`` then counts the cell under ``vt_swaps``
+       with its 3,023 pW saving and under ``repair_steps`` with the same
+       cost, and ``reasons.tsv`` gives the cell, now at SLVT, a ``setup``
+       reason that does not name the repair. A step dropped with its size
+       by the area balance reads ``acceptance`` while its size reads
+       ``area``.
+     - low
+     - A step that takes back a Vt swap leaves the Vt record, as a mending
+       step does, a stepped cell is listed with a reason that names the
+       size it serves, and a step takes its size's outcome.
+     - no test yet
