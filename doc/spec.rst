@@ -375,10 +375,20 @@ resistance and capacitance among the routing layers for setup and slew, the
 lowest for hold. The screened edits are spread so that no two touch the same
 net, and no edit touches a held net (see Held nets) except a repair edit.
 
-Screening of downsizes, removals and the edits of hold repair rows can
-take ``wire_guard`` on top of the setup floor of every endpoint whose setup
-slack has fallen since the footprint phase began. The guard is off by
-default, because at full size it refused every downsize (see below). The prediction is
+Screening of downsizes, removals and the edits of hold repair rows takes a
+margin on top of the setup floor of every endpoint whose setup slack has
+fallen since the footprint phase began: ``loss_guard`` times the slack it has
+lost, plus ``wire_guard``. The fixed part is off by default, because at full
+size it refused every downsize (see below). The part in proportion to the
+loss is there because an estimate is off by a share of what it estimates. In
+the full-size release attempt of commit 83fbda5 a removal merged the loads
+of a BUFx5 onto the net of another BUFx5 on the tree of ``pipe_first[3]``
+and downsizes on the same tree went with it. Screening let
+``g_row[0].g_col[0].u_pe.acc[20]`` fall from 97.51 ps towards its floor of
+42.13 ps, and acceptance read 35.13 ps, so the estimate of a 55 ps loss was
+at least 7 ps, or 13%, short. At 0.2 the screened slack of such an endpoint
+must stay above 51.4 ps. A small loss keeps almost its plain floor, so the
+guard does not refuse the downsizes that stop near their floors. The prediction is
 read as everywhere in screening, from acceptance's start slack plus the
 main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
@@ -1010,11 +1020,11 @@ of every run.
        cost, to be a Vt candidate; it covers the spread of a delay share
        measured on one sample instance of each master pair
    * - ``vt_budget_share``
-     - 0.45
+     - 0.4
      - share of the time budget after which no Vt batch starts, so that the
        reroute round is reached
    * - ``screen_budget_share``
-     - 0.6
+     - 0.55
      - share of the time budget after which no buffer is screened for
        removal, so that the round ends near the budget
    * - ``footprint_batch_size``
@@ -1034,6 +1044,10 @@ of every run.
      - 0 ps
      - slack above the floor that a downsize, removal or hold-row edit must
        leave at every endpoint whose slack it lowers; off by default
+   * - ``loss_guard``
+     - 0.2
+     - share of the setup slack lost that a downsize, removal or hold-row
+       edit must leave above the floor, besides ``wire_guard``
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, 1 only the
@@ -1113,9 +1127,12 @@ Run time
 
 The compute tile runs with a 90-minute budget on 15 cores. Reading, the
 extraction check and the start acceptance take about 4 minutes. The Vt phase
-starts no batch after 40.5 minutes (``vt_budget_share``), and its
+starts no batch after 36 minutes (``vt_budget_share``), and its
 acceptance takes about one more. Downsize screening, the repair rows and
-removal screening end by 54 minutes (``screen_budget_share``). A route of
+removal screening end by 49.5 minutes (``screen_budget_share``). The two
+shares were 0.45 and 0.6 until the release attempt of commit 83fbda5, whose
+round needed a second marker pass for one new marker at 80 minutes and did
+not fit it within the budget, so its round was lost. A route of
 the round takes about 8 minutes (6.5 of detailed route, one of holding every
 other net, and the marker count), so a round with its two marker passes
 takes about 28 minutes, extraction and acceptance about 3, mending by Vt

@@ -267,11 +267,11 @@ The settings in force are printed at the top of ``run.log`` and written to
        quarter of it. Smaller batches lose less to a batch that cannot be
        mended but need more timing updates.
    * - ``vt_budget_share``
-     - 0.45
+     - 0.4
      - Share of the time budget after which no Vt batch starts. Lower it
        when the footprint round matters more than the last Vt batches.
    * - ``screen_budget_share``
-     - 0.6
+     - 0.55
      - Share of the time budget after which the repair rows and removal
        screening stop. The reroute round then takes most of the rest.
    * - ``accept_retries``
@@ -306,6 +306,13 @@ The settings in force are printed at the top of ``run.log`` and written to
        endpoint whose slack it lowers, for the error of the wire estimates.
        Leave it off: at 2 ps it left no downsize on the compute tile, and
        with them no area for repair upsizes.
+   * - ``loss_guard``
+     - 0.2
+     - Share of the setup slack that a downsize or removal takes from an
+       endpoint that it must leave above the floor, for the error of the
+       wire estimates, which grows with the change. Raise it when a round
+       fails acceptance by several ps on endpoints that screening let fall
+       far.
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, so the router

@@ -496,7 +496,7 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set started [clock milliseconds]
     set targets [repair_targets $current]
     variable screen_reference [main_slacks]
-    variable screen_margin [setting wire_guard]
+    variable screen_margin [list [setting wire_guard] [setting loss_guard]]
     try {
         set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
         lappend edits {*}[repair_violations $batch $edits $targets]

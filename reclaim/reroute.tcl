@@ -165,6 +165,17 @@ foreach path [dict get $job liberty] { read_liberty $path }
 if {[dict get $job layer_rc] ne ""} { source [dict get $job layer_rc] }
 step_done liberty
 
+# Vt steps go in before the incremental global route starts, which would
+# reroute the nets of every cell that it sees changed.
+foreach edit $edits {
+    lassign $edit kind name from to
+    if {$kind ne "swap"} { continue }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "reclaim: no instance $name" }
+    if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
+    if {![$inst swapMaster [$db findMaster $to]]} { error "reclaim: $name does not take $to" }
+}
+
 global_route -start_incremental
 step_done global_route_start
 
@@ -186,12 +197,7 @@ foreach edit $edits {
             $inst swapMaster [$db findMaster $to]
             foreach net [signal_nets_of $inst] { dict set dirty [$net getName] $net }
         }
-        swap {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} { error "reclaim: no instance $name" }
-            if {[[$inst getMaster] getName] ne $from} { error "reclaim: $name is not $from" }
-            if {![$inst swapMaster [$db findMaster $to]]} { error "reclaim: $name does not take $to" }
-        }
+        swap {}
         promote {
             set net [$block findNet $name]
             if {$net eq "NULL"} { error "reclaim: no net $name" }

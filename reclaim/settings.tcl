@@ -9,8 +9,8 @@ namespace eval ::reclaim {
         leaf_shift           0.1 \
         vt_batch_size        400 \
         vt_min_slack         2.0 \
-        vt_budget_share      0.45 \
-        screen_budget_share  0.6 \
+        vt_budget_share      0.4 \
+        screen_budget_share  0.55 \
         accept_retries       3 \
         footprint_phase      1 \
         footprint_batch_size 300 \
@@ -18,6 +18,7 @@ namespace eval ::reclaim {
         marker_passes        2 \
         footprint_margin     15.0 \
         wire_guard           0.0 \
+        loss_guard           0.2 \
         hold_nets            2 \
         critical_margin      5.0 \
         access_sites         10 \

@@ -62,13 +62,16 @@ proc ::reclaim::screen_endpoint {pin_name now} {
     lassign [dict get $start_main $pin_name] main_setup main_hold
     lassign $now setup hold
 
-    # Footprint edits must stay screen_margin above the floor wherever they
-    # take setup slack, since their wire estimates can be ps off.
+    # Footprint edits must stay above the floor by a fixed margin and by a
+    # share of the setup slack they take, wherever they take any, since their
+    # wire estimates can be off by a share of the change.
     set margin 0.0
-    if {$screen_margin > 0 && [dict exists $screen_reference $pin_name]} {
+    lassign $screen_margin fixed share
+    if {$share eq ""} { set share 0.0 }
+    if {($fixed > 0 || $share > 0) && [dict exists $screen_reference $pin_name]} {
         set reference [lindex [dict get $screen_reference $pin_name] 0]
-        if {$reference ne "inf" && ($setup eq "inf" ? 0 : $setup < $reference - $::reclaim::slack_epsilon)} {
-            set margin $screen_margin
+        if {$reference ne "inf" && $setup ne "inf" && $setup < $reference - $::reclaim::slack_epsilon} {
+            set margin [expr {$fixed + $share * ($reference - $setup)}]
         }
     }
     set failures {}

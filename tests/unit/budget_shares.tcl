@@ -26,7 +26,7 @@ proc left {share} {
 
 ::unit::test default_screen_share {
     set ::reclaim::settings $::reclaim::defaults
-    ::unit::number 0.6 [::reclaim::setting screen_budget_share] screen_budget_share
+    ::unit::number 0.55 [::reclaim::setting screen_budget_share] screen_budget_share
 }
 
 # Each share is open just before it and closed from it on, and the Vt share
@@ -35,10 +35,10 @@ proc left {share} {
     set problems {}
     foreach {fraction vt screen round} {
         0.0   1 1 1
-        0.449 1 1 1
-        0.45  0 1 1
-        0.599 0 1 1
-        0.6   0 0 1
+        0.399 1 1 1
+        0.4   0 1 1
+        0.549 0 1 1
+        0.55  0 0 1
         0.799 0 0 1
         0.8   0 0 0
         1.2   0 0 0
@@ -64,9 +64,9 @@ proc left {share} {
 }
 
 # removal screening
-# Every screening takes 60 s of a 10-minute budget, so the share of 0.6
-# (360 s) lets six buffers be screened, at 0 to 300 s. The Vt share would
-# allow five and the 80% rule eight.
+# Every screening takes 60 s of a 10-minute budget, so the share of 0.55
+# (330 s) lets six buffers be screened, at 0 to 300 s. The Vt share would
+# allow four and the 80% rule eight.
 
 namespace eval ::ord {}
 proc ::ord::get_db_block {} { return ::fake_block }

@@ -265,7 +265,7 @@ proc screening_step {name} {
     fresh_settings
     reclaim_set wire_guard 12.5
     set reference {r0/D {100.0 50.0}}
-    set expected [lmap step {downsizes repairs removals} {list $step 12.5 $reference}]
+    set expected [lmap step {downsizes repairs removals} {list $step [list 12.5 [::reclaim::setting loss_guard]] $reference}]
     ::unit::equal $expected [screening_steps ""] "margin and reference of each screening step"
     ::unit::number 0.0 $::reclaim::screen_margin "margin after screening"
 }
@@ -607,8 +607,9 @@ proc screened_downsizes {} {
 
 ::unit::test margin_refuses_downsize {
     loaded
+    reclaim_set loss_guard 0
     lassign [screened_downsizes] margin edits
-    ::unit::number [::reclaim::setting wire_guard] $margin "margin during removal screening"
+    ::unit::equal [list [::reclaim::setting wire_guard] 0] $margin "margin and loss share during removal screening"
     ::unit::equal {} $edits "downsizes that passed screening"
     set name [lindex [dict get $found candidate] 0]
     set refusals [lsearch -all -inline -index 0 $::fake::undone $name]
@@ -623,8 +624,9 @@ proc screened_downsizes {} {
 ::unit::test zero_margin_passes_downsize {
     loaded
     reclaim_set wire_guard 0
+    reclaim_set loss_guard 0
     lassign [screened_downsizes] margin edits
-    ::unit::number 0.0 $margin "margin during removal screening"
+    ::unit::equal {0 0} $margin "margin and loss share during removal screening"
     lassign [dict get $found candidate] name from to
     ::unit::equal [list [list resize $name $from $to]] $edits "downsizes that passed screening"
 }

@@ -151,22 +151,22 @@ proc check_both_passes {} {
 }
 
 # time budget
-# With a 10-minute budget and 50 s per batch, the Vt share of 0.45 (270 s)
-# lets batches start from 0 to 250 s, six in all, where the 80% rule alone
+# With a 10-minute budget and 50 s per batch, the Vt share of 0.4 (240 s)
+# lets batches start from 0 to 200 s, five in all, where the 80% rule alone
 # would allow ten.
 
 ::unit::test default_vt_share {
     set ::reclaim::settings $::reclaim::defaults
-    ::unit::number 0.45 [::reclaim::setting vt_budget_share] vt_budget_share
+    ::unit::number 0.4 [::reclaim::setting vt_budget_share] vt_budget_share
 }
 
 ::unit::test vt_share_stops_batches {
     set sizes [run_phase 500 keep_all 10 10 50]
-    ::unit::equal {10 20 40 40 40 40} $sizes "batch sizes"
-    check_coverage 190
-    ::unit::equal 8 $::fake::next "next batch number"
+    ::unit::equal {10 20 40 40 40} $sizes "batch sizes"
+    check_coverage 150
+    ::unit::equal 7 $::fake::next "next batch number"
     set untried [lsort [dict keys $::reclaim::untried]]
-    set expected [lsort [lmap entry [lrange $::fake::candidates 190 end] {lindex $entry 0}]]
+    set expected [lsort [lmap entry [lrange $::fake::candidates 150 end] {lindex $entry 0}]]
     if {$untried ne $expected} {
         ::unit::fail "[llength $untried] candidates listed as untried, expected the last [llength $expected]"
     }
