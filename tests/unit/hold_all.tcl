@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] lib harness.tcl]
 source [file join $::unit::root tests unit lib reclaim_case.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
+source [file join $::unit::root tests unit lib net_signatures.tcl]
 
 # One mode keeps the read short. The start acceptance only gives the
 # candidates their slack floor, at a WNS of zero.
@@ -11,8 +12,6 @@ slow_corner
 fast_corner
 reclaim_mode func -sdc [file join $block_dir sdc func.sdc]
 layer_rc
-
-set wires_script [file join $::unit::root tests unit lib net_wires.tcl]
 
 proc signal_nets {inst} {
     set nets {}
@@ -42,36 +41,12 @@ proc pick_downsize {} {
     error "no downsize candidate with routed, unprotected nets of four pins or fewer"
 }
 
-# Signatures of every signal net of a database, read in a fresh OpenROAD,
-# as name -> signature.
-proc signatures_of {db label} {
-    set out [file join $::work $label.signatures]
-    set log [file join $::work $label.log]
-    ::unit::with_env [list UNIT_WIRES_LOADER $::unit::loader UNIT_WIRES_DB $db UNIT_WIRES_OUT $out] {
-        exec openroad -no_init -no_splash -exit $::wires_script > $log 2>@1
-    }
-    set signatures [dict create]
-    foreach line [split [string trim [::unit::read_text $out]] "\n"] {
-        dict set signatures {*}$line
-    }
-    return $signatures
-}
-
 proc moved_copy {db net copy} {
     set log [file join $::work moved.log]
     ::unit::with_env [list UNIT_WIRES_LOADER $::unit::loader UNIT_WIRES_DB $db UNIT_WIRES_MOVE $net UNIT_WIRES_COPY $copy] {
-        exec openroad -no_init -no_splash -exit $::wires_script > $log 2>@1
+        exec openroad -no_init -no_splash -exit $::unit::wires_script > $log 2>@1
     }
     return $copy
-}
-
-# Names among names whose signature in other differs from the one in base.
-proc moved_nets {base other names} {
-    set moved {}
-    foreach name $names {
-        if {![dict exists $other $name] || [dict get $other $name] ne [dict get $base $name]} { lappend moved $name }
-    }
-    return $moved
 }
 
 set setup_error ""
@@ -116,7 +91,7 @@ proc routed {} {
         set child [::reclaim::reroute_result $::work round]
         puts "round: [expr {[clock seconds] - $started}] s, child result $child"
         set ::round [dict create base $base checkpoint $checkpoint child $child \
-            before [signatures_of $base base] after [signatures_of $checkpoint checkpoint]]
+            before [signatures_of $base $::work base] after [signatures_of $checkpoint $::work checkpoint]]
     } message]} {
         set ::round_error $message
         ::unit::fail "the round did not finish: $message"
@@ -175,7 +150,7 @@ proc compared_nets {} {
     }
     if {$net eq ""} { ::unit::fail "no unfreed net with three segments" }
     set copy [moved_copy [dict get $round checkpoint] $net [file join $work moved.odb]]
-    set moved [moved_nets [dict get $round before] [signatures_of $copy moved] [compared_nets]]
+    set moved [moved_nets [dict get $round before] [signatures_of $copy $work moved] [compared_nets]]
     ::unit::equal [list $net] $moved "nets found moved on the copy with $net moved"
 }
 

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
+source [file join $::unit::root tests unit lib stubs.tcl]
 
 slow_corner
 fast_corner
@@ -12,30 +13,6 @@ layer_rc
 namespace eval ::fake {
     variable now 1700000000000
     variable seen {}
-}
-
-# Runs body with the given procs, {name params body ...}, in place of the
-# package's own, and puts those back afterwards, because every case of the
-# file shares one session. A proc that the package lacks is removed again.
-proc with_procs {stubs body} {
-    set replaced {}
-    foreach {name params code} $stubs {
-        set saved ""
-        if {[llength [info procs $name]]} {
-            set saved [namespace qualifiers $name]::saved_[namespace tail $name]
-            rename $name $saved
-        }
-        proc $name $params $code
-        lappend replaced $name $saved
-    }
-    try {
-        uplevel 1 $body
-    } finally {
-        foreach {name saved} $replaced {
-            rename $name {}
-            if {$saved ne ""} { rename $saved $name }
-        }
-    }
 }
 
 # The guard is off by default, so the cases set it to the 2 ps that the

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] lib harness.tcl]
 source [file join $::unit::root tests unit lib reclaim_case.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
+source [file join $::unit::root tests unit lib repair_rows.tcl]
 
 # The slew violations are made up in the start acceptance. Each size moves
 # the main session's slew slack at the pins, and the acceptance figures are
@@ -16,16 +17,6 @@ layer_rc
 set slow_scene func_slow
 set fast_scene func_fast
 
-proc area_um2 {master} {
-    set cell [[ord::get_db] findMaster $master]
-    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    return [expr {[$cell getWidth] * [$cell getHeight] / ($scale * $scale)}]
-}
-
-proc plain_cell {name} {
-    return [expr {[::reclaim::protection $name] eq "" && ![dict exists $::registers $name]}]
-}
-
 proc pin_name {iterm} {
     return [get_full_name [sta::find_pin [$iterm getName]]]
 }
@@ -37,16 +28,6 @@ proc slew_slack {pin} {
 proc slew_slacks {pins} {
     set found [::reclaim::scene_electrical_slacks slew $pins]
     return [lmap pin $pins {dict get $found $pin $::slow_scene}]
-}
-
-proc worst_setup {inst} {
-    set worst 1e6
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} { continue }
-        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
-        if {abs($slack) < 1e20} { set worst [expr {min($worst, $slack)}] }
-    }
-    return $worst
 }
 
 proc input_net {inst} {
@@ -166,27 +147,14 @@ proc expected_order {{depth ""} {figures ""}} {
 
 # Downsizes of plain cells off the driver's nets that free at least the
 # given area.
-proc freeing_edits {area} {
+proc case_freeing_edits {area} {
     dict with ::case {}
     set block [ord::get_db_block]
     set avoid [dict create]
     foreach net [list [$block findNet $net] [input_net [$block findInst $driver]]] {
         foreach iterm [$net getITerms] { dict set avoid [[$iterm getInst] getName] 1 }
     }
-    set edits {}
-    set freed 0.0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $avoid $name] || ![plain_cell $name] || [worst_setup $inst] < 100.0} { continue }
-        set from [[$inst getMaster] getName]
-        set smaller [::reclaim::smaller_sizes $from]
-        if {![llength $smaller]} { continue }
-        set to [lindex $smaller end]
-        lappend edits [list resize $name $from $to]
-        set freed [expr {$freed + [area_um2 $from] - [area_um2 $to]}]
-        if {$freed >= $area} { return $edits }
-    }
-    error "the plain cells free only $freed um2 of the $area um2 needed"
+    return [freeing_edits $area $avoid]
 }
 
 proc target_key {} { return [list slew [dict get $::case pin]] }
@@ -204,12 +172,7 @@ proc plant {{depth ""} {second_depth ""}} {
     set entries [list [target_key] $depth $base]
     if {$second_depth ne ""} { lappend entries [second_key] $second_depth $second_base }
     foreach {key violation main} $entries {
-        set figure [expr {-$violation}]
-        dict set ::reclaim::electrical_targets $key [dict create net $net \
-            accept [dict create $::slow_scene $figure] main [dict create $::slow_scene $main]]
-        dict set ::reclaim::repair_outcomes $key [dict create reason no_flavour cells [list $driver] \
-            slack $figure scene $::slow_scene short ""]
-        dict set targets $key [list $figure $::slow_scene]
+        dict set targets $key [made_up_violation $key $net $driver [expr {-$violation}] $main $::slow_scene]
     }
     return $targets
 }
@@ -258,8 +221,7 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
         ::reclaim::read_inputs [::unit::start_file 6_final.odb] [::unit::scratch read]
         ::reclaim::find_protected
         reclaim_set threads 2
-        set registers [dict create]
-        foreach inst [all_registers -cells] { dict set registers [[sta::sta_to_db_inst $inst] getName] 1 }
+        read_registers
         set ::reclaim::start_main [::reclaim::main_slacks]
         set case [pick_case]
         puts "probe case: $case"
@@ -362,7 +324,7 @@ proc report {problems} {
     set targets [plant $depth $second_depth]
     set figures [net_figures $depth $second_depth]
     set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
-    set routine [freeing_edits $growth]
+    set routine [case_freeing_edits $growth]
     set ::screened {}
     set edits [::reclaim::repair_violations 44 $routine $targets]
     set changed [changed_masters $start_masters]
@@ -428,7 +390,7 @@ proc report {problems} {
     dict with case {}
     set targets [plant]
     set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
-    set routine [freeing_edits $growth]
+    set routine [case_freeing_edits $growth]
     set ::screened {}
     set edits [::reclaim::repair_violations 42 $routine $targets]
     set changed [changed_masters $start_masters]
@@ -462,7 +424,7 @@ proc report {problems} {
     set depth [expr {[tcl::mathfunc::max {*}$gains] + 5.0}]
     set targets [plant $depth]
     set growth [tcl::mathfunc::max {*}[lmap size $sizes {expr {[area_um2 $size] - [area_um2 $master]}}]]
-    set routine [freeing_edits $growth]
+    set routine [case_freeing_edits $growth]
     set ::screened {}
     ::reclaim::repair_violations 43 $routine $targets
     set changed [changed_masters $start_masters]
