@@ -14,6 +14,7 @@ file_timeout=${UNIT_FILE_TIMEOUT:-900}
 # test files and the interpreter of each, longest first
 tests=(
     "tclsh reroute_stop.tcl"
+    "openroad upsize_steps.tcl"
     "openroad hold_all.tcl"
     "openroad start_repair.tcl"
     "openroad mend.tcl"
