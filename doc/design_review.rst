@@ -699,10 +699,10 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        the paths, and tried in the same session it won back the loss at
        those 354 (by up to 11.7 ps).
      - medium
-     - Steps are ranked by the number of broken endpoints whose worst paths
-       hold the cell, and then by the leakage they add, so that a cell
-       shared by the broken paths goes first.
-     - no test yet
+     - Each step takes the cell that lies on the most worst paths of the 20
+       endpoints furthest under their floors, and among equal counts the
+       first in the worst endpoint's mending order.
+     - no test yet; ``upsize_steps`` covers a size rescued by one step
    * - 17
      - Each step costs about one screening of the block, a timing update
        and two reads of every endpoint, which took about 10 s at full size
@@ -716,9 +716,8 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        time and the round would start long after 72 minutes, when the plan
        starts no round.
      - high
-     - A row tries steps with one size at most, the first that breaks
-       setup, and the loop checks ``screen_budget_share`` before every step
-       as the rows do.
+     - As proposed: one size a row, the first that breaks setup, and
+       ``screen_budget_share`` checked before every step.
      - no test yet
    * - 18
      - At INVx2 the reset net's driver on the reduced start takes up to
@@ -731,9 +730,9 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        until the cells or ``mend_limit`` run out. The size then goes back
        as before, after about 40 screenings for nothing.
      - medium
-     - The loop runs only when every new failure of the size is a setup
-       failure, and a step's hold check compares with the state just
-       before that step.
+     - A size with any new hold failure gets no steps. A step's hold check
+       still compares with the state before the size, which is the same
+       once the size breaks no hold.
      - no test yet
    * - 19
      - The steps' hold check uses the screening floors, which stay the
@@ -749,8 +748,8 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        repair, which mending never does. Neither tile's start has a hold
        violation, so the case waits for a block that has one.
      - medium
-     - The steps' hold check uses the round's re-based floors, and the
-       steps pass over the start repair's cells as mending does.
+     - The steps pass over the start repair's cells as mending does. The
+       hold check still uses the screening floors, listed in the README.
      - no test yet
    * - 20
      - The steps stop as soon as screening passes, so the rescued endpoint
@@ -767,9 +766,9 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        On the reduced tile the Vt acceptance failed two ports by 0.098 ps
        whose budgets register swaps had moved.
      - medium
-     - The steps aim at ``setup_guard`` above the floor, as mending does,
-       and a register step is refused where an endpoint on its leaf lies
-       within ``leaf_shift`` of its floor, as in the Vt batches.
+     - Registers are never stepped. The steps still stop at the touched
+       floor, which holds ``setup_guard`` above the scene's WNS, and
+       mending aims one guard higher, listed in the README.
      - no test yet
    * - 21
      - A mend is kept only if its steps add less leakage than the round's
@@ -783,10 +782,7 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        budget. The same round with no failing check is kept whatever its
        repairs cost.
      - high
-     - The balance weighs the mending steps against the saving of the
-       round's downsizes and removals only. Repair upsizes and their steps
-       are kept for the violations they clear, as they are in a round that
-       passes unmended, so they count on neither side.
+     - As proposed: the repair edits count on neither side of the balance.
      - no test yet
    * - 22
      - A pin of a held net within ``access_sites`` of the upsized driver
@@ -803,8 +799,8 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
      - After a pin-access stop the main session runs the pairing and the
        area balance on the kept edits, and the steps of a dropped size are
        undone on the checkpoint as master changes, as mending applies its
-       steps.
-     - no test yet
+       steps. Not built, listed in the README.
+     - ``upsize_steps.pin_stop_drops_steps_with_size``, a listed miss
    * - 23
      - The change list writes a step as a plain ``reclaim_resize`` line,
        and nothing in it names the size that the step serves. A replay
@@ -814,7 +810,8 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        run's memory.
      - low
      - A step line names the size it serves (for example as a trailing
-       argument), and the replay's drops keep the pairing.
+       argument), and the replay's drops keep the pairing. Not built,
+       listed in the README.
      - no test yet
    * - 24
      - Flavours are the members of a family with identical LEF, but ASAP7
@@ -834,7 +831,7 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
        ``max_capacitance`` gives (368.64 fF for x9p33 and 737.28 fF for x14
        at every Vt), so that a size holds one master per flavour, and
        ``largest`` is recorded only where no member of the family has a
-       larger area.
+       larger area. Not built, listed in the README.
      - no test yet
    * - 25
      - A step can take back a Vt batch's swap (an INVx1 that a batch raised
@@ -848,5 +845,6 @@ with a read of all 1,318 endpoints took 1.1 to 1.3 s, and a read alone
      - low
      - A step that takes back a Vt swap leaves the Vt record, as a mending
        step does, a stepped cell is listed with a reason that names the
-       size it serves, and a step takes its size's outcome.
+       size it serves, and a step takes its size's outcome. Not built,
+       listed in the README.
      - no test yet
