@@ -375,20 +375,24 @@ resistance and capacitance among the routing layers for setup and slew, the
 lowest for hold. The screened edits are spread so that no two touch the same
 net, and no edit touches a held net (see Held nets) except a repair edit.
 
-Screening of downsizes, removals and the edits of hold repair rows takes a
-margin on top of the setup floor of every endpoint whose setup slack has
-fallen since the footprint phase began: ``loss_guard`` times the slack it has
-lost, plus ``wire_guard``. The fixed part is off by default, because at full
-size it refused every downsize (see below). The part in proportion to the
-loss is there because an estimate is off by a share of what it estimates. In
+Screening of downsizes, removals and the edits of hold repair rows can take
+``wire_guard`` on top of the setup floor of every endpoint whose setup slack
+has fallen since the footprint phase began. It is off by default, because at
+full size it refused every downsize (see below). Removal screening takes
+``loss_guard`` times the slack that the endpoint has lost on top of that,
+because the estimate of a merged net is off by a share of the delay it
+adds. In
 the full-size release attempt of commit 83fbda5 a removal merged the loads
 of a BUFx5 onto the net of another BUFx5 on the tree of ``pipe_first[3]``
 and downsizes on the same tree went with it. Screening let
 ``g_row[0].g_col[0].u_pe.acc[20]`` fall from 97.51 ps towards its floor of
 42.13 ps, and acceptance read 35.13 ps, so the estimate of a 55 ps loss was
 at least 7 ps, or 13%, short. At 0.2 the screened slack of such an endpoint
-must stay above 51.4 ps. A small loss keeps almost its plain floor, so the
-guard does not refuse the downsizes that stop near their floors. The prediction is
+must stay above 51.4 ps. A downsize keeps its nets and their wires, so its
+estimate needs no such share. Applied to the downsize batch as well, the
+share refused all 300 downsizes of the next full-size attempt (commit
+5700cfc), because two endpoints stayed under their floors after the batch's
+own undo and the whole batch was undone. The prediction is
 read as everywhere in screening, from acceptance's start slack plus the
 main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A
@@ -1046,8 +1050,8 @@ of every run.
        leave at every endpoint whose slack it lowers; off by default
    * - ``loss_guard``
      - 0.2
-     - share of the setup slack lost that a downsize, removal or hold-row
-       edit must leave above the floor, besides ``wire_guard``
+     - share of the setup slack lost that a buffer or hold-cell removal
+       must leave above the floor, besides ``wire_guard``
    * - ``hold_nets``
      - 2
      - 2 holds every net that the round's edits do not free, 1 only the

@@ -308,9 +308,9 @@ The settings in force are printed at the top of ``run.log`` and written to
        with them no area for repair upsizes.
    * - ``loss_guard``
      - 0.2
-     - Share of the setup slack that a downsize or removal takes from an
+     - Share of the setup slack that a buffer removal takes from an
        endpoint that it must leave above the floor, for the error of the
-       wire estimates, which grows with the change. Raise it when a round
+       merged net's wire estimate, which grows with the change. Raise it when a round
        fails acceptance by several ps on endpoints that screening let fall
        far.
    * - ``hold_nets``

@@ -496,13 +496,15 @@ proc ::reclaim::footprint_phase {first_batch work base current} {
     set started [clock milliseconds]
     set targets [repair_targets $current]
     variable screen_reference [main_slacks]
-    variable screen_margin [list [setting wire_guard] [setting loss_guard]]
+    variable screen_margin [setting wire_guard]
     try {
         set edits [screen_downsizes $batch [repair_reserved_nets $targets]]
         lappend edits {*}[repair_violations $batch $edits $targets]
 
-        # buffer and hold-cell removals, screened with the downsizes and
-        # repair edits in place
+        # Buffer and hold-cell removals are screened with the downsizes and
+        # repair edits in place. A merged net's estimate is off by a share of
+        # the delay it adds, so removals keep that share above the floor.
+        set screen_margin [list [setting wire_guard] [setting loss_guard]]
         lappend edits {*}[screen_removals $batch $edits]
     } finally {
         set screen_margin 0.0

@@ -242,7 +242,8 @@ proc screening_step {name} {
     fresh_settings
     reclaim_set wire_guard 12.5
     set reference {r0/D {100.0 50.0}}
-    set expected [lmap step {downsizes repairs removals} {list $step [list 12.5 [::reclaim::setting loss_guard]] $reference}]
+    set expected [list [list downsizes 12.5 $reference] [list repairs 12.5 $reference] \
+        [list removals [list 12.5 [::reclaim::setting loss_guard]] $reference]]
     ::unit::equal $expected [screening_steps ""] "margin and reference of each screening step"
     ::unit::number 0.0 $::reclaim::screen_margin "margin after screening"
 }
