@@ -479,13 +479,22 @@ proc plain_failures {now} {
     return $failing
 }
 
+# The predicted slack after the edit for an endpoint that the downsize takes
+# drop ps from, or empty to pass the downsize over. A drop of 2 ps or more
+# puts it at least 1 ps above floor plus margin before the edit and between
+# 1 ps above the floor and 1 ps under floor plus margin after it.
+proc margin_placement {floor drop} {
+    if {$drop < 2.0} { return "" }
+    set margin [::reclaim::setting wire_guard]
+    return [expr {max($floor + 1.0, min($floor + $margin - 1.0, $floor + $margin + 1.0 - $drop))}]
+}
+
 # Downsize candidates are tried alone, lowest output slack first, among those
-# that the round's screening would take (no held or protected net). For the
-# first whose lowest lowered endpoint falls by 2 ps or more, the shift puts
-# that endpoint at least 1 ps above floor plus margin before the edit and
-# between 1 ps above the floor and 1 ps under floor plus margin after it.
-# The downsize is taken when it then passes every check with no margin.
-proc find_downsize {limit} {
+# that the round's screening would take (no held or protected net). The
+# shift of the start acceptance puts the lowest lowered endpoint where the
+# placement asks, and the downsize is taken when it then passes every check
+# with no margin.
+proc find_downsize {limit {placement margin_placement}} {
     set block [ord::get_db_block]
     set ::reclaim::start_accept [shifted_start 0.0]
     set held [dict create]
@@ -494,7 +503,6 @@ proc find_downsize {limit} {
     set ::reclaim::screen_reference $reference
     set ::reclaim::screen_margin 0.0
     set electrical [::reclaim::electrical_slacks]
-    set margin [::reclaim::setting wire_guard]
     set tried 0
     foreach candidate [lsort -real -index 4 [::reclaim::downsize_candidates]] {
         lassign $candidate name from to
@@ -509,17 +517,17 @@ proc find_downsize {limit} {
             set lowest [lowest_lowered $reference [::reclaim::main_slacks]]
             if {![llength $lowest]} { continue }
             lassign $lowest pin before after
-            set drop [expr {$before - $after}]
-            if {$drop < 2.0} { continue }
             set floor [::reclaim::slack_floor]
-            set predicted [expr {max($floor + 1.0, min($floor + $margin - 1.0, $floor + $margin + 1.0 - $drop))}]
+            set predicted [$placement $floor [expr {$before - $after}]]
+            if {$predicted eq ""} { continue }
             set shift [expr {$after - $predicted}]
             set ::reclaim::start_accept [shifted_start $shift]
             if {[dict size [plain_failures [::reclaim::main_slacks]]]} { continue }
             if {[llength [::reclaim::electrical_damage $electrical [::reclaim::electrical_slacks]]]} { continue }
             puts [format "downsize %s %s to %s, candidate %d: %s predicted from %.2f to %.2f ps against a floor of %.2f ps (shift %.2f ps)" \
                 $name $from $to $tried $pin [expr {$before - $shift}] $predicted $floor $shift]
-            return [dict create candidate $candidate start_accept $::reclaim::start_accept]
+            return [dict create candidate $candidate start_accept $::reclaim::start_accept \
+                pin $pin drop [expr {$before - $after}] predicted $predicted floor $floor]
         } finally {
             ::reclaim::swap_master $name $from
         }
@@ -556,11 +564,13 @@ proc loaded {} {
 # The phase screens the found downsize alone and stops before any route.
 # Removal screening records the edits that passed and the margin in force,
 # and every screening undo is recorded with its reason and figure.
-proc screened_downsizes {} {
+proc screened_downsizes {{candidate ""}} {
+    if {$candidate eq ""} { set candidate [dict get $::found candidate] }
+    set ::fake::candidate $candidate
     set ::fake::seen {}
     set ::fake::undone {}
     with_procs {
-        ::reclaim::downsize_candidates {} { return [list [dict get $::found candidate]] }
+        ::reclaim::downsize_candidates {} { return [list $::fake::candidate] }
         ::reclaim::repair_targets {current} { return {} }
         ::reclaim::screen_removals {batch edits} {
             lappend ::fake::seen [list $::reclaim::screen_margin $edits]
@@ -573,10 +583,10 @@ proc screened_downsizes {} {
         ::reclaim::read_markers {args} { error "no marker check here" }
         ::reclaim::route_round {args} { error "the round was routed" }
     } {
-        ::reclaim::footprint_phase 9 [::unit::scratch phase] base.odb $::start_accept
+        ::reclaim::footprint_phase 9 [::unit::scratch phase] base.odb $::reclaim::start_accept
     }
     if {[llength $::fake::seen] != 1} { ::unit::fail "removal screening ran [llength $::fake::seen] times" }
-    lassign [dict get $::found candidate] name from
+    lassign $candidate name from
     ::unit::equal $from [master_of $name] "master of $name after screening"
     ::unit::number 0.0 $::reclaim::screen_margin "margin after screening"
     return [lindex $::fake::seen 0]
@@ -605,6 +615,318 @@ proc screened_downsizes {} {
     lassign [screened_downsizes] margin edits
     ::unit::equal {0 0} $margin "margin and loss share during removal screening"
     lassign [dict get $found candidate] name from to
+    ::unit::equal [list [list resize $name $from $to]] $edits "downsizes that passed screening"
+}
+
+# share of the loss on made-up slacks
+
+# The plain setup floor of a pin in a scene, worked out from the start
+# acceptance alone as min(s, max(W, 0) + setup_guard), with W taken at slow
+# corners only and the floor never under min(s, 0).
+proc start_floor {scene pin} {
+    set data [dict get $::reclaim::start_accept $scene]
+    set start [lindex [dict get $data endpoints $pin] 0]
+    set corner [lindex [split $scene _] end]
+    set wns 0.0
+    if {[dict get $::reclaim::corners $corner role] eq "slow"} { set wns [dict get $data summary setup_wns_ps] }
+    set floor [expr {min($start, max($wns, 0.0) + [::reclaim::setting setup_guard])}]
+    return [expr {max($floor, min($start, 0.0))}]
+}
+
+# Screens r0/D at main session slack now against floor at func_slow, where
+# side says whether the prediction from the start acceptance should miss it
+# or pass. Returns a problem, or empty.
+proc check_floor {now floor side} {
+    set start [lindex [dict get $::reclaim::start_accept func_slow endpoints r0/D] 0]
+    set main [lindex [dict get $::reclaim::start_main r0/D] 0]
+    set predicted [expr {$start + $now - $main}]
+    if {($predicted < $floor) != ($side eq "miss")} {
+        return "the case puts $predicted ps on the wrong side of $floor ps"
+    }
+    set expected [expr {$side eq "miss" ? [list [list func_slow setup $predicted $floor]] : {}}]
+    if {[catch {screen_rows [list $now 50.0 $expected]} message]} {
+        regsub {^1 problems: } $message {} message
+        return $message
+    }
+    return ""
+}
+
+# The margin of the footprint phase, as its settings give it
+proc phase_margin {} {
+    set ::reclaim::screen_margin [list [::reclaim::setting wire_guard] [::reclaim::setting loss_guard]]
+}
+
+# We rebuild the endpoint of the release attempt of commit 83fbda5, with a
+# floor of 42.13 ps at func_slow and 97.51 ps predicted when the phase began,
+# after the Vt phase took 10 ps off it in the main session. At the default
+# share it must keep 51.4 ps, and the boundary is solved from the start
+# acceptance.
+::unit::test loss_share_boundary {
+    endpoint_case 107.51 300.0 200.0 190.0
+    dict set ::reclaim::start_accept func_slow summary setup_wns_ps 41.13
+    reclaim_set wire_guard 0
+    phase_margin
+    set share 0.2
+    set start [lindex [dict get $::reclaim::start_accept func_slow endpoints r0/D] 0]
+    set main [lindex [dict get $::reclaim::start_main r0/D] 0]
+    set reference [lindex [dict get $::reclaim::screen_reference r0/D] 0]
+    set floor [start_floor func_slow r0/D]
+    ::unit::near 42.13 $floor 1e-9 "plain floor"
+    ::unit::near 97.51 [expr {$start + $reference - $main}] 1e-9 "prediction at the phase's start"
+
+    # start + now - main = floor + share * (reference - now)
+    set boundary [expr {($floor + $share * $reference - $start + $main) / (1.0 + $share)}]
+    ::unit::near 51.4 [expr {$start + $boundary - $main}] 0.05 "least prediction that passes"
+    set problems {}
+    foreach {offset side} {-0.001 miss 0.001 pass} {
+        set now [expr {$boundary + $offset}]
+        set problem [check_floor $now [expr {$floor + $share * ($reference - $now)}] $side]
+        if {$problem ne ""} { lappend problems $problem }
+    }
+    report $problems
+}
+
+# The Vt phase took 5 ps off the endpoint, and the edit leaves it there or
+# gives 1 ps back. Its start slack puts it 0.001 ps either side of the plain
+# floor, which holds with or without a fixed part.
+::unit::test unlowered_endpoint_any_share {
+    set problems {}
+    foreach margin {{0 0.2} {0 1.0} {0 5.0} {2 0.2} {2 5.0}} {
+        foreach now {95.0 96.0} {
+            foreach {offset side} {-0.001 miss 0.001 pass} {
+                endpoint_case [expr {3.0 + 100.0 - $now + $offset}] 300.0 100.0 95.0 $margin
+                set problem [check_floor $now [start_floor func_slow r0/D] $side]
+                if {$problem ne ""} { lappend problems "margin $margin: $problem" }
+            }
+        }
+    }
+    report $problems
+}
+
+# A loss of 0.1 ps at the default share raises the floor by 0.02 ps.
+::unit::test small_loss_small_margin {
+    set problems {}
+    foreach {offset side} {-0.001 miss 0.001 pass} {
+        endpoint_case [expr {3.0 + 0.1 + 0.02 + $offset}] 300.0 100.0 100.0
+        reclaim_set wire_guard 0
+        phase_margin
+        set problem [check_floor 99.9 [expr {[start_floor func_slow r0/D] + 0.02}] $side]
+        if {$problem ne ""} { lappend problems $problem }
+    }
+    report $problems
+}
+
+# With no share the floor rises by wire_guard alone, whatever the loss.
+::unit::test zero_share_fixed_margin {
+    set problems {}
+    foreach loss {0.1 20.0 60.0} {
+        foreach {offset side} {-0.001 miss 0.001 pass} {
+            endpoint_case [expr {3.0 + 2.0 + $loss + $offset}] 300.0 100.0 100.0
+            reclaim_set loss_guard 0
+            phase_margin
+            set floor [expr {[start_floor func_slow r0/D] + [::reclaim::setting wire_guard]}]
+            set problem [check_floor [expr {100.0 - $loss}] $floor $side]
+            if {$problem ne ""} { lappend problems "loss $loss: $problem" }
+        }
+    }
+    report $problems
+}
+
+# share of the loss around screening
+
+# The setup floor that a margin gives at func_slow to an endpoint that has
+# lost 60 ps since the phase began, predicted far under any floor
+proc lost_floor {margin} {
+    endpoint_case 30.0 300.0 100.0 100.0 $margin
+    set failures [::reclaim::screen_endpoint r0/D {40.0 50.0}]
+    return [lindex [lsearch -inline -index 0 $failures func_slow] 3]
+}
+
+# The phase screens with wire_guard 0.5 and loss_guard 0.35, so the lost
+# endpoint's floor rises from 3 ps to 24.5 ps. Swapped, the two parts would
+# give 33.35 ps.
+::unit::test phase_screens_with_share {
+    set plain [lost_floor 0.0]
+    ::unit::number 3.0 $plain "floor with no margin"
+    set problems {}
+    foreach fail {"" downsizes repairs removals} {
+        fresh_settings
+        reclaim_set wire_guard 0.5
+        reclaim_set loss_guard 0.35
+        set seen [screening_steps $fail]
+        set after $::reclaim::screen_margin
+        set steps [lmap entry $seen {lindex $entry 0}]
+        set last [expr {$fail eq "" ? "end" : [lsearch {downsizes repairs removals} $fail]}]
+        if {$steps ne [lrange {downsizes repairs removals} 0 $last]} {
+            lappend problems "steps '$steps' with an error in '$fail'"
+        }
+        foreach entry $seen {
+            lassign $entry step margin
+            set floor [lost_floor $margin]
+            if {![string is double -strict $floor] || abs($floor - ($plain + 0.5 + 0.35 * 60.0)) > 1e-6} {
+                lappend problems "floor '$floor' during $step with an error in '$fail'"
+            }
+        }
+        set floor [lost_floor $after]
+        if {![string is double -strict $floor] || abs($floor - $plain) > 1e-6} {
+            lappend problems "floor '$floor' after the phase with an error in '$fail'"
+        }
+    }
+    report $problems
+}
+
+# A hold row screens with both parts and a slew or capacitance row with
+# neither, and each leaves the phase's margin in place, also after an error.
+::unit::test repair_rows_with_share {
+    set plain [lost_floor 0.0]
+    set full [expr {$plain + 0.5 + 0.35 * 60.0}]
+    set problems {}
+    foreach {key during} [list {hold r0/D} $full {slew u1/Y} $plain {capacitance u1/Y} $plain] {
+        foreach raise {0 1} {
+            fresh_settings
+            set ::reclaim::screen_margin {0.5 0.35}
+            set seen [resize_margins $key $raise]
+            set after $::reclaim::screen_margin
+            if {[llength $seen] != 1} { lappend problems "$key screened [llength $seen] times" }
+            foreach margin $seen {
+                set floor [lost_floor $margin]
+                if {![string is double -strict $floor] || abs($floor - $during) > 1e-6} {
+                    lappend problems "$key screened with floor '$floor', expected $during"
+                }
+            }
+            set floor [lost_floor $after]
+            if {![string is double -strict $floor] || abs($floor - $full) > 1e-6} {
+                lappend problems "floor '$floor' after $key with raise $raise"
+            }
+        }
+    }
+    report $problems
+}
+
+# try_resize_with_steps for a target, with screen_all recording the margin
+# that it sees. The size breaks hold, so it takes no steps and is given back.
+proc stepped_margins {key raise} {
+    set ::fake::seen {}
+    set ::fake::raise $raise
+    with_procs {
+        ::reclaim::repair_figure {key start} { return -2.0 }
+        ::reclaim::swap_master {name master} {}
+        ::reclaim::electrical_slacks {} { return {} }
+        ::reclaim::screen_all {} {
+            lappend ::fake::seen $::reclaim::screen_margin
+            if {$::fake::raise && [llength $::fake::seen] == 2} { error "screening stopped" }
+            return {}
+        }
+        ::reclaim::new_failures {baseline failing {first 0}} { return {{r0/D hold func_fast 1.0 3.0}} }
+    } {
+        set code [catch {::reclaim::try_resize_with_steps $key -2.0 {resize u1 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R} 6 {}} message]
+    }
+    if {$raise && !$code} { ::unit::fail "try_resize_with_steps for $key did not pass on the error of screen_all" }
+    if {!$raise && $code} { ::unit::fail "try_resize_with_steps for $key: $message" }
+    if {!$raise && $message ne ""} { ::unit::fail "try_resize_with_steps for $key kept '$message'" }
+    return $::fake::seen
+}
+
+::unit::test stepped_rows_without_share {
+    set plain [lost_floor 0.0]
+    set full [expr {$plain + 0.5 + 0.35 * 60.0}]
+    set problems {}
+    foreach key {{slew u1/Y} {capacitance u1/Y}} {
+        foreach raise {0 1} {
+            fresh_settings
+            set ::reclaim::screen_margin {0.5 0.35}
+            set seen [stepped_margins $key $raise]
+            set after $::reclaim::screen_margin
+            if {[llength $seen] != 2} { lappend problems "$key screened [llength $seen] times" }
+            foreach margin $seen {
+                set floor [lost_floor $margin]
+                if {![string is double -strict $floor] || abs($floor - $plain) > 1e-6} {
+                    lappend problems "$key screened with floor '$floor', expected $plain"
+                }
+            }
+            set floor [lost_floor $after]
+            if {![string is double -strict $floor] || abs($floor - $full) > 1e-6} {
+                lappend problems "floor '$floor' after $key with raise $raise"
+            }
+        }
+    }
+    report $problems
+}
+
+# share of the loss on a downsize of the reduced start
+
+# The endpoint starts 1.1 times its drop above the floor, so the downsize
+# takes ten elevenths of that slack and leaves a tenth of the drop, half of
+# what the default share keeps. A drop of 5 ps or more leaves 0.5 ps or more
+# either side.
+proc share_placement {floor drop} {
+    if {$drop < 5.0} { return "" }
+    return [expr {$floor + 0.1 * $drop}]
+}
+
+# A uniform shift of the start acceptance moves no endpoint against its
+# scene's WNS, so the held nets of the first search still hold.
+set share_error ""
+if {$setup_error eq "" && [info exists start_main]} {
+    if {[catch {
+        fresh_settings
+        set ::reclaim::start_main $start_main
+        set ::reclaim::swaps [dict create]
+        set share_found [find_downsize 300 share_placement]
+    } message]} {
+        set share_error $message
+    }
+}
+
+proc share_loaded {} {
+    loaded
+    if {$::share_error ne ""} { ::unit::fail $::share_error }
+    reclaim_set wire_guard 0
+    set ::reclaim::start_accept [dict get $::share_found start_accept]
+}
+
+# The found endpoint alone first, under the phase's margin, then the phase.
+# The phase's undo may name another endpoint that the downsize lowers, but
+# never one under its plain floor.
+::unit::test share_refuses_downsize {
+    share_loaded
+    set candidate [dict get $share_found candidate]
+    lassign $candidate name from to
+    set pin [dict get $share_found pin]
+    set reference [::reclaim::main_slacks]
+    ::reclaim::swap_master $name $to
+    try {
+        set now [::reclaim::pin_slacks $pin]
+    } finally {
+        ::reclaim::swap_master $name $from
+    }
+    set ::reclaim::screen_reference $reference
+    phase_margin
+    set loss [expr {[lindex [dict get $reference $pin] 0] - [lindex $now 0]}]
+    set floor [expr {[start_floor func_slow $pin] + 0.2 * $loss}]
+    set failure [lsearch -inline -index 0 [::reclaim::screen_endpoint $pin $now] func_slow]
+    lassign $failure - check predicted got
+    ::unit::equal setup $check "check of $pin at func_slow"
+    ::unit::near [dict get $share_found predicted] $predicted 1e-6 "predicted slack of $pin"
+    ::unit::near $floor $got 1e-6 "floor of $pin after a loss of $loss ps"
+
+    lassign [screened_downsizes $candidate] margin edits
+    ::unit::equal {} $edits "downsizes that passed screening"
+    set refusals [lsearch -all -inline -index 0 $::fake::undone $name]
+    if {![llength $refusals]} { ::unit::fail "$name was never undone by screening" }
+    lassign [lindex $refusals 0] - reason figure
+    ::unit::equal setup $reason "reason of the undo"
+    set plain [dict get $share_found floor]
+    ::unit::true {[string is double -strict $figure] && $figure >= $plain - 0.005} \
+        "figure '$figure' of the undo is under the plain floor of $plain ps"
+}
+
+::unit::test no_share_passes_downsize {
+    share_loaded
+    reclaim_set loss_guard 0
+    set candidate [dict get $share_found candidate]
+    lassign [screened_downsizes $candidate] margin edits
+    lassign $candidate name from to
     ::unit::equal [list [list resize $name $from $to]] $edits "downsizes that passed screening"
 }
 
