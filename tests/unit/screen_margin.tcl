@@ -743,9 +743,10 @@ proc lost_floor {margin} {
     return [lindex [lsearch -inline -index 0 $failures func_slow] 3]
 }
 
-# The phase screens with wire_guard 0.5 and loss_guard 0.35, so the lost
-# endpoint's floor rises from 3 ps to 24.5 ps. Swapped, the two parts would
-# give 33.35 ps.
+# The phase screens with wire_guard 0.5 and loss_guard 0.35. The downsizes
+# and repair rows take the fixed part alone, 3.5 ps for the lost endpoint,
+# and removal screening both, 24.5 ps. Swapped, the two parts would give
+# 33.35 ps.
 ::unit::test phase_screens_with_share {
     set plain [lost_floor 0.0]
     ::unit::number 3.0 $plain "floor with no margin"
@@ -764,7 +765,8 @@ proc lost_floor {margin} {
         foreach entry $seen {
             lassign $entry step margin
             set floor [lost_floor $margin]
-            if {![string is double -strict $floor] || abs($floor - ($plain + 0.5 + 0.35 * 60.0)) > 1e-6} {
+            set expected [expr {$step eq "removals" ? $plain + 0.5 + 0.35 * 60.0 : $plain + 0.5}]
+            if {![string is double -strict $floor] || abs($floor - $expected) > 1e-6} {
                 lappend problems "floor '$floor' during $step with an error in '$fail'"
             }
         }
@@ -886,10 +888,10 @@ proc share_loaded {} {
     set ::reclaim::start_accept [dict get $::share_found start_accept]
 }
 
-# The found endpoint alone first, under the phase's margin, then the phase.
-# The phase's undo may name another endpoint that the downsize lowers, but
-# never one under its plain floor.
-::unit::test share_refuses_downsize {
+# The found endpoint alone first, under removal screening's margin, which
+# holds it to its floor plus the share of its loss. The downsize batch takes
+# no share, so the phase keeps the downsize at the default share.
+::unit::test share_spares_downsize {
     share_loaded
     set candidate [dict get $share_found candidate]
     lassign $candidate name from to
@@ -912,14 +914,7 @@ proc share_loaded {} {
     ::unit::near $floor $got 1e-6 "floor of $pin after a loss of $loss ps"
 
     lassign [screened_downsizes $candidate] margin edits
-    ::unit::equal {} $edits "downsizes that passed screening"
-    set refusals [lsearch -all -inline -index 0 $::fake::undone $name]
-    if {![llength $refusals]} { ::unit::fail "$name was never undone by screening" }
-    lassign [lindex $refusals 0] - reason figure
-    ::unit::equal setup $reason "reason of the undo"
-    set plain [dict get $share_found floor]
-    ::unit::true {[string is double -strict $figure] && $figure >= $plain - 0.005} \
-        "figure '$figure' of the undo is under the plain floor of $plain ps"
+    ::unit::equal [list [list resize $name $from $to]] $edits "downsizes that passed screening"
 }
 
 ::unit::test no_share_passes_downsize {
