@@ -1,5 +1,72 @@
 # Release run, compute tile
 
+## Attempt of commit 5700cfc, stopped in the footprint phase
+
+`make -j2 release` in a clean clone of commit 5700cfc, with the loss share
+of the screening margin applied to every footprint screening, the lower
+budget shares and the repair sizes with Vt steps. A CI rehearsal shared the
+machine for its first 40 minutes. The Vt phase stopped at its share after
+2,014 s with 7,900 candidates not tried. The downsize batch then lost every
+edit, because two endpoints stayed under their floors plus the share after
+the batch's own undo, so the whole batch was undone. With no downsize the
+repair rows had no freed area, and every size of the reset net's inverter
+was refused for area before any step was tried.
+
+```
+reclaim: batch 31: 2 endpoints cannot be mended within the batch, undoing it
+reclaim: footprint batch 31: 0 of 300 downsizes pass screening
+reclaim:   repair upsize of _68726_ to INVx2_ASAP7_75t_SL for slew at g_mem[3].ce_q$_DFF_PN0_/RESETN: area 0.0146
+```
+
+The run was stopped there, 49 minutes in, since its round could not repair
+the slew violations. Commit bbade1a applies the share to removal screening
+only, where the merged net's estimate is what it covers.
+
+## Attempt of commit 83fbda5, round not kept
+
+`make -j2 release` in a clean clone of commit 83fbda5, with the build
+folder that holds the start (reused by its content key). It took 94
+minutes in all, 82 of them for reclaim (read 103 s, start acceptance 74,
+Vt phase 2,294, Vt acceptance 68, footprint 2,330, finish 66), and peaked
+at 36.9 GiB over all processes. The machine was otherwise idle apart from
+unit tests and a reduced-tile trial during the Vt phase.
+
+The footprint round held 266 edits: 212 downsizes, 36 removals, 8
+promotions and the repair upsizes of `_68860_`, `_68865_` and `place9036`
+(the last fixed by commit 423bb1d). The reset net's inverter `_68726_` at
+INVx2 broke setup at 40.39 ps and stayed at INVx1. The first route left 28
+new markers, the second pass one (Corner Spacing), and a third pass would
+have ended past the budget at 80 minutes, so the round was lost unmended.
+Its acceptance also failed 30 setup checks. The worst,
+`g_row[0].g_col[0].u_pe.acc[20]`, read 35.13 ps against a floor of 42.13 ps
+after 97.51 ps at the Vt acceptance: the removal of `place9496` had merged
+its loads onto `net9510`, the 36-load net of the BUFx5 `place9511` on the
+`pipe_first[3]` tree, where `place9507` and other buffers were also
+downsized. Screening had allowed that endpoint to fall to its floor, and
+the route took it 7 ps further.
+
+```
+reclaim:   repair upsize of _68726_ to INVx2_ASAP7_75t_SL for slew at g_mem[3].ce_q$_DFF_PN0_/RESETN: setup 40.39
+reclaim: footprint38_0_pass1: 459 markers against 484 at the start, 1 new (Corner Spacing 1)
+reclaim: footprint38_0: another pass would end past the time budget
+reclaim: footprint38_0: 257 edits, 459 markers with 1 new and 26 gone, 30 failing checks
+judge: BARS FAIL compute_tile, table in build/judge/compute_tile/bars.md
+```
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 66.074 (-48.8%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.1 | 41.3 | PASS |
+| Max slew violations, SS / FF / TT | 78 / 36 / 55 | 74 / 36 / 34 | FAIL |
+| Hold, capacitance, area, DRC, legal, equal, frozen | | | PASS |
+
+The no-edit replay rerouted nothing, because no footprint batch was kept,
+so it measured no noise. Three changes followed in commit 624f06e: a
+screening margin in proportion to the slack an edit takes (`loss_guard`
+0.2), the Vt and screening shares lowered to 0.4 and 0.55 so that the
+round has time for its passes, and repair sizes that break setup tried
+again with Vt steps on the broken paths (commit 284eff5).
+
 ## Attempt of commit 9dfbb5e, round not kept
 
 `make -j2 release` in a clean clone of commit 9dfbb5e, with the build folder
