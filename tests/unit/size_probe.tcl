@@ -247,12 +247,7 @@ if {[file exists [::unit::start_file 6_final.odb]] && [file exists [::unit::star
     }
 }
 
-proc loaded {} {
-    ::unit::needs_start
-    if {$::setup_error ne ""} { ::unit::fail $::setup_error }
-    set changed [changed_masters $::start_masters]
-    if {[llength $changed]} { ::unit::fail "an earlier case left masters changed: [lrange $changed 0 4]" }
-}
+proc loaded {} { start_loaded }
 
 proc report {problems} {
     if {[llength $problems]} { ::unit::fail "[llength $problems] problems: [join [lrange $problems 0 5] {; }]" }

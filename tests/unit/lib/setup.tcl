@@ -148,3 +148,12 @@ proc changed_masters {before} {
     }
     return $changed
 }
+
+# A case starts on the start's masters, with the set-up error, if any, as
+# its failure.
+proc start_loaded {} {
+    ::unit::needs_start
+    if {$::setup_error ne ""} { ::unit::fail $::setup_error }
+    set changed [changed_masters $::start_masters]
+    if {[llength $changed]} { ::unit::fail "an earlier case left masters changed: [lrange $changed 0 4]" }
+}

@@ -137,6 +137,24 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
   session's absolute slack (more than 50 ps above acceptance at 382 of the
   reduced start's endpoints), and on mending and the revert round (design
   review, sixth round, rows 6 to 8).
+- A repair size that breaks setup through its own input net is tried again
+  with Vt steps down on the broken paths (`repair_steps` in the summary).
+  Open rows of the seventh design review: the steps' hold check uses the
+  screening floors, not the round's re-based ones (row 19); the steps stop
+  at the touched floor, one `setup_guard` under what mending aims at
+  (row 20); the change list does not name the size that a step serves, so
+  a replay's marker pass can keep a step without its size (row 23); four
+  CKINVDC drive pairs share a footprint and are taken for Vt flavours, so
+  a CKINVDCx9p33 driver would record `largest` (row 24, only clock-tree
+  dummy loads on the compute tile); a step that takes back a Vt swap is
+  counted under both `vt_swaps` and `repair_steps` (row 25).
+- Removal screening keeps `loss_guard` (0.2) of the slack a removal takes
+  above the floor, because a merged net's estimate was at least 7 ps short
+  of a 55 ps loss in the release attempt of 83fbda5. Applied to the
+  downsize batch as well, it refused all 300 downsizes (attempt of
+  5700cfc), so downsizes take no share. The Vt and screening budget shares
+  were lowered to 0.4 and 0.55 after the attempt of 83fbda5 missed its
+  second marker pass by the budget.
 - Open rows of the sixth design review: a repair promotion is not estimated
   in the main session, so the rows downstream of it are screened against
   the unpromoted net (row 9); a later repair row can take back a hold row's
@@ -145,8 +163,11 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
 - The mend of a round is kept only if its Vt steps cost less leakage than
   the round's edits save. A round whose repairs clear start violations is
   lost with them when its mend costs more.
-- Five unit cases are listed misses in `tests/unit/misses.tsv`, each with its
+- Six unit cases are listed misses in `tests/unit/misses.tsv`, each with its
   reason; the runner reports them as MISS and fails if one of them passes.
+  The sixth shows that a pin-access stop which takes back a repair size
+  leaves its Vt steps in the round and on the checkpoint (design review,
+  seventh round, row 22).
   Two are cases of the start repair whose planted slew limit no longer
   behaves as on the earlier reduced start, not yet traced. Two are removal
   cases: one expects M6 and M7 as the promotion pair, but the new reduced
@@ -206,9 +227,11 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
 - The router's checker takes about 29 GB on the full tile at 15 threads, so
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
-- CI took 26.9 minutes against its aim of 20 (fresh clone of 1ef5496). The
-  reduced tile's stock flow took about 9 minutes, and each route of its
-  round about 100 s at 15 threads.
+- CI took 26.9 minutes against its aim of 20 on an idle machine (fresh
+  clone of 1ef5496), and 40.5 minutes for a fresh clone of 5700cfc while a
+  full-size release run shared the machine. The reduced tile's stock flow
+  took about 9 minutes, and each route of its round about 100 s at 15
+  threads.
 - Repair upsizes are screened before removals, so the area ledger counts
   only the downsizes' freed area, not the removals'.
 - signoff's DRC deck runs on 36 of the full die's 169 windows; the router's
