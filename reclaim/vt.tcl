@@ -530,8 +530,23 @@ proc ::reclaim::vt_candidates {} {
     return [lsort -real -decreasing -index 4 $candidates]
 }
 
+# Screening failures that a batch made, {pin {{scene check predicted floor}
+# ...}}. An endpoint already under its screening floor before the batch
+# counts only where the batch made it worse, because no undo within the
+# batch can lift it (after the Vt acceptance's cone undo on the full tile,
+# one such endpoint undid every downsize of the batch).
+proc ::reclaim::batch_failures {baseline} {
+    set failing [dict create]
+    foreach failure [new_failures $baseline [screen_all]] {
+        lassign $failure pin check scene predicted floor
+        dict lappend failing $pin [list $scene $check $predicted $floor]
+    }
+    return $failing
+}
+
 proc ::reclaim::vt_batch {batch candidates} {
     variable swaps
+    set baseline [screen_all]
     set before [electrical_slacks]
     foreach candidate $candidates {
         lassign $candidate name from to saving
@@ -553,10 +568,10 @@ proc ::reclaim::vt_batch {batch candidates} {
 
     # path first, then the fan-in cones, then the leaf rule, then the whole
     # batch, so that a batch costs at most five screenings
-    set failing [screen_all]
+    set failing [batch_failures $baseline]
     if {[dict size $failing]} {
         dict for {pin failures} $failing { mend_endpoint $pin $failures $batch }
-        set failing [screen_all]
+        set failing [batch_failures $baseline]
     }
     if {[dict size $failing]} {
         dict for {pin failures} $failing {
@@ -567,9 +582,9 @@ proc ::reclaim::vt_batch {batch candidates} {
                 }
             }
         }
-        set failing [screen_all]
+        set failing [batch_failures $baseline]
     }
-    if {![dict size $failing] && [refuse_leaf_swaps $batch]} { set failing [screen_all] }
+    if {![dict size $failing] && [refuse_leaf_swaps $batch]} { set failing [batch_failures $baseline] }
     if {[dict size $failing]} {
         note "batch $batch: [dict size $failing] endpoints cannot be mended within the batch, undoing it"
         foreach name [dict keys $swaps] {

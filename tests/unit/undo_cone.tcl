@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] lib harness.tcl]
 source $::unit::loader
 source [file join $::unit::root tests unit lib setup.tcl]
+source [file join $::unit::root tests unit lib stubs.tcl]
 
 # One mode keeps the read short, and neither rule depends on the mode count.
 slow_corner
@@ -628,10 +629,19 @@ proc loaded {} {
 
         # The screening endpoint now reads -1 ps, under any floor of a start
         # slack of 3 ps, whatever the batch does. Neither swap is in its cone,
-        # so the batch cannot be mended and is undone whole.
+        # so the batch cannot be mended and is undone whole. The batch's own
+        # baseline is made clean, so that the miss counts as the batch's.
         dict set ::reclaim::start_main $endpoint [lreplace $saved_main 0 0 [expr {[lindex $saved_main 0] + 4.0}]]
-        ::reclaim::vt_batch 7 [list [step_candidate $name $first $second] \
-            [step_candidate $other_name $other_start $other_target]]
+        set ::baseline_taken 0
+        with_procs {
+            ::reclaim::screen_all {} {
+                if {!$::baseline_taken} { set ::baseline_taken 1; return {} }
+                return [::reclaim::saved_screen_all]
+            }
+        } {
+            ::reclaim::vt_batch 7 [list [step_candidate $name $first $second] \
+                [step_candidate $other_name $other_start $other_target]]
+        }
 
         set problems {}
         foreach cell [list $name $other_name] {
@@ -640,6 +650,30 @@ proc loaded {} {
         if {[master_of $name] ne $first} { lappend problems "$name is [master_of $name], expected $first" }
         lappend problems {*}[check_entry $name $start $first 6]
         lappend problems {*}[check_undone [list $other] "cell of the later batch"]
+    } finally {
+        dict set ::reclaim::start_main $endpoint $saved_main
+        restore_start [list $name $start $other_name $other_start]
+    }
+    if {[llength $problems]} { ::unit::fail [join $problems {; }] }
+}
+
+# The same endpoint under its floor before the batch, which the batch does
+# not move, leaves the batch as it is.
+::unit::test earlier_miss_keeps_batch {
+    loaded
+    restore_all
+    set case [two_step]
+    dict with case {}
+    lassign $other other_name other_start other_target
+    set endpoint [dict get $screening endpoint]
+    set saved_main [dict get $::reclaim::start_main $endpoint]
+    try {
+        kept_step $name $start $first 10
+        dict set ::reclaim::start_main $endpoint [lreplace $saved_main 0 0 [expr {[lindex $saved_main 0] + 4.0}]]
+        ::reclaim::vt_batch 11 [list [step_candidate $other_name $other_start $other_target]]
+        set problems {}
+        if {[undo_reason $other_name] ne "none"} { lappend problems "$other_name was undone ([undo_reason $other_name])" }
+        if {[master_of $other_name] ne $other_target} { lappend problems "$other_name is [master_of $other_name], expected $other_target" }
     } finally {
         dict set ::reclaim::start_main $endpoint $saved_main
         restore_start [list $name $start $other_name $other_start]
