@@ -298,7 +298,11 @@ swaps or more doubles the size of the next one, up to four times the pass's
 first size, and one that keeps under half returns to the first size,
 because every batch costs a few timing updates of the whole block whatever
 its size. After each batch the endpoints are screened against their floors.
-For every endpoint under its floor, the swaps on its worst path, on cells
+An endpoint that was already under its screening floor before the batch,
+which the cone undo of a failed Vt acceptance can leave, counts only where
+the batch makes it worse, because no undo within the batch can lift it. In
+two full-size attempts (commits 5700cfc and bbade1a) such an endpoint undid
+all 300 downsizes of the footprint batch. For every endpoint under its floor, the swaps on its worst path, on cells
 that load a net of that path and on the registers of its launch and capture
 clock leaves are undone in order, largest estimated loss at that endpoint
 first, until it passes. Swaps whose estimated losses together still fall
@@ -389,10 +393,7 @@ and downsizes on the same tree went with it. Screening let
 42.13 ps, and acceptance read 35.13 ps, so the estimate of a 55 ps loss was
 at least 7 ps, or 13%, short. At 0.2 the screened slack of such an endpoint
 must stay above 51.4 ps. A downsize keeps its nets and their wires, so its
-estimate needs no such share. Applied to the downsize batch as well, the
-share refused all 300 downsizes of the next full-size attempt (commit
-5700cfc), because two endpoints stayed under their floors after the batch's
-own undo and the whole batch was undone. The prediction is
+estimate needs no such share, and the downsize batch does not take it. The prediction is
 read as everywhere in screening, from acceptance's start slack plus the
 main session's change since the run's start. An
 endpoint that an edit leaves alone, or speeds up, keeps its plain floor. A

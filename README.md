@@ -150,9 +150,8 @@ code has been made. The reduced tile's figures come from a CI rehearsal,
   counted under both `vt_swaps` and `repair_steps` (row 25).
 - Removal screening keeps `loss_guard` (0.2) of the slack a removal takes
   above the floor, because a merged net's estimate was at least 7 ps short
-  of a 55 ps loss in the release attempt of 83fbda5. Applied to the
-  downsize batch as well, it refused all 300 downsizes (attempt of
-  5700cfc), so downsizes take no share. The Vt and screening budget shares
+  of a 55 ps loss in the release attempt of 83fbda5. A downsize keeps its
+  wires and takes no share. The Vt and screening budget shares
   were lowered to 0.4 and 0.55 after the attempt of 83fbda5 missed its
   second marker pass by the budget.
 - Open rows of the sixth design review: a repair promotion is not estimated

@@ -6,11 +6,13 @@
 of the screening margin applied to every footprint screening, the lower
 budget shares and the repair sizes with Vt steps. A CI rehearsal shared the
 machine for its first 40 minutes. The Vt phase stopped at its share after
-2,014 s with 7,900 candidates not tried. The downsize batch then lost every
-edit, because two endpoints stayed under their floors plus the share after
-the batch's own undo, so the whole batch was undone. With no downsize the
-repair rows had no freed area, and every size of the reset net's inverter
-was refused for area before any step was tried.
+2,014 s with 7,900 candidates not tried, and its acceptance failed once on
+`net7737`'s fast-corner slew (0.01 ps worse than the start), so 75 swaps in
+the failing cones were undone before it passed. The downsize batch then
+lost every edit, because two endpoints stayed under their screening floors
+after the batch's own undo, so the whole batch was undone. With no downsize
+the repair rows had no freed area, and every size of the reset net's
+inverter was refused for area before any step was tried.
 
 ```
 reclaim: batch 31: 2 endpoints cannot be mended within the batch, undoing it
@@ -18,9 +20,15 @@ reclaim: footprint batch 31: 0 of 300 downsizes pass screening
 reclaim:   repair upsize of _68726_ to INVx2_ASAP7_75t_SL for slew at g_mem[3].ce_q$_DFF_PN0_/RESETN: area 0.0146
 ```
 
-The run was stopped there, 49 minutes in, since its round could not repair
-the slew violations. Commit bbade1a applies the share to removal screening
-only, where the merged net's estimate is what it covers.
+The run was stopped there, about 50 minutes in, since its round could not
+repair the slew violations. We first took the loss share for the cause and
+applied it to removal screening only (commit bbade1a), but the next attempt
+lost its downsize batch in the same way without it. Both attempts, and
+neither of the two before them, had the cone undo at the Vt acceptance,
+which most likely left endpoints under their screening floors before any
+downsize, and no undo within the batch could lift them. This was not
+confirmed by a trace. Commit a24cb81 counts such an endpoint only where a
+batch makes it worse.
 
 ## Attempt of commit 83fbda5, round not kept
 
