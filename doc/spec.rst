@@ -301,8 +301,8 @@ its size. After each batch the endpoints are screened against their floors.
 An endpoint that was already under its screening floor before the batch,
 which the cone undo of a failed Vt acceptance can leave, counts only where
 the batch makes it worse, because no undo within the batch can lift it. In
-two full-size attempts (commits 5700cfc and bbade1a) such an endpoint undid
-all 300 downsizes of the footprint batch. For every endpoint under its floor, the swaps on its worst path, on cells
+two full-size attempts (commits 5700cfc and bbade1a) the footprint batch
+lost all 300 downsizes after such an undo, most likely to such an endpoint. For every endpoint under its floor, the swaps on its worst path, on cells
 that load a net of that path and on the registers of its launch and capture
 clock leaves are undone in order, largest estimated loss at that endpoint
 first, until it passes. Swaps whose estimated losses together still fall
