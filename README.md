@@ -63,51 +63,60 @@ inputs, so a fresh checkout reuses finished stages.
 The compute tile's start has the stock flow's power recovery on
 (`RECOVER_POWER = 10`, 740/708 ps, 62% with a committed SRAM placement) and
 is the judge's baseline (`runs/compute_tile/start.md`). The tool's
-full-size figures below come from run 6 (`runs/compute_tile/reclaim.md`),
-`make -j2 release` in the working checkout with the main session on the
-code of commit b5f1343, the first run whose footprint round was kept,
-unless the row names another run. Two clean-checkout release runs
-(commits 3421b02 and 9dfbb5e, `runs/compute_tile/release.md`) kept no
-round. The code has changed since run 6 (marker passes on their own
-checkpoint, repairs allowed to take an open violation back to its start
-figure, budget checks on the passes), and no full-size run of the current
-code has been made. The reduced tile's figures come from a CI rehearsal,
-`.ci/run` in a fresh clone of commit 1ef5496, and its trial record
-(`runs/compute_tile_reduced/record.md`).
+full-size figures below come from the release run of commit bbade1a,
+`make -j2 release` in a clean clone with the build folder that holds the
+start (`runs/compute_tile/release.md`), unless the row names another run.
+Run 6 (`runs/compute_tile/reclaim.md`, code of b5f1343 in the working
+checkout) is the best earlier run, and the release attempts of 83fbda5 and
+5700cfc are recorded with it. Commit a24cb81, which should give the
+downsize batch back (see Known issues), has not run at full size. The
+reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
 
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
-| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 66.080 uW, -48.8% (run 6); -48.9% in the release attempt of 9dfbb5e | met |
-| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.1 to 42.1 ps, TNS 0 to 0 (run 6); its no-edit replay was stopped by the out-of-memory killer, so the noise is unmeasured, but WNS rose | met |
-| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 and capacitance 0 throughout; slew 78 (SS) and 36 (FF) in each mode to 26 and 18 (run 6). Left: the reset net (13 pins, its INVx2 breaks setup elsewhere by 0.94 ps), the buffer behind it (13, refused for a 0.05 ps change on the reset net, fixed in 423bb1d but not run at full size) and `net7737` at FF (18, BUFx24 SLVT driver, promoted) | open |
-| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,905.512 um2, no new markers, legal, proved equal, frozen pass (run 6) | met |
+| Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 70.468 uW, -45.4% (release of bbade1a); -48.8% in run 6 and in the attempt of 83fbda5 | met |
+| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.1 to 41.3 ps, TNS 0 to 0 (release of bbade1a, judged with zero noise); the run's no-edit replay had not finished when this was written | met |
+| Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 and capacitance 0 throughout; slew 78 (SS), 36 (FF) and 55 (TT) in each mode to 23, 24 and 12 (release of bbade1a), against 26 and 18 at SS and FF in run 6. Left: the reset net (13 pins) and the net of `_68865_` (9), whose repair sizes were refused for area because the downsize batch was lost, and `net7737` at FF (24, BUFx24 SLVT, `largest`, promoted) | open |
+| Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,911.592 um2, no new markers, legal, proved equal, frozen pass (release of bbade1a) | met |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 41.13 ps (5.6% of 740 ps; the DMA domain 57.7 ps, 8.1% of 708 ps), div 41.13 ps (5.6%) | met |
 | Stock power recovery at its best value | stock start | 5, 10 and 25 routed from one tree; 10 has the lowest leakage in the band (144.79 uW by reclaim's measure, against 145.08 for 5; 25 reached 33.19 ps, 4.5%) | met |
 | At least 40% LVT or SLVT after synthesis | full tile | 48.2% | met |
 | Utilisation about 65% | full tile, routed | 65.6% (cells, taps and SRAMs over the core) | met |
 | Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | DEF, Verilog and SPEF identical, content checksum `2f6e1730...` repeated (clean clone of 25371a9, 36 minutes); the `.odb` differs in the checkout path and object-id order | met, on the content checksum |
-| Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in run 6: 240 edits (192 downsizes, 38 removals, 8 promotions, 2 repair upsizes), every unfreed net held, 1,156 protected wires unchanged, 0 new markers after the second route, 26 setup misses of at most 0.9 ps mended by 39 Vt steps | met in run 6 |
-| Run time well under two hours per block | full tile | reclaim 87 minutes in run 6 (Vt phase 37, footprint phase 45), 74 in the release attempt of 9dfbb5e; 36.9 GiB peak over all processes | met |
-| Change list replays; no-edit replay | full tile | run 6's no-edit replay was stopped by the out-of-memory killer in its marker count while other runs shared the machine; the replay with edits was not run | open |
-| CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` in a fresh clone of 1ef5496 (the tool's current code), on the reduced start with the flow's recovery at 10: unit 345 passed with 5 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged and no new marker, slew 50 to 0, bars pass, leakage 17.470 to 8.529 uW (-51.2%, reported) | met, over the time aim |
-| Release run from a clean checkout (`make release`) | all of the above in one run | attempts at 3421b02 and 9dfbb5e, both BARS FAIL on slew with no round kept; none of the current code | open |
+| Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in the release of bbade1a: 45 edits (28 removals, 17 promotions), 1,156 protected wires unchanged, no new marker after the second route, 10 setup misses mended by 9 Vt steps; its downsize batch lost all 300 downsizes, so no repair size had area. Run 6 kept 240 edits with 192 downsizes and 2 repair upsizes | met, without downsizes in the release |
+| Run time well under two hours per block | full tile | reclaim 79 minutes (release of bbade1a), 82 (attempt of 83fbda5, 36.9 GiB peak over all processes); 42.5 GiB peak with the judge, the replay and a CI rehearsal beside it | met |
+| Change list replays; no-edit replay | full tile | the release's no-edit replay rerouted the round's nets and took back two edits at new markers; its timing was not read before this was written. The attempt of 83fbda5 kept no round, so its replay measured nothing; the replay with edits was not run | open |
+| CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` on an idle machine (fresh clone of 1ef5496); 36.0 minutes for a fresh clone of 98429e3 beside the full-size release, unit 362 passed with 6 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged, bars pass | met, over the time aim |
+| Release run from a clean checkout (`make release`) | all of the above in one run | release of bbade1a: BARS FAIL on slew only; five clean-checkout attempts in all (3421b02, 9dfbb5e, 83fbda5, 5700cfc, bbade1a) | open |
 
 ## Known issues
 
-- The slew bar is missed. Run 6 cleared 52 of the start's 78 slow-corner
-  and 18 of its 36 fast-corner slew violations in each mode. Left are the
-  reset net `core_rst_n` (13 pins), whose INVx1 driver at INVx2 breaks setup
-  elsewhere (41.19 ps against a floor of 42.13 ps, through the load on its
-  input net), the 13 pins behind the buffer `place9036` that it feeds, and
-  18 fast-corner pins of `net7737`, whose BUFx24 SLVT driver has no larger
-  size or lower Vt and whose promotion cleared only its slow-corner pins.
-  The buffer's upsizes were refused for making the reset net's open
-  violation 0.05 ps worse, which commit 423bb1d allows back to the start
-  figure, but that code has not run at full size. Splitting a net or
-  sizing two cells of a path together is not in the tool's edit set. The
-  new start has had three full-size attempts with a round (the releases of
-  3421b02 and 9dfbb5e, and run 6), and run 6's 26 and 18 are the best
-  figures.
+- The slew bar is missed after more than three full-size attempts with a
+  round (the releases of 3421b02, 9dfbb5e, 83fbda5 and bbade1a, and run 6).
+  The best figures are 23 slow-corner pins in each mode (release of
+  bbade1a) and 18 fast-corner pins (run 6). What limits them:
+  - The reset net `core_rst_n` (13 pins). Its INVx1 driver at INVx2 breaks
+    setup on the other load of its input net by about 1 ps. A size that
+    breaks setup is now tried again with Vt steps on the broken paths
+    (commit 284eff5), but in the release run every size was refused for
+    area first, because the downsize batch was lost.
+  - The buffer `place9036` behind it (13 pins): its upsize, allowed since
+    423bb1d, was kept in the attempt of 83fbda5, whose round was lost.
+  - The net of `_68865_` (9 pins at SS in the release run): a NOR2x2 size
+    that needs 0.058 um2 of freed area.
+  - `net7737` at the fast corner (18 to 24 pins): a BUFx24 SLVT driver,
+    the largest of its family at the lowest Vt, drives 70 loads of 34 to
+    59 fF, and promotion to M6 and M7 left -11 to -2 ps. Its loads are
+    NAND2x1 and OA21x2, the smallest allowed sizes. Splitting the net is
+    not in the tool's edit set, so this case is listed as unfixable by the
+    tool, with its tries in `summary.json`.
+- A downsize batch loses every downsize when one endpoint stays under its
+  screening floor after the batch's own undo. In the attempts of 5700cfc
+  and bbade1a this followed the Vt acceptance's cone undo, which most
+  likely left endpoints under their floors before any downsize; this was
+  not traced. Commit a24cb81 counts such an endpoint only where the batch
+  makes it worse. It passed the unit cases, including one that fails on
+  the old rule, but has not run at full size.
 - A reroute round holds every net that its edits do not free, so a new
   marker comes from an edit, and later passes take the blamed edits back.
   In run 6 the first route left 15 new markers on the nets of five edits

@@ -1,5 +1,52 @@
 # Release run, compute tile
 
+## Release run of commit bbade1a, round kept
+
+`make -j2 release` in a clean clone of commit bbade1a, with the build
+folder that holds the start (reused by its content key, not rebuilt). The
+tool took 79 minutes (read 121 s, start acceptance 104, Vt phase 1,972, Vt
+acceptance 106, footprint 2,371, finish 49). The judge and the no-edit
+replay ran after it, beside a CI rehearsal, and all processes together
+peaked at 42.5 GiB.
+
+The Vt phase stopped at its share of 0.4 with 8,300 candidates not tried,
+and its acceptance undid 73 swaps in the cones of `net7737`'s slew pins
+before it passed. The downsize batch then lost all 300 downsizes as in the
+attempt before, so the repair rows had no freed area and every repair size
+was refused for area. Removal screening kept 17 removals (12 with
+promotion), and the round's first route left two new markers, whose edit
+the second pass dropped. Its acceptance failed 10 setup checks, which 9 Vt
+steps mended for 67.9 nW against the 336.4 nW that the removals saved, so
+the round was kept with 45 edits and every protected wire unchanged.
+
+```
+reclaim: footprint batch 30: 0 of 300 downsizes pass screening
+reclaim: footprint30_0: 45 edits, 484 markers with 0 new and 0 gone, 10 failing checks
+reclaim: footprint30_0_mend: the steps add 67894.3 pW of leakage, the edits save 336364.5 pW
+```
+
+| Bar | Start | Result | Verdict |
+|---|---|---|---|
+| Standard-cell leakage, FF (uW) | 129.097 | 70.468 (-45.4%) | PASS |
+| Setup WNS, func_SS and div_SS (ps) | 41.1 | 41.3 | PASS |
+| Setup TNS, both modes | 0.0 | 0.0 | PASS |
+| Hold and capacitance, all six scenes | 0 | 0 | PASS |
+| Max slew violations, SS / FF / TT, each mode | 78 / 36 / 55 | 23 / 24 / 12 | FAIL |
+| Standard-cell area (um2) | 5,913.983 | 5,911.592 | PASS |
+| DRC beyond stock rules, router markers, legal, equal, frozen | | | PASS |
+
+The slew left at the slow corner is the reset net `core_rst_n` (13 pins)
+and the net of `_68865_` (9 pins, promoted, its NOR2x2 size refused for
+0.058 um2 of area), and at the fast corner `net7737` (24 pins, BUFx24 SLVT,
+`largest`, promoted). The bars are from `tclsh flow/judge.tcl bars` with
+zero noise, run by hand once the result's judge had finished. The no-edit
+replay rerouted the round's nets and was still running when this record
+was written, so the rerun noise of this run is not given here.
+
+Commit a24cb81 counts an endpoint that is already under its screening floor
+before a batch only where the batch makes it worse, which should give the
+downsize batch back. It has not run at full size.
+
 ## Attempt of commit 5700cfc, stopped in the footprint phase
 
 `make -j2 release` in a clean clone of commit 5700cfc, with the loss share
