@@ -533,8 +533,8 @@ proc ::reclaim::vt_candidates {} {
 # Screening failures that a batch made, {pin {{scene check predicted floor}
 # ...}}. An endpoint already under its screening floor before the batch
 # counts only where the batch made it worse, because no undo within the
-# batch can lift it (after the Vt acceptance's cone undo on the full tile,
-# one such endpoint undid every downsize of the batch).
+# batch can lift it. On the full tile a downsize batch that followed the Vt
+# acceptance's cone undo lost every downsize, most likely this way.
 proc ::reclaim::batch_failures {baseline} {
     set failing [dict create]
     foreach failure [new_failures $baseline [screen_all]] {
