@@ -75,7 +75,7 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
 | Requirement | Bar | Measured | State |
 |---|---|---|---|
 | Fast-corner standard-cell leakage, full compute tile | at least 20% below the stock routed result | 129.097 to 70.468 uW, -45.4% (release of bbade1a); -48.8% in run 6 and in the attempt of 83fbda5 | met |
-| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.1 to 41.3 ps, TNS 0 to 0 (release of bbade1a, judged with zero noise); the run's no-edit replay had not finished when this was written | met |
+| Setup WNS and TNS, slow corner, both modes | no worse than the start, beyond no-edit rerun noise | func_SS and div_SS 41.1 to 41.3 ps, TNS 0 to 0 (release of bbade1a); its no-edit replay rerouted the round's nets and read WNS 41.25 ps, so the rerun noise on WNS and TNS is zero, although one endpoint lost 18.5 ps to the reroute alone | met |
 | Hold, max slew, max capacitance, both corners and modes | zero violations, apart from listed unfixable cases | hold 0 and capacitance 0 throughout; slew 78 (SS), 36 (FF) and 55 (TT) in each mode to 23, 24 and 12 (release of bbade1a), against 26 and 18 at SS and FF in run 6. Left: the reset net (13 pins) and the net of `_68865_` (9), whose repair sizes were refused for area because the downsize batch was lost, and `net7737` at FF (24, BUFx24 SLVT, `largest`, promoted) | open |
 | Area, DRC, legality, equivalence | area not larger, no new DRC, legal, logic equal | 5,913.983 to 5,911.592 um2, no new markers, legal, proved equal, frozen pass (release of bbade1a) | met |
 | Routed slow-corner WNS within 5 to 10% of the period | stock start | func 41.13 ps (5.6% of 740 ps; the DMA domain 57.7 ps, 8.1% of 708 ps), div 41.13 ps (5.6%) | met |
@@ -85,9 +85,9 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
 | Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | DEF, Verilog and SPEF identical, content checksum `2f6e1730...` repeated (clean clone of 25371a9, 36 minutes); the `.odb` differs in the checkout path and object-id order | met, on the content checksum |
 | Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in the release of bbade1a: 45 edits (28 removals, 17 promotions), 1,156 protected wires unchanged, no new marker after the second route, 10 setup misses mended by 9 Vt steps; its downsize batch lost all 300 downsizes, so no repair size had area. Run 6 kept 240 edits with 192 downsizes and 2 repair upsizes | met, without downsizes in the release |
 | Run time well under two hours per block | full tile | reclaim 79 minutes (release of bbade1a), 82 (attempt of 83fbda5, 36.9 GiB peak over all processes); 42.5 GiB peak with the judge, the replay and a CI rehearsal beside it | met |
-| Change list replays; no-edit replay | full tile | the release's no-edit replay rerouted the round's nets and took back two edits at new markers; its timing was not read before this was written. The attempt of 83fbda5 kept no round, so its replay measured nothing; the replay with edits was not run | open |
+| Change list replays; no-edit replay | full tile | the release's no-edit replay applied the change list without its edits (10,598 lines), rerouted the nets of 71 of the round's 73 edit lines with 2 new markers left after its marker pass, and read WNS 41.25 ps at SS; the replay with edits was not run | open, the replay with edits |
 | CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` on an idle machine (fresh clone of 1ef5496); 36.0 minutes for a fresh clone of 98429e3 beside the full-size release, unit 362 passed with 6 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged, bars pass | met, over the time aim |
-| Release run from a clean checkout (`make release`) | all of the above in one run | release of bbade1a: BARS FAIL on slew only; five clean-checkout attempts in all (3421b02, 9dfbb5e, 83fbda5, 5700cfc, bbade1a) | open |
+| Release run from a clean checkout (`make release`) | all of the above in one run | release of bbade1a: 114 minutes for the whole target, BARS FAIL on slew only; five clean-checkout attempts in all (3421b02, 9dfbb5e, 83fbda5, 5700cfc, bbade1a) | open |
 
 ## Known issues
 

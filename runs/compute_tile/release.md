@@ -38,10 +38,18 @@ reclaim: footprint30_0_mend: the steps add 67894.3 pW of leakage, the edits save
 The slew left at the slow corner is the reset net `core_rst_n` (13 pins)
 and the net of `_68865_` (9 pins, promoted, its NOR2x2 size refused for
 0.058 um2 of area), and at the fast corner `net7737` (24 pins, BUFx24 SLVT,
-`largest`, promoted). The bars are from `tclsh flow/judge.tcl bars` with
-zero noise, run by hand once the result's judge had finished. The no-edit
-replay rerouted the round's nets and was still running when this record
-was written, so the rerun noise of this run is not given here.
+`largest`, promoted). The no-edit replay applied the change list without its edits, rerouted the
+nets of 71 of the round's 73 edit lines (its marker pass found no edit at
+its 2 new markers) and read the start's timing back as follows. WNS rose,
+so the rerun noise that the bars use is zero, but the reroute alone moved
+one endpoint by 18.5 ps. The whole target took 114 minutes and ended with
+BARS FAIL on slew.
+
+| Scene | WNS start (ps) | WNS replay (ps) | Worst endpoint loss (ps) |
+|---|---|---|---|
+| func_slow, div_slow | 41.13 | 41.25 | 18.54 |
+| func_fast | 207.92 | 207.95 | 18.95 |
+| div_fast | 295.08 | 278.44 | 18.95 |
 
 Commit a24cb81 counts an endpoint that is already under its screening floor
 before a batch only where the batch makes it worse, which should give the
