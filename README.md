@@ -85,7 +85,7 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
 | Start rebuilds to the same checksum | `make start-compute_tile` from an empty build folder | DEF, Verilog and SPEF identical, content checksum `2f6e1730...` repeated (clean clone of 25371a9, 36 minutes); the `.odb` differs in the checkout path and object-id order | met, on the content checksum |
 | Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in the release of bbade1a: 45 edits (28 removals, 17 promotions), 1,156 protected wires unchanged, no new marker after the second route, 10 setup misses mended by 9 Vt steps; its downsize batch lost all 300 downsizes, so no repair size had area. Run 6 kept 240 edits with 192 downsizes and 2 repair upsizes | met, without downsizes in the release |
 | Run time well under two hours per block | full tile | reclaim 79 minutes (release of bbade1a), 82 (attempt of 83fbda5, 36.9 GiB peak over all processes); 42.5 GiB peak with the judge, the replay and a CI rehearsal beside it | met |
-| Change list replays; no-edit replay | full tile | the release's no-edit replay applied the change list without its edits (10,598 lines), rerouted the nets of 71 of the round's 73 edit lines with 2 new markers left after its marker pass, and read WNS 41.25 ps at SS; the replay with edits was not run | open, the replay with edits |
+| Change list replays; no-edit replay | full tile | the release's no-edit replay applied the change list without its edits (10,598 lines), rerouted 71 of its 73 nets (two per removal, one per promotion), with 2 new markers left after its marker pass, and read WNS 41.25 ps at SS; the replay with edits was not run | open, the replay with edits |
 | CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` on an idle machine (fresh clone of 1ef5496); 36.0 minutes for a fresh clone of 98429e3 beside the full-size release, unit 362 passed with 6 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged, bars pass | met, over the time aim |
 | Release run from a clean checkout (`make release`) | all of the above in one run | release of bbade1a: 114 minutes for the whole target, BARS FAIL on slew only; five clean-checkout attempts in all (3421b02, 9dfbb5e, 83fbda5, 5700cfc, bbade1a) | open |
 
@@ -110,6 +110,10 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
     NAND2x1 and OA21x2, the smallest allowed sizes. Splitting the net is
     not in the tool's edit set, so this case is listed as unfixable by the
     tool, with its tries in `summary.json`.
+- A reroute moves timing by itself. The no-edit replay of the release run
+  rerouted 71 nets with no edit and cost one endpoint 18.5 ps, while WNS
+  rose. Acceptance judges every endpoint against its floor, so such a move
+  on a near-critical path fails the round and goes to mending.
 - A downsize batch loses every downsize when one endpoint stays under its
   screening floor after the batch's own undo. In the attempts of 5700cfc
   and bbade1a this followed the Vt acceptance's cone undo, which most

@@ -38,9 +38,9 @@ reclaim: footprint30_0_mend: the steps add 67894.3 pW of leakage, the edits save
 The slew left at the slow corner is the reset net `core_rst_n` (13 pins)
 and the net of `_68865_` (9 pins, promoted, its NOR2x2 size refused for
 0.058 um2 of area), and at the fast corner `net7737` (24 pins, BUFx24 SLVT,
-`largest`, promoted). The no-edit replay applied the change list without its edits, rerouted the
-nets of 71 of the round's 73 edit lines (its marker pass found no edit at
-its 2 new markers) and read the start's timing back as follows. WNS rose,
+`largest`, promoted). The no-edit replay applied the change list without its edits, rerouted 71
+of its 73 nets, two for each removal and one for each promotion (its marker
+pass found no edit at its 2 new markers), and read the start's timing back as follows. WNS rose,
 so the rerun noise that the bars use is zero, but the reroute alone moved
 one endpoint by 18.5 ps. The whole target took 114 minutes and ended with
 BARS FAIL on slew.
