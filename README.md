@@ -86,7 +86,7 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
 | Footprint round with removals and repair upsizes at full size | runs by default, protected wires unchanged | kept in the release of bbade1a: 45 edits (28 removals, 17 promotions), 1,156 protected wires unchanged, no new marker after the second route, 10 setup misses mended by 9 Vt steps; its downsize batch lost all 300 downsizes, so no repair size had area. Run 6 kept 240 edits with 192 downsizes and 2 repair upsizes | met, without downsizes in the release |
 | Run time well under two hours per block | full tile | reclaim 79 minutes (release of bbade1a), 82 (attempt of 83fbda5, 36.9 GiB peak over all processes); 42.5 GiB peak with the judge, the replay and a CI rehearsal beside it | met |
 | Change list replays; no-edit replay | full tile | the release's no-edit replay applied the change list without its edits (10,598 lines), rerouted 71 of its 73 nets (two per removal, one per promotion), with 2 new markers left after its marker pass, and read WNS 41.25 ps at SS; the replay with edits was not run | open, the replay with edits |
-| CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` on an idle machine (fresh clone of 1ef5496); 36.0 minutes for a fresh clone of 98429e3 beside the full-size release, unit 362 passed with 6 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged, bars pass | met, over the time aim |
+| CI, with one reroute round | about 20 minutes | 26.9 minutes for `.ci/run` on an idle machine (fresh clone of 1ef5496); 37.3 minutes for a fresh clone of fc779cf (the tool's current code; later commits are documents and a comment) beside the full-size release's replay, unit 372 passed with 6 listed misses, bench 32 of 32, faults caught, the round kept with every protected wire unchanged and no new marker, slew 50 to 0, bars pass, leakage 17.470 to 8.529 uW (-51.2%, reported) | met, over the time aim |
 | Release run from a clean checkout (`make release`) | all of the above in one run | release of bbade1a: 114 minutes for the whole target, BARS FAIL on slew only; five clean-checkout attempts in all (3421b02, 9dfbb5e, 83fbda5, 5700cfc, bbade1a) | open |
 
 ## Known issues
@@ -240,8 +240,8 @@ reduced tile's figures come from CI rehearsals, `.ci/run` in fresh clones.
   the marker check runs in a child with half the threads and only one
   full-size routing job fits on the machine at a time.
 - CI took 26.9 minutes against its aim of 20 on an idle machine (fresh
-  clone of 1ef5496), and 40.5 minutes for a fresh clone of 5700cfc while a
-  full-size release run shared the machine. The reduced tile's stock flow
+  clone of 1ef5496), and 36 to 40.5 minutes for fresh clones of later
+  commits while a full-size release run shared the machine. The reduced tile's stock flow
   took about 9 minutes, and each route of its round about 100 s at 15
   threads.
 - Repair upsizes are screened before removals, so the area ledger counts
