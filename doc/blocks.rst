@@ -192,9 +192,10 @@ Ports
 Clocks and modes
 ~~~~~~~~~~~~~~~~
 
-The core clock ``clk`` has a period of 740 ps at full size (the periods are set in the SDCs' shared budget file). The DMA side runs on one of two
-clocks, chosen by the ``div_mode`` strap, which must not change while the tile
-is out of reset.
+The core clock ``clk`` has a period of 740 ps at full size (the periods are
+set in the SDCs' shared budget file). The DMA side runs on one of two clocks,
+chosen by the ``div_mode`` strap, which may change only while ``rst_n`` or
+``dma_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -213,20 +214,25 @@ is out of reset.
      - ``clk`` divided by two
      - 1480 ps
 
+``clk`` and ``dma_clk`` are asynchronous, and any ratio between them works as
+long as neither runs faster than its period above.
+
 The choice is made by an AO22 kit cell, and the divider's output goes through a
 kit buffer, so that the mode SDCs can name these pins after flattening.
 ``dma_clk_out`` is driven by a second AO22 with the same inputs. It is not
 taken from the internal clock net, because a port buffer on the tree's root net
 stops the tree builder from buffering that net.
 
-A partner must sample and drive every DMA-side port on ``dma_clk_out``. In div
-mode nothing else carries that clock, and the ``dma_clk`` pin is ignored. The
-edge on ``dma_clk_out`` leaves the tile about 90 ps ahead of the DMA tree's
-leaves, so in div mode the partner must hold its outputs for a tenth of the
-period (148 ps) after that edge. Note
-that the divider flip-flop has no reset. Its phase after power-up does not
-matter, because the DMA side and the partner both follow ``dma_clk_out``, but a
-four-state simulator leaves the divided clock at X.
+In func mode the partner's registers are clocked from ``dma_clk``, with their
+clock tree balanced to the tile's DMA-side leaves, because that is where the
+port budgets count from. In div mode the partner's clock is ``dma_clk_out``,
+since nothing else carries the divided clock, and the ``dma_clk`` pin is
+ignored. The edge on ``dma_clk_out`` leaves the tile about 90 ps ahead of the
+DMA tree's leaves, so in div mode the partner must hold its outputs for a
+tenth of the period (148 ps) after that edge. Note that the divider flip-flop
+has no reset. Its phase after power-up does not matter, because the DMA side
+and the partner both follow ``dma_clk_out``, but a four-state simulator leaves
+the divided clock at X.
 
 Resets
 ~~~~~~
@@ -235,7 +241,8 @@ Both resets are asynchronous and active low. They are combined into one reset
 that enters a two-stage synchroniser in each domain, which asserts at once and
 releases on the second edge of its own clock. Either reset on its own therefore
 resets both sides of the tile. We chose this so that the Gray pointers on the
-two sides of a FIFO can never disagree after a reset of one domain alone.
+two sides of a FIFO can never disagree after a reset of one domain alone. A
+reset needs no clock edge while it is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +268,11 @@ two sides of a FIFO can never disagree after a reset of one domain alone.
      - Keep whatever they held. The first step of the next run overwrites
        them.
 
-After a reset the partner should write again every word it wrote since the
-last run whose results it has read in full, because only those words are in
-doubt. The other words can be used as they are.
+After a reset the partner should write again every word it sent after the run
+command of the last run whose results it has read in full, because only those
+words are in doubt. The other words can be used as they are. No port reports a
+reset, so the system must reset the partner, or tell it, whenever it asserts
+either reset.
 
 What the partner sees
 ~~~~~~~~~~~~~~~~~~~~~
@@ -271,6 +280,7 @@ What the partner sees
 Both channels use valid and ready. A transfer happens on a rising edge of the
 DMA-side clock where both are high. Once ``res_valid`` is high, it stays high
 and ``res_data`` and ``res_last`` stay unchanged until the word is taken.
+Until a command is taken, the partner may withdraw or change it.
 
 ``cmd_ready`` and ``res_valid`` are low while either reset is asserted and for
 the synchroniser latency after release, so no port accepts a transfer while the
@@ -280,12 +290,19 @@ command offered while the tile is in reset is not taken and need not be
 withdrawn.
 
 ``cmd_ready`` also falls when the command FIFO is full, which happens when
-more than eight commands arrive during a run. ``busy`` rises in the cycle after
-the sequencer starts a run and falls in the cycle after the last result has
-entered the result FIFO. Writes do not raise it. When results are read as fast
-as they come, a run keeps ``busy`` high for K + ROWS x COLS + 6 core cycles.
-In div mode the partner takes one word every two core cycles, so the result
-FIFO fills and the drain takes about twice as long.
+more than eight commands arrive during a run, or when the partner sends faster
+than the core clock takes them. The partner must keep reading results while it
+sends commands, because a drain waits for room and commands wait behind it.
+
+``busy`` rises in the cycle after the sequencer starts a run and falls in the
+cycle after the last result has entered the result FIFO. If the next command is
+a run, ``busy`` stays high into it, so runs queued back to back share one
+pulse. Writes do not raise it. When the result FIFO never fills (``res_ready``
+held high in func mode with ``dma_clk`` no slower than ``clk``, or a run whose
+words fit the FIFO's free room), a run keeps ``busy`` high for
+K + ROWS x COLS + 6 core cycles. In div mode the partner takes one word every
+two core cycles, so a drain that fills the result FIFO takes about twice as
+long.
 
 Memories
 ~~~~~~~~
@@ -346,7 +363,8 @@ Commands
      - Effect
    * - 0
      - write
-     - SRAM ``cmd_sel`` gets ``cmd_data`` at address ``cmd_addr``.
+     - SRAM ``cmd_sel`` gets ``cmd_data`` at address ``cmd_addr``. A write
+       to an SRAM number at or above N_WMEM + N_AMEM is dropped.
    * - 1
      - run
      - Runs K = ``cmd_data[9:0]`` + 1 steps and then drains every accumulator.
