@@ -47,9 +47,19 @@ module probe_tb;
     int words = 0;
     always @(posedge dma_clk) if (res_valid && res_ready) words++;
 
+    // SRAM words changed between a snapshot and a comparison
+    event snapshot, compare;
+    int sram_diff = 0;
+    for (genvar m = 0; m < 12; m++) begin : g_peek
+        logic [31:0] image [0:255];
+        always @(snapshot) image = dut.g_mem[m].u_sram.mem;
+        always @(compare)
+            for (int a = 0; a < 256; a++)
+                if (image[a] !== dut.g_mem[m].u_sram.mem[a]) sram_diff++;
+    end
+
     initial begin
-        int cycles, low_ready, sram_diff, lost;
-        logic [31:0] image [0:11][0:255];
+        int cycles, low_ready, lost;
         #5 rst_n = 1; dma_rst_n = 1;
         repeat (10) @(posedge clk);
 
@@ -74,14 +84,10 @@ module probe_tb;
         $display("C 1500 writes: %0d DMA-side cycles, cmd_ready low in %0d", cycles, low_ready);
         settle();
 
-        // D: a write to SRAM number 12 changes no SRAM
-        for (int m = 0; m < 12; m++) for (int a = 0; a < 256; a++) image[m][a] = 0;
-        `define SNAP(M) for (int a = 0; a < 256; a++) image[M][a] = dut.g_mem[M].u_sram.mem[a];
-        `SNAP(0) `SNAP(1) `SNAP(2) `SNAP(3) `SNAP(4) `SNAP(5) `SNAP(6) `SNAP(7) `SNAP(8) `SNAP(9) `SNAP(10) `SNAP(11)
+        // D: writes to SRAM numbers 12 and 15 change no SRAM
+        -> snapshot; #0.01;
         send(0, 12, 7, 32'hDEADBEEF); send(0, 15, 9, 32'hCAFEF00D); settle();
-        sram_diff = 0;
-        `define CMP(M) for (int a = 0; a < 256; a++) if (image[M][a] !== dut.g_mem[M].u_sram.mem[a]) sram_diff++;
-        `CMP(0) `CMP(1) `CMP(2) `CMP(3) `CMP(4) `CMP(5) `CMP(6) `CMP(7) `CMP(8) `CMP(9) `CMP(10) `CMP(11)
+        -> compare; #0.01;
         $display("D writes to SRAM 12 and 15: %0d SRAM words changed", sram_diff);
         $display("result words read: %0d", words);
 

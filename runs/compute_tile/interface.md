@@ -25,8 +25,9 @@ A runs back to back: busy pulses 280, low between
 B write between runs: busy pulses 238 42, low between 1
 C 1500 writes: 1565 DMA-side cycles, cmd_ready low in 65
 D writes to SRAM 12 and 15: 0 SRAM words changed
+result words read: 128
 E write behind a run, reset after its last word: lost in 0 of 30
-dma_clk at 177 ps
+dma_clk at 177 ps (line E only)
 E write behind a run, reset after its last word: lost in 30 of 30
 ```
 
